@@ -1,0 +1,393 @@
+Maipu-RVE specification
+=======================
+
+Maipu-RVE passes a DNS response only if a matching query left the network
+and no earlier response has used that query up. Every outbound query is
+recorded by incrementing one 4-bit counter in each of four partitions, at an
+index that the partition's own hash of the query key selects. A response is
+checked by reading the same four counters. It passes only if all four are
+live and nonzero, and a passing response decrements them, so a replayed copy
+drops. Counters age in four epochs, and a background sweep clears the oldest.
+
+This document is the plan of record for the RTL, the testbench, the models and
+the layout. doc/interface.rst gives the ports, registers and the outcome of
+every collision, and is the part that the testbench is written from.
+
+Levels and units
+----------------
+
+The design has two levels. rve_top holds the spine logic and four copies of
+the hardened partition rve_slice (u_slice0 north-west, u_slice1 north-east,
+u_slice2 south-west, u_slice3 south-east; the east pair is mirrored).
+Partition p holds the counters addressed by hash p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - rve_ingress
+     - top
+     - stream handshakes, op decode, configuration registers, read-back holes
+   * - rve_hash
+     - top, 8 copies
+     - one partition's index of one stream's key
+   * - rve_sched
+     - top
+     - every bank slot of every partition, the pending-write model, insert
+       issue, sweep pointers, the r_ready hold rule, partition commands
+   * - rve_retry
+     - top
+     - 512-entry insert queue in two SRAMs, eight-entry issue window in flops
+   * - rve_resolve
+     - top
+     - adjustment for unapplied decrements, pass or drop, slot to decrement
+   * - rve_epoch
+     - top
+     - epoch counter, rotation, sweep start and done
+   * - rve_egress
+     - top
+     - verdict and read-back beats
+   * - rve_reset
+     - top
+     - reset entry register, stretch, partition gate forcing
+   * - rve_slice
+     - partition
+     - command decode, init walker, probe word pipeline, eight banks
+   * - rve_bank
+     - partition, BANKS copies
+     - one SRAM, its pending writes, read merge, modify and drain
+   * - rve_sram
+     - wrapper
+     - fakeram_256x64, test_mode gating of the chip enable
+   * - rve_icg
+     - wrapper
+     - clock gate with test enable
+
+BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8). Capacity
+and insert rate follow it. The rest of this document assumes 8.
+
+Counters and indices
+--------------------
+
+The key is descriptor bits 331:0. A query's key is its descriptor's bits as
+they stand. A response's key is formed with source and destination swapped,
+so that it equals the key of its query:
+``{dst_addr, src_addr, dst_port, src_port, dns_id, name_hash}``.
+
+The index of partition p is 13 bits: bank = index[12:10], word =
+index[9:2], group = index[1:0]. With fewer than 8 banks the bank is
+index[12:10] modulo BANKS. Bits 16g+4e+3 down to 16g+4e of a word hold the
+counter of group g in epoch slot e. Counters saturate at 15 on increment and
+at 0 on decrement.
+
+Hash function
+~~~~~~~~~~~~~
+
+The key is first folded to 64 bits, then each partition applies its own
+13 x 64 bit matrix to the fold, with its seed added to the fold first::
+
+    fold     = key[63:0] ^ key[127:64] ^ key[191:128] ^ key[255:192]
+             ^ key[319:256] ^ {52'b0, key[331:320]}
+    index_p[j] = ^( row(p, j) & (fold ^ {SEEDp, SEEDp}) )      j = 0..12
+
+    row(p, j) = {mix(32p + 2j + 1), mix(32p + 2j)}
+    mix(x):  x = x + 32'h9E3779B9
+             x = (x ^ (x >> 16)) * 32'h85EBCA6B
+             x = (x ^ (x >> 13)) * 32'hC2B2AE35
+             x =  x ^ (x >> 16)                  (all arithmetic mod 2^32)
+
+The 52 rows of the four partitions are linearly independent, so two keys
+that share an index in one partition share it in another only by chance
+(probability 2^-13 for each further partition). The fold maps the DNS ID and
+both ports, the fields an off-path sender must guess, to 48 distinct fold
+bits, so no two keys that differ only there fold alike. A seed is a secret
+offset: with it unknown, a sender cannot aim at a given bank or word, but it
+can make its own keys share a bank with each other. The flood rules below
+cover that case.
+
+The whole index is computed from the ingress register in one cycle and
+registered at hash stage 1. Stages 2 and 3 only carry it to the scheduler.
+A descriptor is hashed with the seeds in force in the cycle after it is
+accepted.
+
+Probe pipeline
+--------------
+
+Edges are numbered from the edge at which a descriptor is accepted (edge 0).
+"Registered at n" means loaded at edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - probe step
+   * - 0
+     - r_desc registered at the north edge
+   * - 1
+     - four indices registered (hash stage 1)
+   * - 2, 3
+     - hash stages 2 and 3
+   * - 4
+     - bank slots claimed in all four partitions, commands registered in the
+       spine
+   * - 5
+     - command registered at the partition edge; SRAM inputs driven in cycle 5
+   * - 6
+     - SRAM read (rd_out valid in cycle 6)
+   * - 7
+     - read data merged with pending writes, group selected, snapshot
+       (16 bits) registered in the partition; the word enters the probe word
+       pipeline
+   * - 8
+     - snapshot registered in the spine
+   * - 9
+     - resolve result registered: pass or drop, slot to decrement per
+       partition
+   * - 10
+     - verdict moved south; decrement commands registered in the spine
+   * - 11
+     - verdict beat on the ports (the cycle that begins with edge 11);
+       decrement command registered at the partition edge
+   * - 12
+     - decremented word written into the pending writes
+
+A response accepted at edge n gives its verdict beat in the cycle that begins
+with edge n+11, always. An insert takes edges 0 to 3 the same way, is claimed
+at 4 at the earliest, reads at 6, is merged at 7 and writes its incremented
+word into the pending writes at 8. A sweep read follows the same steps.
+
+Bank model
+----------
+
+Each bank holds one SRAM (256 x 64) and a pending-write buffer of
+PWB_DEPTH = 6 entries, each an 8-bit word address and a 64-bit value. The
+newest value of a word is its pending entry if there is one, and the SRAM's
+word otherwise. Every modification (increment, decrement, clear) is applied
+to the newest value and written into the buffer, joining the entry of the same
+address if there is one and taking a free entry otherwise. The SRAM is written
+only by a drain, which copies one entry (the lowest numbered valid one) into
+the SRAM in a cycle whose SRAM slot has no read, and frees it. An entry that
+is drained and written at the same edge stays valid with the new value.
+
+Up to two writes reach a bank's buffer at one edge: an insert or sweep
+modification (access, at claim + 4) and a decrement (at probe claim + 8). If
+both name one word, the bank applies the access first and the decrement to
+its result, and writes once.
+
+Every register that holds a word with its address (the merge register of an
+access, the five stages of the probe word pipeline) compares that address at
+every edge with the buffer writes of its bank at that edge, and takes the
+written value on a match. All copies of a word therefore stay equal to its
+newest value.
+
+A probe whose command carries the bypass flag does not enable the SRAM. In
+cycle 6 it takes the word from the probe word pipeline (stages 7 to 10),
+where an earlier probe of the same bank and word is still held. The scheduler
+sets the flag exactly when a probe of the same bank and word was claimed in
+the same partition one to four cycles earlier, so the copy is always there.
+
+Snapshot and the resolver's adjustment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot is the probe's group as the word stood in cycle 6: it contains
+every buffer write made at edge 6 or earlier. A decrement of a probe claimed
+k cycles earlier is written at that probe's edge 12, which is this probe's
+edge 12 - k. It is missing from this snapshot for k = 1 to 5.
+
+The resolver therefore keeps the last five resolve results (valid, pass, the
+four indices, the slot decremented in each partition). For a probe it
+computes, for each partition p and slot e::
+
+    adjusted[p][e] = max(0, snapshot[p][e]
+                         - count of k in 1..5 with pass[k] and
+                           index[k][p] == index[p] and slot[k][p] == e)
+
+With current slot c, the live slots are c, c-1 and c-2 (mod 4). Partition p
+matches if some live slot has adjusted count above 0. The probe passes if all
+four partitions match. Each partition then decrements its own oldest live
+nonzero counter, searching c-2, c-1, c in that order, so a query recorded in
+two epochs is used from the older one first.
+
+Inserts and probes that meet on one counter are ordered either way until the
+insert has reached every partition (see Ordering bound).
+
+Scheduler
+---------
+
+rve_sched decides, in the cycle before edge 4 of each slot, the use of every
+bank's SRAM slot in all four partitions. The SRAM edge of a claim at edge c is
+c + 2.
+
+Slot order for one bank:
+
+1. The probe read, unless bypassed. A probe is never refused once accepted.
+2. An overdue access in an r_ready hole (see Flood rules).
+3. An insert: the oldest window entry that needs this partition and this
+   bank, else the fresh insert.
+4. A sweep read of the bank's next word.
+5. Otherwise the slot is free, and the bank drains an entry if it has one.
+
+An access (2 to 4) is granted only if the bank stays safe with it.
+
+Pending-write model
+~~~~~~~~~~~~~~~~~~~
+
+For each bank the scheduler keeps OCC, an upper bound on the valid buffer
+entries, updated at every SRAM edge t as::
+
+    OCC(t) = max(OCC(t-1) - free(t), 0) + writes(t)
+
+where free(t) is 1 if the slot of SRAM edge t had no read, and writes(t)
+counts every buffer write due at t (each counts 1, even when it joins an
+entry). A write may take an entry that a drain frees at the same edge. A join
+keeps the real count lower and a drain of an empty buffer
+changes nothing, so OCC never falls below the real count. The scheduler
+knows writes(t) ahead: accesses land at their claim + 4; decrements of
+claimed probes land at claim + 8 and are counted until the probe resolves as
+a drop.
+
+Safety rule
+~~~~~~~~~~~
+
+A bank is safe when, if no further probe were accepted and no further access
+granted, its occupancy could never exceed the limit. The scheduler checks
+this by stepping OCC forward from now to SRAM edge c + 8, with the worst case
+for what it does not know:
+
+* every probe whose bank is not yet known (the one in the ingress register,
+  and one at the coming edge if r_ready is high there) and the candidate probe
+  take this bank's slot;
+* every claimed probe on this bank passes unless it has resolved as a drop;
+* slots claimed after the candidate are free.
+
+Here c is the claim edge being decided, OCC starts from its value at SRAM
+edge c - 1, and the steps are the SRAM edges c to c + 8. From SRAM edge
+c + 9 on, every slot is free in that worst case and at most one
+decrement lands at an edge, so the occupancy cannot rise there, and the check
+ends at c + 8.
+
+* r_ready for the next edge is high only if every bank of every partition is
+  safe against PROBE_LIMIT = 6 with the candidate probe counted.
+* An access is granted only if its bank is safe against ACCESS_LIMIT = 4 with
+  the access and the candidate probe counted. The margin of two keeps inserts
+  and sweeps from driving a bank to the point where the next probe would be
+  held.
+
+Holding r_ready keeps a safe state safe, because the check assumed exactly
+that. The hold therefore never loses a decrement. In uniform traffic at full
+load it should not fire at all; the workload run measures this.
+
+Insert issue and the retry queue
+--------------------------------
+
+A fresh insert reaches the scheduler at hash stage 3 with its four indices,
+and takes the current epoch slot at that point. In each partition it is issued
+if its bank is free of a probe read in that slot, safe, and not taken by an
+older window entry. An insert still needed by any partition is pushed into
+the retry queue with a 4-bit pending mask and its slot (58 bits).
+
+The queue holds 512 entries in two fakeram_256x64 (even and odd entries) and
+keeps its eight oldest entries in flops as the issue window. Each cycle each
+partition takes the oldest window entry that needs it and whose bank is free
+and safe, or else the fresh insert. An entry leaves the window when its mask
+is clear, and the window is refilled in order from the SRAMs. A push and a
+refill that need the same SRAM in one cycle are served push first, and the
+refill waits one cycle. When the SRAM part is empty and the window has room,
+a push goes straight into the window. q_ready falls while fewer than 16 SRAM
+entries are free.
+
+Increments commute, so this reordering changes no counter. An entry whose
+slot has become the retired slot (possible only after it waited three
+rotations) is dropped without an increment, because its epoch has expired.
+
+Ordering bound
+~~~~~~~~~~~~~~
+
+At full load the queue can hold about 500 entries and drains at about 0.75
+entries a cycle, so an insert can reach its last partition about
+512 / 0.75 + 12, or about 700 cycles, after its query was accepted. A
+response that arrives within INSERT_BOUND = 1,024 cycles of its query may see
+the query recorded in some partitions only, and may drop. A response that
+arrives later than that, with the queue never above its threshold in between,
+finds its query recorded.
+
+Flood rules
+~~~~~~~~~~~
+
+Traffic that reads one bank in every cycle leaves no slot for inserts and the
+sweep there. When a window entry or the sweep has waited 64 cycles for one
+bank, the scheduler holds r_ready low for one cycle (an r_ready hole), and
+the slot that the hole leaves at claim, four edges later, goes to that access
+ahead of every other, as long as the bank is safe against PROBE_LIMIT. Its
+wait count then starts again. A replayed response at line rate needs no hole:
+after its first read, every copy is bypassed and leaves the SRAM slot free.
+
+Epochs and the sweep
+--------------------
+
+There are four epoch slots. With current slot c, slots c, c-1 and c-2 are
+live and slot c+1 is retired: it is being swept or is clean. The epoch
+counter counts cycles after init. When it reaches EPOCH_LEN and the sweep is
+done in all four partitions, rve_epoch rotates at the next edge: c+1 becomes
+current, the old c-2 becomes the retired slot, the counter restarts at 0 and
+the sweep starts. If the sweep is still running, the rotation waits for it.
+
+The scheduler keeps a sweep pointer per bank (0 to 255) and grants sweep
+reads at the lowest priority. A sweep read clears the retired slot in all four
+groups of the word. The sweep is done when every bank of every partition has
+been read once. At full load it takes about 1,100 cycles, so EPOCH_LEN has a
+minimum of 4,096 (smaller written values read back as 4,096). An insert
+claimed before the rotation lands before the sweep can rewrite its word, and
+the sweep's merge takes it in, so the retired slot is always clean when it
+becomes current.
+
+The live mask is applied only in the resolver, and both the resolver and the
+insert slot read the same current-slot register, so a rotation takes effect
+on the same descriptor in all four partitions.
+
+Read-back slot
+--------------
+
+A configuration read accepted at edge n holds r_ready low for acceptance edge
+n+3. That edge has no probe, and its verdict slot, edge n+14, carries the
+read-back beat. q_ready is low from edge n+1 until the beat, so at most one
+read is outstanding.
+
+Reset and init
+--------------
+
+core_rst_n is synchronous and active low. It enters a register at the top,
+and the top's internal reset is stretched to at least four cycles there, so
+that a one-cycle pulse still reaches every partition. The partition's reset
+input is registered again at its entry. While the stretched reset is active,
+and until each partition's busy output shows that its init has started,
+every partition clock gate is forced on. Init then writes zero to every word
+of every bank (256 cycles, banks in parallel) and raises init_done.
+
+Both ready registers are cleared by core_rst_n itself, so no transfer
+completes after the first edge at which the pin is low. They rise only when
+all four partitions report init done after the reset, which is at least 258
+cycles after the pin returns high.
+
+Clocks and gating
+-----------------
+
+core_clk is the only clock: 889 ps in func mode and 10 ns in shift mode. The
+top's tree feeds one clock gate per partition, placed next to that
+partition's clock pin, plus the top's own gated groups and its two SRAMs.
+Each partition gate's enable is computed one cycle ahead from every source of
+a command for that partition (hash stage 3 of either stream, the retry
+window, the sweep, the resolve stage) and from the partition's busy output,
+and is registered next to the gate. Inside the partition each pipeline stage
+and each bank is gated by its own valid bits. Every gate's test enable is
+scan_en.
+
+Scan
+----
+
+Every register is a mux-D scan flop. test_mode holds every SRAM's chip enable
+low. Each partition has four chains and the top four of its own. Top-level
+chain k (0 to 3) is the top's own, and chain 4 + 4p + c is chain c of
+u_slice p, so no chain crosses a level.
