@@ -243,8 +243,10 @@ Where requests meet
 Ports of rve_slice
 ------------------
 
-The partition is driven only by rve_top. Every input is registered at the
-partition edge, and every output comes from a register. Command fields are
+The partition is driven only by rve_top. Every input but scan_en and
+test_mode is registered at the partition edge, and every output comes from a
+register. scan_en and test_mode are static in each mode and go straight to
+the clock gates and SRAM wrappers. Command fields are
 valid at the edge at which the matching valid is high.
 
 .. list-table::

@@ -54,10 +54,11 @@ Partition p holds the counters addressed by hash p.
      - reset entry register, stretch, partition gate forcing
    * - rve_slice
      - partition
-     - command decode, init walker, probe word pipeline, eight banks
+     - command decode, init walker, access merge and modify, decrement,
+       probe word pipeline, eight banks
    * - rve_bank
      - partition, BANKS copies
-     - one SRAM, its pending writes, read merge, modify and drain
+     - one SRAM, its pending writes, write placement, read merge and drain
    * - rve_sram
      - wrapper
      - fakeram_256x64, test_mode gating of the chip enable
