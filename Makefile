@@ -1,0 +1,165 @@
+# Maipu-RVE build
+
+THREADS ?= 4
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VTS ?= LVT RVT SLVT
+
+# Cells kept out of synthesis and repair: flops without a scan twin (DFFHQx4 has only Q), latches, and the
+# smallest cells, which crowd the pins
+DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+SLICE_DIR := $(BUILD_DIR)/rve_slice
+TOP_DIR := $(BUILD_DIR)/rve_top
+
+# Platform files
+corner_libs = $(foreach vt,$(VTS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LIBS_SLOW := $(call corner_libs,SS)
+LIBS_FAST := $(call corner_libs,FF)
+LIBS_TYPICAL := $(call corner_libs,TT)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(subst VT,,$(VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SLICE_VIEWS := $(SLICE_DIR)/views/rve_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/views/rve_slice_$(corner).lib)
+
+export PLATFORM_DIR
+export FLOW_THREADS := $(THREADS)
+export FLOW_DONT_USE := $(DONT_USE_CELLS)
+export FLOW_LEFS := $(LEFS)
+export FLOW_LIBS_SLOW := $(LIBS_SLOW)
+export FLOW_LIBS_FAST := $(LIBS_FAST)
+export FLOW_LIBS_TYPICAL := $(LIBS_TYPICAL)
+
+.PHONY: synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top check-floorplan
+.PHONY: cts-slice check-floorplan-slice check-floorplan-top check-floorplan-faults FORCE
+.DELETE_ON_ERROR:
+
+synth-slice: $(SLICE_DIR)/synth/rve_slice.v
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+place-slice: $(SLICE_DIR)/place.odb
+views-slice: $(SLICE_VIEWS)
+cts-slice: $(SLICE_DIR)/cts.odb
+synth-top: $(TOP_DIR)/synth/rve_top.v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/place.odb
+
+# A stage runs again only when the content of its inputs or settings changes: its stamp holds their digest and is
+# rewritten only when that differs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "$(@D): inputs of $(basename $(@F)) changed"; fi
+endef
+
+SLICE_FLOW := flow/common.tcl flow/scan.tcl flow/rve_slice/setup.tcl
+TOP_FLOW := flow/common.tcl flow/scan.tcl flow/rve_top/setup.tcl
+
+# Partition
+$(SLICE_DIR)/synth.stamp: $(RTL_FILES) constraints/rve_slice.func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(VTS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE) $(DONT_USE_CELLS))
+
+$(SLICE_DIR)/synth/rve_slice.v: $(SLICE_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of rve_slice"
+	@$(call synth_run,rve_slice,constraints/rve_slice.func.sdc,$(@D),$(RTL_FILES),fakeram_256x64,$(LIBS_SLOW),$(LEFS))
+	@$(call synth_summary,$(@D)/synth.log)
+
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth/rve_slice.v constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/floorplan.tcl flow/rve_slice/pdn.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	@echo "floorplan of rve_slice"
+	@NETLIST=$(SLICE_DIR)/synth/rve_slice.v SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  $(call pnr_run,flow/rve_slice/floorplan.tcl,$(SLICE_DIR)/floorplan.log)
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/place.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.stamp
+	@echo "placement of rve_slice"
+	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  $(call pnr_run,flow/rve_slice/place.tcl,$(SLICE_DIR)/place.log)
+	@grep -h "^timing of" $(SLICE_DIR)/place.log
+
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/place.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/cts.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.stamp
+	@echo "clock tree of rve_slice"
+	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  $(call pnr_run,flow/rve_slice/cts.tcl,$(SLICE_DIR)/cts.log)
+	@grep -h "^timing of" $(SLICE_DIR)/cts.log
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/views.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+# Write the partition's views one corner a session, because several loaded corners give every view the slow
+# clock-to-output.
+$(SLICE_VIEWS) &: $(SLICE_DIR)/views.stamp
+	@echo "views of rve_slice"
+	@mkdir -p $(SLICE_DIR)/views
+	@for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	    $(call pnr_run,flow/rve_slice/views.tcl,$(SLICE_DIR)/views/$$corner.log) || exit 1; \
+	done
+
+# Top
+$(TOP_DIR)/synth.stamp: $(RTL_FILES) constraints/rve_top.func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(VTS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/synth/rve_top.v: $(TOP_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of rve_top"
+	@$(call synth_run,rve_top,constraints/rve_top.func.sdc,$(@D),$(RTL_FILES),fakeram_256x64 rve_slice,$(LIBS_SLOW),$(LEFS))
+	@$(call synth_summary,$(@D)/synth.log)
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/rve_top.v $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/floorplan.tcl flow/rve_top/pdn.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	@echo "floorplan of rve_top"
+	@NETLIST=$(TOP_DIR)/synth/rve_top.v SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/rve_top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/place.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
+	@echo "placement of rve_top"
+	@SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/rve_top/place.tcl,$(TOP_DIR)/place.log)
+	@grep -h "^timing of" $(TOP_DIR)/place.log
+
+# Floorplan and scan checks on the placed databases
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE_DIR)/place.odb
+	@export CHECK_BLOCK=rve_slice CHECK_LAYOUT=$<; $(call pnr_report,flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
+
+check-floorplan-top: $(TOP_DIR)/place.odb
+	@export CHECK_BLOCK=rve_top CHECK_LAYOUT=$< SLICE_VIEWS_DIR=$(SLICE_DIR)/views; \
+	  $(call pnr_report,flow/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
+
+# Each fault must make the check fail
+SLICE_FAULTS := macro_orient pin_edge chain_break routing_layer
+TOP_FAULTS := keepout_cell north_layer macro_orient chain_break
+
+define fault_loop
+passed=0; failed=0; mkdir -p $(2)/faults; \
+for fault in $(3); do \
+  echo "fault $$fault in $(1)"; \
+  export FAULT=$$fault FAULT_LAYOUT=$(2)/place.odb FAULT_OUT=$(2)/faults/$$fault.odb; \
+  $(call pnr_run,tests/cases/floorplan_faults.tcl,$(2)/faults/$$fault.log) || exit 1; \
+  export CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2)/faults/$$fault.odb; \
+  $(call pnr_report,flow/check_floorplan.tcl,$(2)/faults/$$fault.check.log) | grep '^FAIL'; \
+  if [ $${PIPESTATUS[0]} -ne 0 ] && grep -q '^FAIL' $(2)/faults/$$fault.check.log; then \
+    echo "caught $$fault"; passed=$$((passed + 1)); else echo "missed $$fault"; failed=$$((failed + 1)); fi; \
+done; echo "faults: $$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+check-floorplan-faults: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
+	@$(call fault_loop,rve_slice,$(SLICE_DIR),$(SLICE_FAULTS))
+	@export SLICE_VIEWS_DIR=$(SLICE_DIR)/views; $(call fault_loop,rve_top,$(TOP_DIR),$(TOP_FAULTS))

@@ -1,0 +1,50 @@
+# rve_top functional mode
+
+# Clock
+create_clock -name core_clk -period 889 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Mode
+# Hold scan_en and test_mode low, which is functional operation; the shift mode has its own file.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Give the SRAM 10 % each way, because its view is typical only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Design rules
+set_max_transition 150 [current_design]
+set_max_fanout 32 [current_design]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Descriptor streams
+set descriptors [get_ports {q_valid q_desc[*] r_valid r_desc[*]}]
+set_input_delay {*}$outside -max 355 $descriptors
+set_input_delay {*}$outside -min 0 $descriptors
+set_output_delay {*}$outside -max 445 [get_ports {q_ready r_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {q_ready r_ready}]
+
+# Verdict stream
+set verdicts [get_ports {v_valid v_readback v_tag[*] v_pass}]
+set_output_delay {*}$outside -max 445 $verdicts
+set_output_delay {*}$outside -min 0 $verdicts
+
+# Reset and test ports
+set controls [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 355 $controls
+set_input_delay {*}$outside -min 0 $controls
+set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,87 @@
+# rve_slice floorplan
+
+source flow/rve_slice/setup.tcl
+rve_read_libraries slow
+read_verilog $::env(NETLIST)
+link_design $design
+rve_read_constraints $::env(SDC)
+
+# Swap flops for scan flops first, so that the outline counts their area
+scan_swap_flops scan_en
+scan_enable_clock_gates scan_en
+
+# Size the outline from cell and SRAM area at the planned utilization and aspect (width over height)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set row_height 0.270
+set site_width 0.054
+set core_width [expr {sqrt($area / $utilization * $aspect)}]
+set rows [expr {int(round($core_width / $aspect / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $site
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+align_tracks
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+puts "floorplan: cells and SRAMs [format %.0f $area] um2, core [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um"
+
+# Place the SRAMs in four columns of two, pin edges facing across two bank channels
+# The macro's pins lie on its west edge, so columns 0 and 2 are mirrored (MY) to face columns 1 and 3.
+# From the west: column 0, channel, column 1, column 2 back to back with it, channel, column 3, then
+# the command and snapshot logic along the east edge, where the pins are.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams [$inst getName]
+    }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 8} {
+    error "floorplan: expected 8 SRAMs, found [llength $srams]"
+}
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set spare [expr {$core_x1 - $core_x0 - 4 * $sram_width}]
+set channel [expr {$channel_share * $spare}]
+set column_x [list $core_x0 \
+    [expr {$core_x0 + $sram_width + $channel}] \
+    [expr {$core_x0 + 2 * $sram_width + $channel}] \
+    [expr {$core_x0 + 3 * $sram_width + 2 * $channel}]]
+set stack_y0 [expr {($core_y0 + $core_y1) / 2 - $sram_height}]
+for {set index 0} {$index < 8} {incr index} {
+    set column [expr {$index / 2}]
+    set y [expr {$stack_y0 + ($index % 2) * $sram_height}]
+    place_macro -macro_name [lindex $srams $index] -location [list [lindex $column_x $column] $y] \
+        -orientation [lindex $column_orients $column]
+}
+foreach name $srams {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Cut rows around the SRAMs and place taps
+set halo 2.0
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo \
+    -row_min_width 14
+
+# Put every pin on the middle of the east edge, which faces the spine
+set height [expr {$core_y1 + $margin}]
+set pin_region "right:[expr {0.15 * $height}]-[expr {0.85 * $height}]"
+set_io_pin_constraint -direction input -region $pin_region
+set_io_pin_constraint -direction output -region $pin_region
+place_pins -hor_layers $pin_layer -ver_layers M5
+
+# Route signals on M2 to M6 only
+set_routing_layers -signal M2-$routing_top -clock M2-$routing_top
+
+source flow/rve_slice/pdn.tcl
+
+rve_save_stage floorplan

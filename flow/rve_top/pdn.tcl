@@ -1,0 +1,42 @@
+# rve_top power grid
+
+# Connect supply pins, the partitions' too
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails in the spine, straps on M5 to M7, and a mesh on M8 and M9 for the bumps
+# M6 to M7 vias get a cut pitch of 0.078 and M8 to M9 vias one of 0.114, because the default arrays break the
+# deck's cut spacing there.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join each partition's M6 supply pins to the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition] -halo 0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Join the retry SRAMs' M4 supply pins to the M5 straps
+set sram_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $partition} {
+        lappend sram_cells [$master getName]
+    }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] -halo 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
