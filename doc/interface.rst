@@ -277,12 +277,16 @@ valid at the edge at which the matching valid is high.
      - 1, 1, 13
      - probe read of a group; bypass: take the word from the probe word
        pipeline
-   * - cmd_access_valid, cmd_access_sweep, cmd_access_index,
-       cmd_access_slot
+   * - cmd_access_valid, cmd_access_index, cmd_access_slot
      - in
-     - 1, 1, 13, 2
-     - insert (increment slot of the group) or sweep (clear slot in all four
-       groups; the group bits are ignored)
+     - 1, 13, 2
+     - insert: increment the slot of the group
+   * - cmd_sweep_valid, cmd_sweep_slot
+     - in
+     - 8, 2
+     - sweep read in each bank whose bit is set (bits of banks beyond BANKS
+       are ignored): clear the slot in all four groups of the word at the
+       bank's sweep pointer, then advance the pointer
    * - cmd_dec_valid, cmd_dec_slot
      - in
      - 1, 2

@@ -54,11 +54,12 @@ Partition p holds the counters addressed by hash p.
      - reset entry register, stretch, partition gate forcing
    * - rve_slice
      - partition
-     - command decode, init walker, access merge and modify, decrement,
-       probe word pipeline, eight banks
+     - command decode, init walker, sweep word pointers, insert merge and
+       increment, decrement, probe word pipeline, eight banks
    * - rve_bank
      - partition, BANKS copies
-     - one SRAM, its pending writes, write placement, read merge and drain
+     - one SRAM, its pending writes, write placement, read merge, sweep
+       clear and drain
    * - rve_sram
      - wrapper
      - fakeram_256x64, test_mode gating of the chip enable
@@ -227,7 +228,9 @@ Slot order for one bank:
 2. An overdue access in an r_ready hole (see Flood rules).
 3. An insert: the oldest window entry that needs this partition and this
    bank, else the fresh insert.
-4. A sweep read of the bank's next word.
+4. A sweep read of the bank's next word. Unlike inserts, which reach a
+   partition one a cycle, sweep reads can be granted in every bank of a
+   partition in the same slot.
 5. Otherwise the slot is free, and the bank drains an entry if it has one.
 
 An access (2 to 4) is granted only if the bank stays safe with it.
@@ -335,8 +338,11 @@ done in all four partitions, rve_epoch rotates at the next edge: c+1 becomes
 current, the old c-2 becomes the retired slot, the counter restarts at 0 and
 the sweep starts. If the sweep is still running, the rotation waits for it.
 
-The scheduler keeps a sweep pointer per bank (0 to 255) and grants sweep
-reads at the lowest priority. A sweep read clears the retired slot in all four
+Each bank of each partition has a sweep word pointer (0 to 255), kept both
+in the partition, which takes the word address from it, and in the
+scheduler, which counts the sweep reads. The scheduler grants sweep reads at
+the lowest priority, in any number of banks at once. Every grant advances the
+pointer, and 256 grants bring it back to 0, so each sweep starts at word 0. A sweep read clears the retired slot in all four
 groups of the word. The sweep is done when every bank of every partition has
 been read once. At full load it takes about 1,100 cycles, so EPOCH_LEN has a
 minimum of 4,096 (smaller written values read back as 4,096). An insert
