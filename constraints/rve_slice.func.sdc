@@ -35,7 +35,7 @@ set outside [at_mean_arrival core_clk]
 
 # Command interface
 # A command leaves a spine register and crosses the channel to this pin, which is the top's register-to-port share (889 - 445 = 444 ps). That leaves 420 ps for the edge register here.
-set commands [get_ports {cmd_probe_* cmd_access_* cmd_dec_*}]
+set commands [get_ports {cmd_probe_* cmd_access_* cmd_sweep_* cmd_dec_*}]
 set_input_delay {*}$outside -max 444 $commands
 set_input_delay {*}$outside -min 0 $commands
 

@@ -40,9 +40,10 @@ module rve_sched #(
     output reg [3:0] cmd_probe_bypass,
     output reg [51:0] cmd_probe_index,
     output reg [3:0] cmd_access_valid,
-    output reg [3:0] cmd_access_sweep,
     output reg [51:0] cmd_access_index,
     output reg [7:0] cmd_access_slot,
+    output reg [31:0] cmd_sweep_valid,
+    output reg [1:0] cmd_sweep_slot,
     output reg [3:0] cmd_dec_valid,
     output reg [7:0] cmd_dec_slot
 );
@@ -139,6 +140,27 @@ module rve_sched #(
         end
     endfunction
 
+    // Binary count of a thermometer value
+    function [2:0] count_of;
+        input [6:0] level;
+        begin
+            count_of[2] = level[3];
+            count_of[1] = (level[1] & ~level[3]) | level[5];
+            count_of[0] = (level[0] & ~level[1]) | (level[2] & ~level[3]) | (level[4] & ~level[5]) | level[6];
+        end
+    endfunction
+
+    // Thermometer value of a binary count
+    function [6:0] level_from;
+        input [2:0] count;
+        integer v;
+        begin
+            for (v = 1; v <= 7; v = v + 1) begin
+                level_from[v-1] = ({29'd0, count} >= v);
+            end
+        end
+    endfunction
+
     // Pipeline state, bank one-hot per partition and stage
     reg [NB-1:0] s3_hot;
     reg [NB-1:0] s3_read;
@@ -146,30 +168,36 @@ module rve_sched #(
     reg [7*NB-1:0] probe_line;
     reg [31:0] probe_words[0:2];
     reg [3*NB-1:0] access_line;
-    reg [NB-1:0] read_line;
-    reg [7*NB-1:0] occupancy;
+    reg [3*NB-1:0] occ_free;
+    reg [3*NB-1:0] occ_taken;
+    reg [NB-1:0] over_access;
+    reg [NB-1:0] over_probe;
+    reg [NB-1:0] walk_taken;
     reg [NB-1:0] safe_access;
-    reg [NB-1:0] safe_access_after;
     reg [NB-1:0] safe_flood;
-    reg [NB-1:0] safe_flood_after;
     reg [7*NB-1:0] wait_count;
     reg [8*NB-1:0] sweep_pointer;
     reg [NB-1:0] swept;
+    reg [NB-1:0] sweep_at_last;
+    reg [NB-1:0] sweep_turn;
     reg [4:0] hole_line;
-    reg [1:0] sweep_phase;
     reg active_last;
 
     wire drop = res_valid & ~res_pass;
-    wire sweep_turn = (sweep_phase == 2'd0);
 
     wire [NB-1:0] s1_hot;
     wire [NB-1:0] s2_hot;
     wire [NB-1:0] s2_read;
     wire [3:0] s2_bypass;
-    wire [7*NB-1:0] occupancy_next;
+    wire [3*NB-1:0] occ_free_next;
+    wire [3*NB-1:0] occ_taken_next;
+    wire [NB-1:0] over_access_next;
+    wire [NB-1:0] over_probe_next;
     wire [7*NB-1:0] wait_next;
     wire [8*NB-1:0] pointer_next;
     wire [NB-1:0] swept_next;
+    wire [NB-1:0] last_read;
+    wire [NB-1:0] at_last_next;
     wire [NB-1:0] bank_ok;
     wire [NB-1:0] access_ok;
     wire [NB-1:0] access_ok_after;
@@ -178,11 +206,11 @@ module rve_sched #(
     wire [NB-1:0] requested;
     wire [NB-1:0] granted;
     wire [NB-1:0] sweep_granted;
+    wire [NB-1:0] turn_next;
     wire [3:0] access_possible;
     wire [3:0] grant_any;
     wire [51:0] access_index;
     wire [7:0] access_slot;
-    wire [3:0] access_sweep;
 
     // Known probe banks and the bypass of the probe two stages ahead
     genvar p;
@@ -210,6 +238,8 @@ module rve_sched #(
     endgenerate
 
     // Occupancy walk of every bank
+    // The occupancy at the coming SRAM edge was registered a cycle ago for both outcomes of the
+    // access claim then being decided, so the walk starts from a select of registers.
     generate
         for (p = 0; p < NB; p = p + 1) begin : walk
             wire p1 = probe_line[p];
@@ -218,13 +248,9 @@ module rve_sched #(
             wire p4 = probe_line[3*NB + p];
             wire p5 = probe_line[4*NB + p];
             wire p6 = probe_line[5*NB + p] & ~drop;
-            wire p7 = probe_line[6*NB + p];
             wire a1 = access_line[p];
             wire a2 = access_line[NB + p];
-            wire a3 = access_line[2*NB + p];
-            wire [6:0] start = occupancy[7*p +: 7];
 
-            wire [1:0] w2 = {1'b0, a3} + {1'b0, p7};
             wire [1:0] w3 = {1'b0, a2} + {1'b0, p6};
             wire [1:0] w4 = {1'b0, a1} + {1'b0, p5};
             wire [1:0] w5 = {1'b0, p4};
@@ -232,21 +258,25 @@ module rve_sched #(
             wire [1:0] w6_access = {p3, ~p3};
 
             // Forward from the occupancy at the coming SRAM edge
-            wire [6:0] y2 = occ_step(start, ~read_line[p], w2);
+            wire [6:0] y2 = walk_taken[p] ? level_from(occ_taken[3*p +: 3]) : level_from(occ_free[3*p +: 3]);
             wire [6:0] y3 = occ_step(y2, ~s3_read[p], w3);
             wire [6:0] y3_after = occ_step(y2, 1'b0, w3);
             wire [6:0] y4 = occ_step(y3, 1'b0, w4);
             wire [6:0] y4_after = occ_step(y3_after, 1'b0, w4);
 
             // Probe hold: back from the candidate probe's slot
-            wire [6:0] d8 = {6'd0, p1};
-            wire [6:0] d7 = demand_step(d8, {1'b0, p2}, ~r_open);
-            wire [6:0] d6 = demand_step(d7, {1'b0, p3}, ~prb_valid);
+            // The probes of unknown bank are taken to read this bank whether or not they were
+            // accepted, which is stricter than the rule by at most two slots and keeps r_open
+            // and prb_valid out of the walk. The access rule's margin covers those two slots.
+            wire [6:0] d6 = {4'd0, p1 & p2 & p3, (p1 & p2) | (p1 & p3) | (p2 & p3), p1 | p2 | p3};
             wire [6:0] d5 = demand_step(d6, w5, ~s1_hot[p]);
             wire [6:0] d4 = demand_step(d5, w4, ~s2_hot[p]);
 
-            assign occupancy_next[7*p +: 7] = y2;
-            assign bank_ok[p] = ~start[PROBE_LIMIT] & ~y2[PROBE_LIMIT] & ~exceeds(y3, d4, PROBE_LIMIT);
+            assign occ_free_next[3*p +: 3] = count_of(y3);
+            assign occ_taken_next[3*p +: 3] = count_of(y3_after);
+            assign over_access_next[p] = y2[ACCESS_LIMIT];
+            assign over_probe_next[p] = y2[PROBE_LIMIT];
+            assign bank_ok[p] = ~over_probe[p] & ~y2[PROBE_LIMIT] & ~exceeds(y3, d4, PROBE_LIMIT);
 
             // Access of the next claim: back from the slot of its candidate probe
             // This check runs one cycle before the claim to keep it off the grant path.
@@ -258,134 +288,120 @@ module rve_sched #(
             wire [6:0] e7 = demand_step(e8, {1'b0, p2}, ~r_open);
             wire [6:0] e6 = demand_step(e7, w6_access, ~prb_valid);
             wire [6:0] e5 = demand_step(e6, w5_access, ~s1_hot[p]);
-            wire [6:0] e5_after = demand_step(e6, {1'b0, 1'b1} + {1'b0, p4}, ~s1_hot[p]);
 
-            wire ahead_4 = start[ACCESS_LIMIT] | y2[ACCESS_LIMIT] | exceeds(level_of(w6_access), e7, ACCESS_LIMIT);
-            wire ahead_6 = start[PROBE_LIMIT] | y2[PROBE_LIMIT] | exceeds(level_of(w6_access), e7, PROBE_LIMIT);
+            wire ahead_4 = over_access[p] | y2[ACCESS_LIMIT] | exceeds(level_of(w6_access), e7, ACCESS_LIMIT);
+            wire ahead_6 = over_probe[p] | y2[PROBE_LIMIT] | exceeds(level_of(w6_access), e7, PROBE_LIMIT);
 
             assign access_ok[p] = ~(ahead_4 | y3[ACCESS_LIMIT] | exceeds(level_of(w5_access), e6, ACCESS_LIMIT) | exceeds(y4, e5, ACCESS_LIMIT));
             assign flood_ok[p] = ~(ahead_6 | y3[PROBE_LIMIT] | exceeds(level_of(w5_access), e6, PROBE_LIMIT) | exceeds(y4, e5, PROBE_LIMIT));
-            assign access_ok_after[p] = ~(ahead_4 | y3_after[ACCESS_LIMIT] | exceeds(level_of({1'b0, 1'b1} + {1'b0, p4}), e6, ACCESS_LIMIT) | exceeds(y4_after, e5_after, ACCESS_LIMIT));
-            assign flood_ok_after[p] = ~(ahead_6 | y3_after[PROBE_LIMIT] | exceeds(level_of({1'b0, 1'b1} + {1'b0, p4}), e6, PROBE_LIMIT) | exceeds(y4_after, e5_after, PROBE_LIMIT));
+            assign access_ok_after[p] = ~(ahead_4 | y3_after[ACCESS_LIMIT] | exceeds(level_of(w5_access), e6, ACCESS_LIMIT) | exceeds(y4_after, e5, ACCESS_LIMIT));
+            assign flood_ok_after[p] = ~(ahead_6 | y3_after[PROBE_LIMIT] | exceeds(level_of(w5_access), e6, PROBE_LIMIT) | exceeds(y4_after, e5, PROBE_LIMIT));
         end
     endgenerate
 
-    // Access grant of each partition
+    // Access grants of each partition: one insert, and sweep reads in any number of banks
     generate
         for (p = 0; p < 4; p = p + 1) begin : issue
             wire [BANKS-1:0] probe_read = s3_read[BANKS*p +: BANKS];
-            wire [BANKS-1:0] previous = access_line[BANKS*p +: BANKS];
-            wire [BANKS-1:0] pending_sweep = {BANKS{sweep_active}} & ~swept[BANKS*p +: BANKS];
+            wire [BANKS-1:0] pending_sweep = {BANKS{sweep_active}} & ~swept[BANKS*p +: BANKS] & ~last_read[BANKS*p +: BANKS];
             wire [BANKS-1:0] overdue;
+            wire [BANKS-1:0] safe;
+            wire [BANKS-1:0] safe_overdue;
+            wire [BANKS-1:0] reserved;
             wire [BANKS-1:0] eligible;
             wire [BANKS-1:0] flood_eligible;
-            wire [BANKS-1:0] choice;
             wire [BANKS-1:0] fresh_hot = bank_hot(ins_s3_index[13*p + 10 +: 3]);
             wire [BANKS-1:0] want;
-            wire [7:0] window_ok;
-            wire [7:0] window_first;
-            wire [BANKS-1:0] window_bank;
+            wire [BANKS-1:0] insert_bank;
             wire [BANKS-1:0] sweep_ok;
-            wire [BANKS-1:0] sweep_first;
-            wire [12:0] window_index;
-            wire [1:0] window_slot;
-            wire [12:0] sweep_index;
 
             for (b = 0; b < BANKS; b = b + 1) begin : bank
                 assign overdue[b] = wait_count[7*(BANKS*p + b) + 6];
-                assign eligible[b] = ~probe_read[b] & (previous[b] ? safe_access_after[BANKS*p + b] : safe_access[BANKS*p + b]);
-                assign flood_eligible[b] = overdue[b] & ~probe_read[b] & (previous[b] ? safe_flood_after[BANKS*p + b] : safe_flood[BANKS*p + b]);
+                assign safe[b] = safe_access[BANKS*p + b];
+                assign safe_overdue[b] = safe_flood[BANKS*p + b];
             end
 
-            // An overdue bank that is free takes the partition's access ahead of the others
-            assign choice = (|flood_eligible) ? flood_eligible : eligible;
+            // An overdue bank alternates its free slots between the sweep and the inserts
+            assign reserved = overdue & pending_sweep & sweep_turn[BANKS*p +: BANKS];
+            assign eligible = ~probe_read & safe & ~reserved;
+            assign flood_eligible = overdue & ~probe_read & safe_overdue & ~reserved;
 
-            // Give the sweep one cycle in four ahead of the inserts
-            // A partition takes one access a cycle, so at full insert load the sweep
-            // would otherwise never finish and the epochs would stop.
-            wire sweep_lead = sweep_turn & (|(pending_sweep & choice));
-
-            // Oldest window entry on an eligible bank
-            wire [BANKS-1:0] entry_hot[0:7];
-            wire [BANKS-1:0] entry_want[0:7];
+            // Candidates on free banks, and on overdue banks, which go first
+            wire [8:0] plain_ok;
+            wire [8:0] flood_ok_any;
+            wire [8:0] plain_first;
+            wire [8:0] flood_first;
+            wire [8:0] first;
+            wire [BANKS-1:0] entry_hot[0:8];
             for (e = 0; e < 8; e = e + 1) begin : entry
                 assign entry_hot[e] = bank_hot(win_index[52*e + 13*p + 10 +: 3]);
-                assign entry_want[e] = entry_hot[e] & {BANKS{win_need[4*e + p]}};
-                assign window_ok[e] = |(entry_hot[e] & choice) & win_need[4*e + p] & ~sweep_lead;
-                if (e == 0) begin : oldest
-                    assign window_first[e] = window_ok[e];
-                end else begin : younger
-                    assign window_first[e] = window_ok[e] & ~(|window_ok[e-1:0]);
-                end
-                assign win_grant[8*p + e] = window_first[e];
+                assign plain_ok[e] = (|(entry_hot[e] & eligible)) & win_need[4*e + p];
+                assign flood_ok_any[e] = (|(entry_hot[e] & flood_eligible)) & win_need[4*e + p];
             end
+            assign entry_hot[8] = fresh_hot;
+            assign plain_ok[8] = (|(fresh_hot & eligible)) & ins_s3_valid;
+            assign flood_ok_any[8] = (|(fresh_hot & flood_eligible)) & ins_s3_valid;
 
+            assign plain_first[0] = plain_ok[0];
+            assign flood_first[0] = flood_ok_any[0];
+            for (e = 1; e < 9; e = e + 1) begin : oldest
+                assign plain_first[e] = plain_ok[e] & ~(|plain_ok[e-1:0]);
+                assign flood_first[e] = flood_ok_any[e] & ~(|flood_ok_any[e-1:0]);
+            end
+            assign first = (|flood_ok_any) ? flood_first : plain_first;
+
+            for (e = 0; e < 8; e = e + 1) begin : window_grant
+                assign win_grant[8*p + e] = first[e];
+            end
+            assign fresh_grant[p] = first[8];
+
+            // Banks wanted by window entries, for the wait counts
+            wire [BANKS-1:0] entry_want[0:7];
+            for (e = 0; e < 8; e = e + 1) begin : wanted
+                assign entry_want[e] = entry_hot[e] & {BANKS{win_need[4*e + p]}};
+            end
             assign want = entry_want[0] | entry_want[1] | entry_want[2] | entry_want[3] | entry_want[4] | entry_want[5] | entry_want[6] | entry_want[7];
             assign requested[BANKS*p +: BANKS] = want | pending_sweep;
 
-            // Fresh insert, then the sweep
-            wire window_any = |window_ok;
-            wire fresh_ok = ins_s3_valid & (|(fresh_hot & choice)) & ~window_any & ~sweep_lead;
-
-            assign sweep_ok = pending_sweep & choice & {BANKS{~window_any & ~fresh_ok}};
-            for (b = 0; b < BANKS; b = b + 1) begin : sweep_pick
-                if (b == 0) begin : lowest
-                    assign sweep_first[b] = sweep_ok[b];
-                end else begin : higher
-                    assign sweep_first[b] = sweep_ok[b] & ~(|sweep_ok[b-1:0]);
-                end
+            // Granted insert bank
+            wire [BANKS-1:0] bank_from[0:8];
+            for (e = 0; e < 9; e = e + 1) begin : bank_select
+                assign bank_from[e] = entry_hot[e] & {BANKS{first[e]}};
             end
+            assign insert_bank = bank_from[0] | bank_from[1] | bank_from[2] | bank_from[3] | bank_from[4] | bank_from[5] | bank_from[6] | bank_from[7] | bank_from[8];
 
-            assign fresh_grant[p] = fresh_ok;
-            assign sweep_granted[BANKS*p +: BANKS] = sweep_first;
-            assign grant_any[p] = window_any | fresh_ok | (|sweep_ok);
-            assign access_possible[p] = (|{win_need[28+p], win_need[24+p], win_need[20+p], win_need[16+p], win_need[12+p], win_need[8+p], win_need[4+p], win_need[p]}) | ins_s3_valid | (|pending_sweep);
+            // Sweep reads on every other free and safe bank, overdue ones against the probe limit
+            assign sweep_ok = pending_sweep & ~probe_read & ((overdue & safe_overdue) | (~overdue & safe));
+            assign sweep_granted[BANKS*p +: BANKS] = sweep_ok & ~insert_bank;
+            assign granted[BANKS*p +: BANKS] = insert_bank | (sweep_ok & ~insert_bank);
+            assign turn_next[BANKS*p +: BANKS] = sweep_turn[BANKS*p +: BANKS] ^ (overdue & ~probe_read);
 
-            // Granted bank
-            wire [BANKS-1:0] bank_from[0:7];
-            for (e = 0; e < 8; e = e + 1) begin : bank_select
-                assign bank_from[e] = entry_hot[e] & {BANKS{window_first[e]}};
-            end
-            assign window_bank = bank_from[0] | bank_from[1] | bank_from[2] | bank_from[3] | bank_from[4] | bank_from[5] | bank_from[6] | bank_from[7];
-            assign granted[BANKS*p +: BANKS] = window_bank | (fresh_hot & {BANKS{fresh_ok}}) | sweep_first;
+            assign grant_any[p] = |first;
+            assign access_possible[p] = (|{win_need[28+p], win_need[24+p], win_need[20+p], win_need[16+p], win_need[12+p], win_need[8+p], win_need[4+p], win_need[p]}) | ins_s3_valid;
 
             // Command fields
             wire [12:0] index_from[0:7];
             wire [1:0] slot_from[0:7];
             for (e = 0; e < 8; e = e + 1) begin : field_select
-                assign index_from[e] = win_index[52*e + 13*p +: 13] & {13{window_first[e]}};
-                assign slot_from[e] = win_slot[2*e +: 2] & {2{window_first[e]}};
+                assign index_from[e] = win_index[52*e + 13*p +: 13] & {13{first[e]}};
+                assign slot_from[e] = win_slot[2*e +: 2] & {2{first[e]}};
             end
-            assign window_index = index_from[0] | index_from[1] | index_from[2] | index_from[3] | index_from[4] | index_from[5] | index_from[6] | index_from[7];
-            assign window_slot = slot_from[0] | slot_from[1] | slot_from[2] | slot_from[3] | slot_from[4] | slot_from[5] | slot_from[6] | slot_from[7];
+            assign access_index[13*p +: 13] = index_from[0] | index_from[1] | index_from[2] | index_from[3] | index_from[4] | index_from[5] | index_from[6] | index_from[7]
+                                            | (ins_s3_index[13*p +: 13] & {13{first[8]}});
+            assign access_slot[2*p +: 2] = slot_from[0] | slot_from[1] | slot_from[2] | slot_from[3] | slot_from[4] | slot_from[5] | slot_from[6] | slot_from[7]
+                                         | (current_slot & {2{first[8]}});
+        end
+    endgenerate
 
-            wire [7:0] word_from[0:BANKS-1];
-            wire [2:0] number_from[0:BANKS-1];
-            wire [7:0] sweep_word;
-            wire [2:0] sweep_bank;
-            for (b = 0; b < BANKS; b = b + 1) begin : word_select
-                localparam [2:0] NUMBER = b;
-                assign word_from[b] = sweep_pointer[8*(BANKS*p + b) +: 8] & {8{sweep_first[b]}};
-                assign number_from[b] = NUMBER & {3{sweep_first[b]}};
+    // Sweep command bits, eight a partition
+    wire [31:0] sweep_valid_next;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : sweep_bits
+            if (BANKS < 8) begin : narrow
+                assign sweep_valid_next[8*p +: 8] = {{(8-BANKS){1'b0}}, sweep_granted[BANKS*p +: BANKS]};
+            end else begin : full
+                assign sweep_valid_next[8*p +: 8] = sweep_granted[BANKS*p +: BANKS];
             end
-            reg [7:0] word_any;
-            reg [2:0] number_any;
-            integer k;
-            always @(*) begin
-                word_any = 8'd0;
-                number_any = 3'd0;
-                for (k = 0; k < BANKS; k = k + 1) begin
-                    word_any = word_any | word_from[k];
-                    number_any = number_any | number_from[k];
-                end
-            end
-            assign sweep_word = word_any;
-            assign sweep_bank = number_any;
-            assign sweep_index = {sweep_bank, sweep_word, 2'b00};
-
-            assign access_index[13*p +: 13] = window_index | (ins_s3_index[13*p +: 13] & {13{fresh_ok}}) | sweep_index;
-            assign access_slot[2*p +: 2] = window_slot | (current_slot & {2{fresh_ok}}) | (retired_slot & {2{|sweep_ok}});
-            assign access_sweep[p] = |sweep_ok;
         end
     endgenerate
 
@@ -405,10 +421,11 @@ module rve_sched #(
     assign sweep_done = &swept;
 
     // Clock gates
-    wire active = prb_valid | prb_s1_valid | prb_s2_valid | (|s3_hot) | (|probe_line) | (|access_line) | (|occupancy);
+    wire occupied = (|occ_free) | (|occ_taken) | (|over_access);
+    wire active = prb_valid | prb_s1_valid | prb_s2_valid | (|s3_hot) | (|probe_line) | (|access_line) | occupied;
     wire claim_enable = prb_s2_valid | (|s3_hot) | (|probe_line);
-    wire access_enable = (|access_possible) | (|s3_read) | (|access_line) | (|read_line);
-    wire occupancy_enable = (|occupancy) | (|access_line[2*NB +: NB]) | (|probe_line[6*NB +: NB]);
+    wire access_enable = (|access_possible) | sweep_active | (|access_line);
+    wire occupancy_enable = occupied | (|access_line[NB +: NB]) | (|probe_line[5*NB +: NB]);
     wire wait_enable = (|s3_read) | (|wait_count);
 
     wire claim_clk;
@@ -419,6 +436,7 @@ module rve_sched #(
     wire sweep_clk;
     wire probe_cmd_clk;
     wire access_cmd_clk;
+    wire sweep_cmd_clk;
     wire dec_cmd_clk;
 
     rve_icg u_claim_gate (
@@ -444,7 +462,7 @@ module rve_sched #(
 
     rve_icg u_safe_gate (
         .clk(core_clk),
-        .en(rst | active | active_last),
+        .en(rst | active | active_last | sweep_active | (|access_possible)),
         .test_en(scan_en),
         .gclk(safe_clk)
     );
@@ -475,6 +493,13 @@ module rve_sched #(
         .en(|access_possible),
         .test_en(scan_en),
         .gclk(access_cmd_clk)
+    );
+
+    rve_icg u_sweep_cmd_gate (
+        .clk(core_clk),
+        .en(sweep_active),
+        .test_en(scan_en),
+        .gclk(sweep_cmd_clk)
     );
 
     rve_icg u_dec_cmd_gate (
@@ -509,38 +534,47 @@ module rve_sched #(
         probe_words[2] <= probe_words[1];
     end
 
-    // Access claims and used slots
+    // Access claims
     always @(posedge access_clk) begin
         if (rst) begin
             access_line <= {(3*NB){1'b0}};
-            read_line <= {NB{1'b0}};
         end else begin
             access_line <= {access_line[2*NB-1:0], granted};
-            read_line <= s3_read | granted;
         end
     end
 
-    // Occupancy at the coming SRAM edge
+    // Copy of the newest claims that only selects the occupancy, to keep its load light
+    always @(posedge access_clk) begin
+        if (rst) begin
+            walk_taken <= {NB{1'b0}};
+        end else begin
+            walk_taken <= granted;
+        end
+    end
+
+    // Occupancy one SRAM edge past the coming one, with and without an access in this claim
     always @(posedge occupancy_clk) begin
         if (rst) begin
-            occupancy <= {(7*NB){1'b0}};
+            occ_free <= {(3*NB){1'b0}};
+            occ_taken <= {(3*NB){1'b0}};
+            over_access <= {NB{1'b0}};
+            over_probe <= {NB{1'b0}};
         end else begin
-            occupancy <= occupancy_next;
+            occ_free <= occ_free_next;
+            occ_taken <= occ_taken_next;
+            over_access <= over_access_next;
+            over_probe <= over_probe_next;
         end
     end
 
-    // Access checks for the next claim
+    // Access checks for the next claim, chosen by whether this claim takes the bank
     always @(posedge safe_clk) begin
         if (rst) begin
             safe_access <= {NB{1'b1}};
-            safe_access_after <= {NB{1'b1}};
             safe_flood <= {NB{1'b1}};
-            safe_flood_after <= {NB{1'b1}};
         end else begin
-            safe_access <= access_ok;
-            safe_access_after <= access_ok_after;
-            safe_flood <= flood_ok;
-            safe_flood_after <= flood_ok_after;
+            safe_access <= (granted & access_ok_after) | (~granted & access_ok);
+            safe_flood <= (granted & flood_ok_after) | (~granted & flood_ok);
         end
     end
 
@@ -559,45 +593,46 @@ module rve_sched #(
         for (p = 0; p < NB; p = p + 1) begin : waiting
             wire [6:0] count = wait_count[7*p +: 7];
             wire blocked = requested[p] & s3_read[p];
-            assign wait_next[7*p +: 7] = ~blocked ? 7'd0 : (count == WAIT_LIMIT) ? count : count + 7'd1;
+            // Saturate by adding nothing at the limit, so that no hold term joins the reset in a gate enable
+            assign wait_next[7*p +: 7] = blocked ? count + {6'd0, count != WAIT_LIMIT} : 7'd0;
         end
     endgenerate
 
     always @(posedge wait_clk) begin
         if (rst) begin
             wait_count <= {(7*NB){1'b0}};
+            sweep_turn <= {NB{1'b0}};
         end else begin
             wait_count <= wait_next;
+            sweep_turn <= turn_next;
         end
     end
 
-    // Step the sweep pointer of each granted bank
+    // Count the sweep reads of each bank from the registered grants; 256 grants bring the pointer back to 0
+    // Counting a cycle late keeps the grant logic off the counters' clock-gate enables.
+    // The last read of a bank is held back from a second grant while it is counted.
     generate
         for (p = 0; p < NB; p = p + 1) begin : sweeping
             wire [7:0] pointer = sweep_pointer[8*p +: 8];
-            assign pointer_next[8*p +: 8] = sweep_granted[p] ? pointer + 8'd1 : pointer;
-            assign swept_next[p] = sweep_granted[p] ? (pointer == 8'd255) : swept[p];
+            wire counted = cmd_sweep_valid[8*(p / BANKS) + (p % BANKS)];
+            assign last_read[p] = counted & sweep_at_last[p];
+            assign pointer_next[8*p +: 8] = counted ? pointer + 8'd1 : pointer;
+            assign at_last_next[p] = (pointer_next[8*p +: 8] == 8'd255);
+            assign swept_next[p] = swept[p] | last_read[p];
         end
     endgenerate
 
     always @(posedge sweep_clk) begin
         if (rst) begin
             sweep_pointer <= {(8*NB){1'b0}};
+            sweep_at_last <= {NB{1'b0}};
             swept <= {NB{1'b1}};
         end else if (sweep_start) begin
-            sweep_pointer <= {(8*NB){1'b0}};
             swept <= {NB{1'b0}};
         end else begin
             sweep_pointer <= pointer_next;
+            sweep_at_last <= at_last_next;
             swept <= swept_next;
-        end
-    end
-
-    always @(posedge sweep_clk) begin
-        if (rst) begin
-            sweep_phase <= 2'd0;
-        end else if (sweep_active) begin
-            sweep_phase <= sweep_phase + 2'd1;
         end
     end
 
@@ -606,10 +641,12 @@ module rve_sched #(
         if (rst) begin
             cmd_probe_valid <= 4'd0;
             cmd_access_valid <= 4'd0;
+            cmd_sweep_valid <= 32'd0;
             cmd_dec_valid <= 4'd0;
         end else begin
             cmd_probe_valid <= {4{prb_s3_valid}};
             cmd_access_valid <= grant_any;
+            cmd_sweep_valid <= sweep_valid_next;
             cmd_dec_valid <= {4{res_valid & res_pass}};
         end
     end
@@ -623,9 +660,14 @@ module rve_sched #(
 
     always @(posedge access_cmd_clk) begin
         if (|access_possible) begin
-            cmd_access_sweep <= access_sweep;
             cmd_access_index <= access_index;
             cmd_access_slot <= access_slot;
+        end
+    end
+
+    always @(posedge sweep_cmd_clk) begin
+        if (sweep_active) begin
+            cmd_sweep_slot <= retired_slot;
         end
     end
 

@@ -14,9 +14,11 @@ module rve_slice #(
     input  wire [12:0] cmd_probe_index,
 
     input  wire        cmd_access_valid,
-    input  wire        cmd_access_sweep,
     input  wire [12:0] cmd_access_index,
     input  wire [1:0]  cmd_access_slot,
+
+    input  wire [7:0]  cmd_sweep_valid,
+    input  wire [1:0]  cmd_sweep_slot,
 
     input  wire        cmd_dec_valid,
     input  wire [1:0]  cmd_dec_slot,
@@ -39,30 +41,32 @@ module rve_slice #(
     reg        probe_bypass;
     reg [12:0] probe_index;
     reg        access_valid;
-    reg        access_sweep;
     reg [12:0] access_index;
     reg [1:0]  access_slot;
+    reg [BANKS-1:0] sweep_valid;
+    reg [1:0]  sweep_slot;
     reg        dec_valid;
-    reg [1:0]  dec_slot;
+    reg [15:0] dec_target;
 
     always @(posedge core_clk) begin
         rst <= ~core_rst_n;
         probe_bypass <= cmd_probe_bypass;
         probe_index <= cmd_probe_index;
-        access_sweep <= cmd_access_sweep;
         access_index <= cmd_access_index;
         access_slot <= cmd_access_slot;
-        dec_slot <= cmd_dec_slot;
+        sweep_slot <= cmd_sweep_slot;
     end
 
     always @(posedge core_clk) begin
         if (rst) begin
             probe_valid <= 1'b0;
             access_valid <= 1'b0;
+            sweep_valid <= {BANKS{1'b0}};
             dec_valid <= 1'b0;
         end else begin
             probe_valid <= cmd_probe_valid;
             access_valid <= cmd_access_valid;
+            sweep_valid <= cmd_sweep_valid[BANKS-1:0];
             dec_valid <= cmd_dec_valid;
         end
     end
@@ -93,20 +97,18 @@ module rve_slice #(
 
     wire init_write = init_active & ~rst;
 
-    // Probe and access stage at the SRAM edge, and the access merge register
+    // Probe and insert stage at the SRAM edge, and the insert merge register
     reg        probe_live;
     reg        probe_held_bypass;
     reg [2:0]  probe_held_bank;
     reg [7:0]  probe_held_word;
     reg [1:0]  probe_held_group;
     reg        access_live;
-    reg        access_held_sweep;
     reg [2:0]  access_held_bank;
     reg [7:0]  access_held_word;
     reg [1:0]  access_held_group;
     reg [1:0]  access_held_slot;
     reg        merge_live;
-    reg        merge_sweep;
     reg [2:0]  merge_bank;
     reg [7:0]  merge_word;
     reg [1:0]  merge_group;
@@ -161,7 +163,6 @@ module rve_slice #(
 
     always @(posedge access_clk) begin
         if (access_valid) begin
-            access_held_sweep <= access_sweep;
             access_held_bank <= access_bank;
             access_held_word <= access_index[9:2];
             access_held_group <= access_index[1:0];
@@ -176,8 +177,8 @@ module rve_slice #(
     wire [1:0]  stage_group [7:11];
     wire [63:0] stage_value [7:11];
 
-    // Decrement the word of stage 11, and modify the merged word.
-    // A decrement of the word that the access writes at the same edge is applied to the access result instead.
+    // Decrement the word of stage 11, and increment the merged word.
+    // A decrement of the word that the insert writes at the same edge is applied to the insert result instead.
     wire dec_live = dec_valid & stage_live[11];
     wire [63:0] dec_value;
     wire combined = merge_live & dec_live & (stage_bank[11] == merge_bank) & (stage_word[11] == merge_word);
@@ -190,14 +191,12 @@ module rve_slice #(
         for (g = 0; g < 4; g = g + 1) begin : g_group
             for (e = 0; e < 4; e = e + 1) begin : g_slot
                 wire [3:0] stage_count = stage_value[11][16*g+4*e +: 4];
-                wire dec_hit = (stage_group[11] == g) & (dec_slot == e);
+                wire dec_hit = dec_target[4*g+e];
                 wire stage_drop = dec_hit & (stage_count != 4'd0);
 
                 wire [3:0] merge_count = merge_value[16*g+4*e +: 4];
-                wire slot_hit = merge_slot == e;
-                wire bump = slot_hit & ~merge_sweep & (merge_group == g) & (merge_count != 4'd15);
-                wire clear = slot_hit & merge_sweep;
-                wire [3:0] bumped = clear ? 4'd0 : merge_count + {3'd0, bump};
+                wire bump = (merge_slot == e) & (merge_group == g) & (merge_count != 4'd15);
+                wire [3:0] bumped = merge_count + {3'd0, bump};
                 wire merge_drop = combined & dec_hit & (bumped != 4'd0);
 
                 assign dec_value[16*g+4*e +: 4] = stage_count - {3'd0, stage_drop};
@@ -208,6 +207,9 @@ module rve_slice #(
 
     // Connect the banks
     wire [64*BANKS-1:0] bank_read_value;
+    wire [BANKS-1:0]    bank_sweep_write;
+    wire [8*BANKS-1:0]  bank_sweep_word;
+    wire [64*BANKS-1:0] bank_sweep_value;
     wire [BANKS-1:0]    bank_pending;
 
     genvar k;
@@ -224,19 +226,25 @@ module rve_slice #(
                 .init_word    (init_word),
                 .read         (probe_read | (access_valid & (access_bank == k))),
                 .read_word    (probe_read ? probe_index[9:2] : access_index[9:2]),
+                .sweep        (sweep_valid[k]),
+                .sweep_slot   (sweep_slot),
+                .access_load      (access_live & (access_held_bank == k)),
+                .access_load_word (access_held_word),
                 .access_write (merge_live & (merge_bank == k)),
-                .access_word  (merge_word),
                 .access_value (access_value),
                 .dec_write    (dec_write & (stage_bank[11] == k)),
                 .dec_word     (stage_word[11]),
                 .dec_value    (dec_value),
                 .read_value   (bank_read_value[64*k +: 64]),
+                .sweep_write  (bank_sweep_write[k]),
+                .sweep_word   (bank_sweep_word[8*k +: 8]),
+                .sweep_value  (bank_sweep_value[64*k +: 64]),
                 .pending      (bank_pending[k])
             );
         end
     endgenerate
 
-    // Select the read data of the probe's bank and of the access's bank
+    // Select the read data of the probe's bank and of the insert's bank
     reg [63:0] read_value;
     reg [63:0] access_read_value;
     always @* begin
@@ -250,23 +258,49 @@ module rve_slice #(
         end
     end
 
+    // Sweep writes seen by every register that holds a word: the insert merge register (0) and stages 7 to 11 (1 to 5)
+    wire [2:0]  watch_bank [0:5];
+    wire [7:0]  watch_word [0:5];
+    reg  [5:0]  watch_hit;
+    reg  [63:0] watch_value [0:5];
+    integer w;
+    integer m;
+
+    assign watch_bank[0] = access_held_bank;
+    assign watch_word[0] = access_held_word;
+
+    always @* begin
+        for (w = 0; w < 6; w = w + 1) begin
+            watch_hit[w] = 1'b0;
+            watch_value[w] = 64'd0;
+            for (m = 0; m < BANKS; m = m + 1) begin
+                if (bank_sweep_write[m] && watch_bank[w] == m[2:0] && bank_sweep_word[8*m +: 8] == watch_word[w]) begin
+                    watch_hit[w] = 1'b1;
+                    watch_value[w] = watch_value[w] | bank_sweep_value[64*m +: 64];
+                end
+            end
+        end
+    end
+
     // Load the merge register, taking any write of the same edge
     wire merge_snoop_access = merge_live & (merge_bank == access_held_bank) & (merge_word == access_held_word);
     wire merge_snoop_dec = dec_live & (stage_bank[11] == access_held_bank) & (stage_word[11] == access_held_word);
 
+    // Select with one-hot terms, so that the late decrement value passes a single level
+    wire merge_take_watch = ~merge_snoop_access & watch_hit[0];
+    wire merge_take_dec = ~merge_snoop_access & ~watch_hit[0] & merge_snoop_dec;
+    wire merge_take_read = ~merge_snoop_access & ~watch_hit[0] & ~merge_snoop_dec;
+
     always @(posedge merge_clk) begin
         if (access_live) begin
-            merge_sweep <= access_held_sweep;
             merge_bank <= access_held_bank;
             merge_word <= access_held_word;
             merge_group <= access_held_group;
             merge_slot <= access_held_slot;
-            if (merge_snoop_access)
-                merge_value <= access_value;
-            else if (merge_snoop_dec)
-                merge_value <= dec_value;
-            else
-                merge_value <= access_read_value;
+            merge_value <= ({64{merge_snoop_access}} & access_value)
+                         | ({64{merge_take_watch}} & watch_value[0])
+                         | ({64{merge_take_dec}} & dec_value)
+                         | ({64{merge_take_read}} & access_read_value);
         end
     end
 
@@ -335,6 +369,12 @@ module rve_slice #(
 
             wire snoop_access = merge_live & (merge_bank == feed_bank[t]) & (merge_word == feed_word[t]);
             wire snoop_dec = dec_live & (stage_bank[11] == feed_bank[t]) & (stage_word[11] == feed_word[t]);
+            wire take_watch = ~snoop_access & watch_hit[t-6];
+            wire take_dec = ~snoop_access & ~watch_hit[t-6] & snoop_dec;
+            wire take_feed = ~snoop_access & ~watch_hit[t-6] & ~snoop_dec;
+
+            assign watch_bank[t-6] = feed_bank[t];
+            assign watch_word[t-6] = feed_word[t];
 
             rve_icg u_icg (
                 .clk     (core_clk),
@@ -355,12 +395,10 @@ module rve_slice #(
                     bank <= feed_bank[t];
                     word <= feed_word[t];
                     group <= feed_group[t];
-                    if (snoop_access)
-                        value <= access_value;
-                    else if (snoop_dec)
-                        value <= dec_value;
-                    else
-                        value <= feed_value[t];
+                    value <= ({64{snoop_access}} & access_value)
+                           | ({64{take_watch}} & watch_value[t-6])
+                           | ({64{take_dec}} & dec_value)
+                           | ({64{take_feed}} & feed_value[t]);
                 end
             end
 
@@ -372,6 +410,11 @@ module rve_slice #(
         end
     endgenerate
 
+    // Decode the counter that the coming decrement targets, from the group entering stage 11
+    always @(posedge core_clk) begin
+        dec_target <= {16{cmd_dec_valid}} & ((16'd1 << (4 * stage_group[10])) << cmd_dec_slot);
+    end
+
     // Raise busy while work is held or arriving
     reg any_stage;
     always @* begin
@@ -382,8 +425,8 @@ module rve_slice #(
 
     always @(posedge core_clk) begin
         busy <= ~core_rst_n | rst | init_active
-              | cmd_probe_valid | cmd_access_valid | cmd_dec_valid
-              | probe_valid | access_valid | dec_valid
+              | cmd_probe_valid | cmd_access_valid | (|cmd_sweep_valid[BANKS-1:0]) | cmd_dec_valid
+              | probe_valid | access_valid | (|sweep_valid) | dec_valid
               | probe_live | access_live | merge_live
               | any_stage | (|bank_pending);
     end

@@ -1,5 +1,6 @@
 // Maipu-RVE top
 module rve_top #(
+    // Must equal the default of rve_slice, which is instantiated without an override
     parameter BANKS = 8
 ) (
     input wire core_clk,
@@ -204,9 +205,10 @@ module rve_top #(
     wire [3:0] cmd_probe_bypass;
     wire [51:0] cmd_probe_index;
     wire [3:0] cmd_access_valid;
-    wire [3:0] cmd_access_sweep;
     wire [51:0] cmd_access_index;
     wire [7:0] cmd_access_slot;
+    wire [31:0] cmd_sweep_valid;
+    wire [1:0] cmd_sweep_slot;
     wire [3:0] cmd_dec_valid;
     wire [7:0] cmd_dec_slot;
 
@@ -244,9 +246,10 @@ module rve_top #(
         .cmd_probe_bypass(cmd_probe_bypass),
         .cmd_probe_index(cmd_probe_index),
         .cmd_access_valid(cmd_access_valid),
-        .cmd_access_sweep(cmd_access_sweep),
         .cmd_access_index(cmd_access_index),
         .cmd_access_slot(cmd_access_slot),
+        .cmd_sweep_valid(cmd_sweep_valid),
+        .cmd_sweep_slot(cmd_sweep_slot),
         .cmd_dec_valid(cmd_dec_valid),
         .cmd_dec_slot(cmd_dec_slot)
     );
@@ -341,9 +344,7 @@ module rve_top #(
         .gclk(slice_clk[0])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice0 (
+    rve_slice u_slice0 (
         .core_clk(slice_clk[0]),
         .core_rst_n(slice_rst_n[0]),
         .scan_en(scan_en),
@@ -354,9 +355,10 @@ module rve_top #(
         .cmd_probe_bypass(cmd_probe_bypass[0]),
         .cmd_probe_index(cmd_probe_index[12:0]),
         .cmd_access_valid(cmd_access_valid[0]),
-        .cmd_access_sweep(cmd_access_sweep[0]),
         .cmd_access_index(cmd_access_index[12:0]),
         .cmd_access_slot(cmd_access_slot[1:0]),
+        .cmd_sweep_valid(cmd_sweep_valid[7:0]),
+        .cmd_sweep_slot(cmd_sweep_slot),
         .cmd_dec_valid(cmd_dec_valid[0]),
         .cmd_dec_slot(cmd_dec_slot[1:0]),
         .snapshot(slice_snapshot[15:0]),
@@ -371,9 +373,7 @@ module rve_top #(
         .gclk(slice_clk[1])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice1 (
+    rve_slice u_slice1 (
         .core_clk(slice_clk[1]),
         .core_rst_n(slice_rst_n[1]),
         .scan_en(scan_en),
@@ -384,9 +384,10 @@ module rve_top #(
         .cmd_probe_bypass(cmd_probe_bypass[1]),
         .cmd_probe_index(cmd_probe_index[25:13]),
         .cmd_access_valid(cmd_access_valid[1]),
-        .cmd_access_sweep(cmd_access_sweep[1]),
         .cmd_access_index(cmd_access_index[25:13]),
         .cmd_access_slot(cmd_access_slot[3:2]),
+        .cmd_sweep_valid(cmd_sweep_valid[15:8]),
+        .cmd_sweep_slot(cmd_sweep_slot),
         .cmd_dec_valid(cmd_dec_valid[1]),
         .cmd_dec_slot(cmd_dec_slot[3:2]),
         .snapshot(slice_snapshot[31:16]),
@@ -401,9 +402,7 @@ module rve_top #(
         .gclk(slice_clk[2])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice2 (
+    rve_slice u_slice2 (
         .core_clk(slice_clk[2]),
         .core_rst_n(slice_rst_n[2]),
         .scan_en(scan_en),
@@ -414,9 +413,10 @@ module rve_top #(
         .cmd_probe_bypass(cmd_probe_bypass[2]),
         .cmd_probe_index(cmd_probe_index[38:26]),
         .cmd_access_valid(cmd_access_valid[2]),
-        .cmd_access_sweep(cmd_access_sweep[2]),
         .cmd_access_index(cmd_access_index[38:26]),
         .cmd_access_slot(cmd_access_slot[5:4]),
+        .cmd_sweep_valid(cmd_sweep_valid[23:16]),
+        .cmd_sweep_slot(cmd_sweep_slot),
         .cmd_dec_valid(cmd_dec_valid[2]),
         .cmd_dec_slot(cmd_dec_slot[5:4]),
         .snapshot(slice_snapshot[47:32]),
@@ -431,9 +431,7 @@ module rve_top #(
         .gclk(slice_clk[3])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice3 (
+    rve_slice u_slice3 (
         .core_clk(slice_clk[3]),
         .core_rst_n(slice_rst_n[3]),
         .scan_en(scan_en),
@@ -444,9 +442,10 @@ module rve_top #(
         .cmd_probe_bypass(cmd_probe_bypass[3]),
         .cmd_probe_index(cmd_probe_index[51:39]),
         .cmd_access_valid(cmd_access_valid[3]),
-        .cmd_access_sweep(cmd_access_sweep[3]),
         .cmd_access_index(cmd_access_index[51:39]),
         .cmd_access_slot(cmd_access_slot[7:6]),
+        .cmd_sweep_valid(cmd_sweep_valid[31:24]),
+        .cmd_sweep_slot(cmd_sweep_slot),
         .cmd_dec_valid(cmd_dec_valid[3]),
         .cmd_dec_slot(cmd_dec_slot[7:6]),
         .snapshot(slice_snapshot[63:48]),

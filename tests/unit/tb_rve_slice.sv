@@ -15,9 +15,10 @@ module tb_rve_slice;
     logic        cmd_probe_bypass = 1'b0;
     logic [12:0] cmd_probe_index = 13'd0;
     logic        cmd_access_valid = 1'b0;
-    logic        cmd_access_sweep = 1'b0;
     logic [12:0] cmd_access_index = 13'd0;
     logic [1:0]  cmd_access_slot = 2'd0;
+    logic [7:0]  cmd_sweep_valid = 8'd0;
+    logic [1:0]  cmd_sweep_slot = 2'd0;
     logic        cmd_dec_valid = 1'b0;
     logic [1:0]  cmd_dec_slot = 2'd0;
     wire  [15:0] snapshot;
@@ -37,9 +38,10 @@ module tb_rve_slice;
         .cmd_probe_bypass (cmd_probe_bypass),
         .cmd_probe_index  (cmd_probe_index),
         .cmd_access_valid (cmd_access_valid),
-        .cmd_access_sweep (cmd_access_sweep),
         .cmd_access_index (cmd_access_index),
         .cmd_access_slot  (cmd_access_slot),
+        .cmd_sweep_valid  (cmd_sweep_valid),
+        .cmd_sweep_slot   (cmd_sweep_slot),
         .cmd_dec_valid    (cmd_dec_valid),
         .cmd_dec_slot     (cmd_dec_slot),
         .snapshot         (snapshot),
@@ -75,14 +77,17 @@ module tb_rve_slice;
     // Reference model: the newest value of every word
     logic [63:0] model [0:7][0:255];
 
-    function automatic logic [63:0] apply_access(input logic [63:0] value, input int group, input int slot, input bit sweep);
+    function automatic logic [63:0] apply_access(input logic [63:0] value, input int group, input int slot);
         logic [63:0] result = value;
-        for (int g = 0; g < 4; g++) begin
-            if (sweep)
-                result[16*g+4*slot +: 4] = 4'd0;
-            else if (g == group && result[16*g+4*slot +: 4] != 4'd15)
-                result[16*g+4*slot +: 4] = result[16*g+4*slot +: 4] + 4'd1;
-        end
+        if (result[16*group+4*slot +: 4] != 4'd15)
+            result[16*group+4*slot +: 4] = result[16*group+4*slot +: 4] + 4'd1;
+        return result;
+    endfunction
+
+    function automatic logic [63:0] apply_sweep(input logic [63:0] value, input int slot);
+        logic [63:0] result = value;
+        for (int g = 0; g < 4; g++)
+            result[16*g+4*slot +: 4] = 4'd0;
         return result;
     endfunction
 
@@ -101,7 +106,8 @@ module tb_rve_slice;
     bit       plan_access      [0:PLAN-1];
     bit [12:0] plan_access_index [0:PLAN-1];
     bit [1:0] plan_access_slot [0:PLAN-1];
-    bit       plan_access_sweep [0:PLAN-1];
+    bit [7:0] plan_sweep       [0:PLAN-1];
+    bit [1:0] plan_sweep_slot  [0:PLAN-1];
 
     // Events due at later edges
     bit       access_due   [0:RING-1];
@@ -109,7 +115,9 @@ module tb_rve_slice;
     int       access_word  [0:RING-1];
     int       access_group [0:RING-1];
     int       access_slot  [0:RING-1];
-    bit       access_sweep [0:RING-1];
+    bit [7:0] sweep_due    [0:RING-1];
+    int       sweep_word   [0:RING-1][0:7];
+    int       sweep_slot   [0:RING-1];
     bit       dec_due      [0:RING-1];
     int       dec_bank     [0:RING-1];
     int       dec_word     [0:RING-1];
@@ -127,12 +135,15 @@ module tb_rve_slice;
     int       history_bank  [0:RING-1];
     int       history_word  [0:RING-1];
     int       writes_due [0:7];
+    int       pointer [0:7];
 
     int  edge_now = 0;
     int  errors = 0;
     int  test_errors = 0;
     int  snapshots_checked = 0;
     int  bypasses = 0;
+    int  sweeps = 0;
+    int  sweep_edges = 0;
     bit  random_mode = 1'b0;
     int  random_hot = 0;
     bit [31:0] random_state = 32'h2545F491;
@@ -163,10 +174,17 @@ module tb_rve_slice;
         slot = edge_now % RING;
         if (access_due[slot]) begin
             model[access_bank[slot]][access_word[slot]] = apply_access(model[access_bank[slot]][access_word[slot]],
-                access_group[slot], access_slot[slot], access_sweep[slot]);
+                access_group[slot], access_slot[slot]);
             writes_due[access_bank[slot]]--;
             access_due[slot] = 1'b0;
         end
+        for (int b = 0; b < 8; b++) begin
+            if (sweep_due[slot][b]) begin
+                model[b][sweep_word[slot][b]] = apply_sweep(model[b][sweep_word[slot][b]], sweep_slot[slot]);
+                writes_due[b]--;
+            end
+        end
+        sweep_due[slot] = 8'd0;
         if (dec_due[slot]) begin
             model[dec_bank[slot]][dec_word[slot]] = apply_dec(model[dec_bank[slot]][dec_word[slot]],
                 dec_group[slot], dec_slot[slot]);
@@ -218,8 +236,17 @@ module tb_rve_slice;
                 plan_access[coming] = 1'b1;
                 plan_access_index[coming] = index;
                 plan_access_slot[coming] = 2'(next_random());
-                plan_access_sweep[coming] = next_random() % 8 == 0;
                 writes_due[bank_of(index)]++;
+            end
+        end
+        plan_sweep_slot[coming] = 2'(random_hot);
+        for (int b = 0; b < 8; b++) begin
+            bit taken;
+            taken = (probe && !bypass && probe_bank == b) || (plan_access[coming] && bank_of(plan_access_index[coming]) == b);
+            room = 6 - popcount6(entries[b]) - writes_due[b];
+            if (!taken && room >= 1 && next_random() % 4 == 0) begin
+                plan_sweep[coming][b] = 1'b1;
+                writes_due[b]++;
             end
         end
         if (next_random() % 64 == 0)
@@ -259,7 +286,7 @@ module tb_rve_slice;
         cmd_probe_valid = 1'b0;
         cmd_probe_bypass = 1'b0;
         cmd_access_valid = 1'b0;
-        cmd_access_sweep = 1'b0;
+        cmd_sweep_valid = 8'd0;
         cmd_dec_valid = 1'b0;
         history_valid[ring] = 1'b0;
 
@@ -298,7 +325,6 @@ module tb_rve_slice;
         if (plan_access[coming]) begin
             bank = bank_of(plan_access_index[coming]);
             cmd_access_valid = 1'b1;
-            cmd_access_sweep = plan_access_sweep[coming];
             cmd_access_index = plan_access_index[coming];
             cmd_access_slot = plan_access_slot[coming];
             access_due[(coming + 3) % RING] = 1'b1;
@@ -306,9 +332,26 @@ module tb_rve_slice;
             access_word[(coming + 3) % RING] = int'(plan_access_index[coming][9:2]);
             access_group[(coming + 3) % RING] = int'(plan_access_index[coming][1:0]);
             access_slot[(coming + 3) % RING] = int'(plan_access_slot[coming]);
-            access_sweep[(coming + 3) % RING] = plan_access_sweep[coming];
             if (!random_mode)
                 writes_due[bank]++;
+        end
+
+        // Sweep reads take each bank's word at its own pointer
+        if (plan_sweep[coming] != 8'd0) begin
+            cmd_sweep_valid = plan_sweep[coming];
+            cmd_sweep_slot = plan_sweep_slot[coming];
+            sweep_slot[(coming + 3) % RING] = int'(plan_sweep_slot[coming]);
+            sweep_edges++;
+            for (int b = 0; b < 8; b++) begin
+                if (plan_sweep[coming][b]) begin
+                    sweep_due[(coming + 3) % RING][b] = 1'b1;
+                    sweep_word[(coming + 3) % RING][b] = pointer[b];
+                    pointer[b] = (pointer[b] + 1) % 256;
+                    sweeps++;
+                    if (!random_mode)
+                        writes_due[b]++;
+                end
+            end
         end
 
         if (dec_drive[ring]) begin
@@ -330,12 +373,21 @@ module tb_rve_slice;
         plan_dec_slot[at] = slot;
     endtask
 
-    task automatic plan_access_at(input int at, input bit [12:0] index, input bit [1:0] slot, input bit sweep);
+    task automatic plan_access_at(input int at, input bit [12:0] index, input bit [1:0] slot);
         plan_access[at] = 1'b1;
         plan_access_index[at] = index;
         plan_access_slot[at] = slot;
-        plan_access_sweep[at] = sweep;
     endtask
+
+    task automatic plan_sweep_at(input int at, input bit [7:0] banks, input bit [1:0] slot);
+        plan_sweep[at] = banks;
+        plan_sweep_slot[at] = slot;
+    endtask
+
+    // Words that the next sweep reads of a bank will take
+    function automatic int sweep_target(input int bank, input int ahead);
+        return (pointer[bank] + ahead) % 256;
+    endfunction
 
     task automatic wait_edges(input int count);
         repeat (count) @(posedge core_clk);
@@ -377,13 +429,18 @@ module tb_rve_slice;
         test_errors = errors;
     endtask
 
+    int swept_banks [5] = '{0, 2, 3, 5, 6};
+
     initial begin
         int start;
         int base;
         int cycles;
+        int word;
+        int target [0:7];
 
         for (int b = 0; b < 8; b++) begin
             writes_due[b] = 0;
+            pointer[b] = 0;
             for (int w = 0; w < 256; w++)
                 model[b][w] = 64'd0;
         end
@@ -413,11 +470,11 @@ module tb_rve_slice;
         // Insert then probe, reading the buffer, the pipeline and the SRAM
         $display("insert then probe");
         base = edge_now + 4;
-        plan_access_at(base, index_of(2, 17, 1), 2'd0, 1'b0);
+        plan_access_at(base, index_of(2, 17, 1), 2'd0);
         plan_probe_at(base + 1, index_of(2, 17, 1), 1'b0, 2'd0);
         plan_probe_at(base + 2, index_of(2, 17, 1), 1'b0, 2'd0);
-        plan_access_at(base + 3, index_of(2, 17, 1), 2'd0, 1'b0);
-        plan_access_at(base + 4, index_of(2, 17, 3), 2'd2, 1'b0);
+        plan_access_at(base + 3, index_of(2, 17, 1), 2'd0);
+        plan_access_at(base + 4, index_of(2, 17, 3), 2'd2);
         plan_probe_at(base + 5, index_of(2, 17, 3), 1'b0, 2'd0);
         plan_probe_at(base + 12, index_of(2, 17, 1), 1'b0, 2'd0);
         plan_probe_at(base + 13, index_of(2, 17, 3), 1'b0, 2'd0);
@@ -429,13 +486,13 @@ module tb_rve_slice;
         $display("same-word probe bypass");
         base = edge_now + 4;
         for (int i = 0; i < 3; i++)
-            plan_access_at(base + i, index_of(4, 9, 2), 2'd1, 1'b0);
+            plan_access_at(base + i, index_of(4, 9, 2), 2'd1);
         plan_probe_at(base + 8, index_of(4, 9, 2), 1'b1, 2'd1);
         plan_probe_at(base + 9, index_of(4, 9, 2), 1'b1, 2'd1);
         plan_probe_at(base + 10, index_of(4, 9, 0), 1'b0, 2'd0);
         plan_probe_at(base + 13, index_of(4, 9, 2), 1'b1, 2'd1);
         plan_probe_at(base + 17, index_of(4, 9, 2), 1'b0, 2'd0);
-        plan_access_at(base + 14, index_of(4, 9, 2), 2'd1, 1'b0);
+        plan_access_at(base + 14, index_of(4, 9, 2), 2'd1);
         plan_probe_at(base + 21, index_of(4, 9, 2), 1'b0, 2'd0);
         plan_probe_at(base + 30, index_of(4, 9, 2), 1'b0, 2'd0);
         wait_edges(40);
@@ -446,21 +503,21 @@ module tb_rve_slice;
         $display("access and decrement at one edge");
         base = edge_now + 4;
         for (int i = 0; i < 17; i++)
-            plan_access_at(base + i, index_of(1, 200, 0), 2'd3, 1'b0);
-        plan_access_at(base + 17, index_of(1, 200, 0), 2'd1, 1'b0);
+            plan_access_at(base + i, index_of(1, 200, 0), 2'd3);
+        plan_access_at(base + 17, index_of(1, 200, 0), 2'd1);
         plan_probe_at(base + 30, index_of(1, 200, 0), 1'b1, 2'd3);
-        plan_access_at(base + 34, index_of(1, 200, 0), 2'd3, 1'b0);
+        plan_access_at(base + 34, index_of(1, 200, 0), 2'd3);
         plan_probe_at(base + 40, index_of(1, 200, 0), 1'b1, 2'd1);
-        plan_access_at(base + 44, index_of(1, 200, 2), 2'd1, 1'b0);
+        plan_access_at(base + 44, index_of(1, 200, 2), 2'd1);
         plan_probe_at(base + 50, index_of(1, 200, 0), 1'b1, 2'd1);
-        plan_access_at(base + 54, index_of(1, 200, 0), 2'd1, 1'b0);
-        plan_access_at(base + 18, index_of(1, 201, 0), 2'd0, 1'b0);
-        plan_access_at(base + 19, index_of(1, 201, 0), 2'd0, 1'b0);
+        plan_access_at(base + 54, index_of(1, 200, 0), 2'd1);
+        plan_access_at(base + 18, index_of(1, 201, 0), 2'd0);
+        plan_access_at(base + 19, index_of(1, 201, 0), 2'd0);
         plan_probe_at(base + 60, index_of(1, 201, 0), 1'b1, 2'd0);
-        plan_access_at(base + 64, index_of(1, 202, 0), 2'd0, 1'b0);
+        plan_access_at(base + 64, index_of(1, 202, 0), 2'd0);
         plan_probe_at(base + 70, index_of(1, 200, 0), 1'b0, 2'd0);
         plan_probe_at(base + 72, index_of(1, 203, 1), 1'b1, 2'd2);
-        plan_access_at(base + 76, index_of(1, 203, 1), 2'd3, 1'b0);
+        plan_access_at(base + 76, index_of(1, 203, 1), 2'd3);
         plan_probe_at(base + 90, index_of(1, 203, 1), 1'b0, 2'd0);
         wait_edges(105);
         check_memory("access and decrement at one edge");
@@ -470,19 +527,19 @@ module tb_rve_slice;
         $display("buffer full and drains");
         base = edge_now + 4;
         for (int i = 0; i < 6; i++)
-            plan_access_at(base + i, index_of(5, 100 + i, 1), 2'd1, 1'b0);
-        plan_access_at(base + 6, index_of(5, 100, 1), 2'd1, 1'b0);
+            plan_access_at(base + i, index_of(5, 100 + i, 1), 2'd1);
+        plan_access_at(base + 6, index_of(5, 100, 1), 2'd1);
         plan_probe_at(base + 7, index_of(5, 200, 1), 1'b0, 2'd0);
         plan_probe_at(base + 8, index_of(5, 103, 1), 1'b0, 2'd0);
         plan_probe_at(base + 9, index_of(5, 201, 1), 1'b0, 2'd0);
-        plan_access_at(base + 10, index_of(5, 106, 1), 2'd1, 1'b0);
+        plan_access_at(base + 10, index_of(5, 106, 1), 2'd1);
         plan_probe_at(base + 11, index_of(5, 100, 1), 1'b0, 2'd0);
         plan_probe_at(base + 13, index_of(5, 106, 1), 1'b0, 2'd0);
         plan_probe_at(base + 14, index_of(5, 105, 1), 1'b0, 2'd0);
         plan_probe_at(base + 24, index_of(5, 100, 1), 1'b0, 2'd0);
         wait_edges(30);
         for (int i = 0; i < 6; i++)
-            plan_access_at(edge_now + 4 + i, index_of(7, 30 + i, 2), 2'd3, 1'b0);
+            plan_access_at(edge_now + 4 + i, index_of(7, 30 + i, 2), 2'd3);
         wait_edges(30);
         if (!seen_full[5]) begin
             $display("  bank 5 buffer never full");
@@ -494,18 +551,63 @@ module tb_rve_slice;
         // Sweep one slot of a word, with a write still pending
         $display("sweep clear");
         base = edge_now + 4;
+        word = sweep_target(6, 0);
         for (int g = 0; g < 4; g++) begin
             for (int e = 0; e < 4; e++)
-                plan_access_at(base + 4 * g + e, index_of(6, 50, g), 2'(e), 1'b0);
+                plan_access_at(base + 4 * g + e, index_of(6, word, g), 2'(e));
         end
-        plan_access_at(base + 16, index_of(6, 50, 0), 2'd2, 1'b1);
-        plan_probe_at(base + 17, index_of(6, 50, 3), 1'b0, 2'd0);
-        plan_probe_at(base + 22, index_of(6, 50, 1), 1'b0, 2'd0);
-        plan_access_at(base + 30, index_of(6, 50, 2), 2'd0, 1'b1);
-        plan_probe_at(base + 40, index_of(6, 50, 2), 1'b0, 2'd0);
+        plan_access_at(base + 16, index_of(6, word + 1, 1), 2'd0);
+        plan_access_at(base + 17, index_of(6, word + 1, 1), 2'd1);
+        plan_sweep_at(base + 18, 8'h40, 2'd2);
+        plan_probe_at(base + 19, index_of(6, word, 3), 1'b0, 2'd0);
+        plan_probe_at(base + 24, index_of(6, word, 1), 1'b0, 2'd0);
+        plan_sweep_at(base + 30, 8'h40, 2'd0);
+        plan_probe_at(base + 40, index_of(6, word, 2), 1'b0, 2'd0);
+        plan_probe_at(base + 41, index_of(6, word + 1, 1), 1'b0, 2'd0);
         wait_edges(50);
         check_memory("sweep clear");
         report("sweep clear");
+
+        // Sweep reads in several banks at one edge, with decrements and inserts on the swept words around it
+        $display("parallel sweeps");
+        word = sweeps;
+        base = edge_now + 4;
+        for (int b = 0; b < 8; b++)
+            target[b] = sweep_target(b, 0);
+        start = 0;
+        foreach (swept_banks[i]) begin
+            for (int g = 0; g < 4; g++) begin
+                plan_access_at(base + start, index_of(swept_banks[i], target[swept_banks[i]], g), 2'd1);
+                plan_access_at(base + start + 1, index_of(swept_banks[i], target[swept_banks[i]], g), 2'd2);
+                start += 2;
+            end
+        end
+        plan_access_at(base + start, index_of(0, sweep_target(0, 1), 1), 2'd2);
+        plan_access_at(base + start + 1, index_of(0, sweep_target(0, 1), 1), 2'd1);
+        plan_access_at(base + start + 2, index_of(0, sweep_target(0, 1), 1), 2'd2);
+        cycles = base + start + 12;
+        plan_probe_at(cycles - 5, index_of(2, target[2], 3), 1'b1, 2'd1);
+        plan_probe_at(cycles - 4, index_of(3, target[3], 0), 1'b1, 2'd1);
+        plan_probe_at(cycles - 3, index_of(6, target[6], 2), 1'b1, 2'd2);
+        plan_probe_at(cycles - 2, index_of(5, target[5], 1), 1'b0, 2'd0);
+        plan_access_at(cycles - 1, index_of(6, target[6], 1), 2'd1);
+        plan_sweep_at(cycles, 8'h6D, 2'd2);
+        plan_access_at(cycles, index_of(1, 77, 0), 2'd0);
+        plan_access_at(cycles + 1, index_of(3, target[3], 2), 2'd3);
+        plan_probe_at(cycles + 2, index_of(5, target[5], 1), 1'b0, 2'd0);
+        plan_probe_at(cycles + 3, index_of(3, target[3], 2), 1'b0, 2'd0);
+        plan_probe_at(cycles + 16, index_of(0, sweep_target(0, 1), 1), 1'b1, 2'd2);
+        plan_sweep_at(cycles + 20, 8'h91, 2'd2);
+        plan_probe_at(cycles + 28, index_of(0, sweep_target(0, 1), 1), 1'b0, 2'd0);
+        plan_probe_at(cycles + 29, index_of(3, target[3], 0), 1'b0, 2'd0);
+        plan_probe_at(cycles + 30, index_of(6, target[6], 2), 1'b0, 2'd0);
+        wait_edges(cycles + 45 - edge_now);
+        check_memory("parallel sweeps");
+        if (sweeps - word != 8) begin
+            $display("  %0d sweep reads driven, expected 8", sweeps - word);
+            errors++;
+        end
+        report("parallel sweeps");
 
         // Random traffic under the pending-write bound
         $display("random traffic");
@@ -513,7 +615,7 @@ module tb_rve_slice;
         wait_edges(2000);
         random_mode = 1'b0;
         check_memory("random traffic");
-        $display("  %0d snapshots checked, %0d bypassed probes", snapshots_checked, bypasses);
+        $display("  %0d snapshots checked, %0d bypassed probes, %0d sweep reads in %0d edges", snapshots_checked, bypasses, sweeps, sweep_edges);
         report("random traffic");
 
         if (errors == 0) begin

@@ -1,14 +1,13 @@
 // Top-level smoke test
 `timescale 1ns/1ps
 
-module tb_rve_top_smoke #(
-    parameter int BANKS = 8
-);
+module tb_rve_top_smoke;
 
     localparam int PROBE_LATENCY = 11;
     localparam int READBACK_LATENCY = 14;
     localparam int QUERIES = 6;
     localparam int WAIT_CYCLES = 1100;
+    localparam int EPOCH_MIN = 4096;
 
     logic core_clk = 1'b0;
     logic core_rst_n = 1'b0;
@@ -24,9 +23,7 @@ module tb_rve_top_smoke #(
     logic v_pass;
     logic [19:0] scan_out;
 
-    rve_top #(
-        .BANKS(BANKS)
-    ) dut (
+    rve_top dut (
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
         .q_valid(q_valid),
@@ -55,12 +52,35 @@ module tb_rve_top_smoke #(
     typedef struct {
         bit readback;
         bit pass;
+        bit any_data;
         logic [47:0] tag;
     } beat_t;
 
     beat_t expected [int];
     int errors = 0;
     int beats_seen = 0;
+    logic [31:0] last_readback;
+
+    // Read STATUS and wait for its beat
+    task automatic read_status(output logic [31:0] status);
+        int due;
+        @(negedge core_clk);
+        q_valid = 1'b1;
+        q_desc = {4'd2, 48'd0, 16'd5, 316'd0};
+        do @(posedge core_clk); while (!q_ready);
+        due = edge_number + 1 + READBACK_LATENCY;
+        expected[due] = '{readback: 1'b1, pass: 1'b0, any_data: 1'b1, tag: {16'd5, 32'd0}};
+        @(negedge core_clk);
+        q_valid = 1'b0;
+        last_readback = 'x;
+        while (edge_number <= due)
+            @(negedge core_clk);
+        status = last_readback;
+        if ($isunknown(status)) begin
+            $display("ERROR [%0d] no STATUS beat", edge_number);
+            errors++;
+        end
+    endtask
 
     // Key of a query numbered n
     function automatic logic [331:0] query_key(int n);
@@ -108,7 +128,7 @@ module tb_rve_top_smoke #(
                 break;
             end
         end
-        expected[accepted + PROBE_LATENCY] = '{readback: 1'b0, pass: pass, tag: tag};
+        expected[accepted + PROBE_LATENCY] = '{readback: 1'b0, pass: pass, any_data: 1'b0, tag: tag};
         $display("[%0d] response %h accepted, verdict due at edge %0d", accepted, tag, accepted + PROBE_LATENCY);
     endtask
 
@@ -122,6 +142,8 @@ module tb_rve_top_smoke #(
         if (expected.exists(edge_number)) begin
             beat_t want;
             want = expected[edge_number];
+            if (want.any_data)
+                want.tag[31:0] = v_tag[31:0];
             if (!v_valid || v_readback !== want.readback || v_tag !== want.tag || v_pass !== want.pass) begin
                 $display("ERROR [%0d] beat: valid %b readback %b tag %h pass %b, expected readback %b tag %h pass %b",
                          edge_number, v_valid, v_readback, v_tag, v_pass, want.readback, want.tag, want.pass);
@@ -130,6 +152,8 @@ module tb_rve_top_smoke #(
                 $display("[%0d] beat ok: readback %b tag %h pass %b", edge_number, v_readback, v_tag, v_pass);
             end
             beats_seen++;
+            if (want.readback)
+                last_readback = v_tag[31:0];
             expected.delete(edge_number);
         end else if (v_valid !== 1'b0 && core_rst_n) begin
             $display("ERROR [%0d] unexpected beat: readback %b tag %h pass %b", edge_number, v_readback, v_tag, v_pass);
@@ -141,6 +165,8 @@ module tb_rve_top_smoke #(
         int released;
         int accepted;
         int due;
+        int rotation;
+        int sweep_end;
 
         // Reset
         repeat (5) @(posedge core_clk);
@@ -197,11 +223,47 @@ module tb_rve_top_smoke #(
         do @(posedge core_clk); while (!q_ready);
         accepted = edge_number + 1;
         due = accepted + READBACK_LATENCY;
-        expected[due] = '{readback: 1'b1, pass: 1'b0, tag: {16'd2, 32'h5eed_0000 + 32'(2 * 977)}};
+        expected[due] = '{readback: 1'b1, pass: 1'b0, any_data: 1'b0, tag: {16'd2, 32'h5eed_0000 + 32'(2 * 977)}};
         $display("[%0d] read accepted, beat due at edge %0d", accepted, due);
         @(negedge core_clk);
         q_valid = 1'b0;
 
+        repeat (40) @(posedge core_clk);
+
+        // Shortest epoch: record two queries, let the epoch rotate and the idle sweep run
+        send_query(4'd1, 48'd0, {16'd4, 32'd0, 284'd0});
+        send_query(4'd0, 48'h0000_0000_1100, query_key(QUERIES + 10));
+        send_query(4'd0, 48'h0000_0000_1101, query_key(QUERIES + 11));
+        $display("[%0d] EPOCH_LEN written as 0, two queries sent", edge_number);
+        rotation = 0;
+        sweep_end = 0;
+        while (sweep_end == 0 && edge_number < released + 3 * EPOCH_MIN) begin
+            logic [31:0] status;
+            repeat (16) @(posedge core_clk);
+            read_status(status);
+            if (rotation == 0 && status[2:1] == 2'd1) begin
+                rotation = edge_number;
+                $display("[%0d] STATUS %h: slot 1 current", edge_number, status);
+            end
+            if (rotation != 0 && !status[3]) begin
+                sweep_end = edge_number;
+                $display("[%0d] STATUS %h: sweep done", edge_number, status);
+            end
+        end
+        if (sweep_end == 0) begin
+            $display("ERROR no rotation with a finished sweep");
+            errors++;
+        end else if (sweep_end - rotation > 1100) begin
+            $display("ERROR idle sweep took more than 1,100 cycles");
+            errors++;
+        end else begin
+            $display("idle sweep done within %0d cycles of the first STATUS that showed the rotation", sweep_end - rotation);
+        end
+
+        // Queries of the old epoch still pass after its rotation
+        send_response(48'h0000_0000_2300, response_key(QUERIES + 10), 1'b1);
+        send_response(48'h0000_0000_2301, response_key(QUERIES + 11), 1'b1);
+        end_responses();
         repeat (40) @(posedge core_clk);
 
         if (expected.num() != 0) begin
@@ -219,7 +281,7 @@ module tb_rve_top_smoke #(
 
     // Stop a hung run
     initial begin
-        #100000;
+        #200000;
         $display("FAIL rve_top smoke (time-out)");
         $finish;
     end
