@@ -170,8 +170,14 @@ word otherwise. Every modification (increment, decrement, clear) is applied
 to the newest value and written into the buffer, joining the entry of the same
 address if there is one and taking a free entry otherwise. The SRAM is written
 only by a drain, which copies one entry (the lowest numbered valid one) into
-the SRAM in a cycle whose SRAM slot has no read, and frees it. An entry that
-is drained and written at the same edge stays valid with the new value.
+the SRAM in a cycle whose SRAM slot has no read, and frees it.
+
+The writes of one edge are placed in two steps. First every write joins the
+entry of its own word, a drained entry included, which then stays valid with
+the new value. Only then does a write that needs a new entry take a free one,
+and an entry freed by a drain at that edge counts as free only if no write at
+that edge joins it. Without the second condition one entry could be given to
+two writes, and an increment would be lost (doc/models.rst).
 
 Up to two writes reach a bank's buffer at one edge: an insert or sweep
 modification (access, at claim + 4) and a decrement (at probe claim + 8). If
@@ -181,7 +187,8 @@ its result, and writes once.
 Every register that holds a word with its address (the merge register of an
 access, the five stages of the probe word pipeline) compares that address at
 every edge with the buffer writes of its bank at that edge, and takes the
-written value on a match. All copies of a word therefore stay equal to its
+written value on a match. This includes the edge at which the register is
+loaded. All copies of a word therefore stay equal to its
 newest value.
 
 A probe whose command carries the bypass flag does not enable the SRAM. In
@@ -260,10 +267,13 @@ granted, its occupancy could never exceed the limit. The scheduler checks
 this by stepping OCC forward from now to SRAM edge c + 8, with the worst case
 for what it does not know:
 
-* every probe whose bank is not yet known (the one in the ingress register,
-  and one at the coming edge if r_ready is high there) and the candidate probe
-  take this bank's slot;
-* every claimed probe on this bank passes unless it has resolved as a drop;
+* the two probes whose bank is not yet known (at the ingress register and at
+  the coming edge, counted whether or not they were accepted) and the
+  candidate probe, which the r_ready being decided would admit and which
+  reads at SRAM edge c + 7, take this bank's slot;
+* every claimed probe on this bank passes unless it has resolved as a drop,
+  and a probe whose bank is known from hash stage 1 or 2 takes the slot even
+  if it will be bypassed;
 * slots claimed after the candidate are free.
 
 Here c is the claim edge being decided, OCC starts from its value at SRAM
@@ -325,7 +335,8 @@ sweep there. When a window entry or the sweep has waited 64 cycles for one
 bank, the scheduler holds r_ready low for one cycle (an r_ready hole), and
 the slot that the hole leaves at claim, four edges later, goes to that access
 ahead of every other, as long as the bank is safe against PROBE_LIMIT. Its
-wait count then starts again. A replayed response at line rate needs no hole:
+wait count starts again once that slot has passed, granted or not. Where an
+insert and the sweep both wait on one bank, they take its free slots in turn. A replayed response at line rate needs no hole:
 after its first read, every copy is bypassed and leaves the SRAM slot free.
 
 Epochs and the sweep
