@@ -87,7 +87,10 @@ module rve_bank (
     end
 
     // Drive the SRAM
-    wire        sram_ce = init_write | slot_read | drain_any;
+    // Leave the SRAM off for a read of a word that the buffer holds, because the merge takes the buffer's copy
+    wire        buffer_hit;
+    wire        sram_read = slot_read & ~buffer_hit;
+    wire        sram_ce = init_write | sram_read | drain_any;
     wire        sram_we = init_write | drain_any;
     wire [7:0]  sram_addr = init_write ? init_word : (slot_read ? slot_word : drain_word);
     wire [63:0] sram_wd = drain_value & {64{~init_write}};
@@ -206,6 +209,9 @@ module rve_bank (
             assign entry_value[n] = value;
         end
     endgenerate
+
+    // Find the read word among the writes and valid entries by compares alone, to keep the placement off the SRAM enable
+    assign buffer_hit = (put_write & read_is_access) | (dec_write & read_is_dec) | (|read_match);
 
     // Note the entry that holds the read word
     reg  [DEPTH-1:0] read_hit;
