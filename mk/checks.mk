@@ -1,0 +1,118 @@
+# Project checks of the targets that sign-off does not measure
+
+include tools/checks.mk
+
+CHECKS_DIR ?= build/checks
+CHECK_PYTHON ?= python3
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# The kit has simulation models of its RVT cells only, so the scan run maps the other thresholds onto them.
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+SEQ_MODEL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(SEQ_MODEL) $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v) sim/fakeram_256x64.v
+
+SLICE_PLACED := $(CHECKS_DIR)/netlist/rve_slice.place.v
+TOP_PLACED := $(CHECKS_DIR)/netlist/rve_top.place.v
+SLICE_CHAINS := u_slice0=4 u_slice1=8 u_slice2=12 u_slice3=16
+BENCH_SOURCES := sim/fakeram_256x64.v model/rve_model.sv tb/rve_tb.sv
+SRAM_TESTS ?= workload epoch reset drain replay bank
+SRAM_COUNT ?= 34
+RESET_X_RTL ?= $(RTL_FILES)
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+CHECKS := clock-gating slvt sram-enables reset-x scan-slice scan-top
+
+.PHONY: checks checks-faults check-scan $(addprefix check-,$(CHECKS))
+
+# Run every check, and list the ones that failed
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "checks: $$check"; \
+	  $(CHECKS_MAKE) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks"
+
+# Netlists written from the placed databases
+$(CHECKS_DIR)/netlist/%.place.v: $(BUILD_DIR)/%/place.odb scripts/placed_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist of the placed $*"
+	@CHECK_LAYOUT=$< CHECK_NETLIST=$@ $(call pnr_run,scripts/placed_netlist.tcl,$(@D)/$*.place.log)
+
+# Share of flops behind a clock gate, and a gate per partition
+check-clock-gating: $(SLICE_DIR)/synth/rve_slice.v $(TOP_DIR)/synth/rve_top.v $(SLICE_PLACED) $(TOP_PLACED)
+	@$(CHECK_PYTHON) scripts/clock_gating.py --lef $(LEFS) \
+	  --netlist rve_slice.synth=$(SLICE_DIR)/synth/rve_slice.v --netlist rve_slice.place=$(SLICE_PLACED) \
+	  --netlist rve_top.synth=$(TOP_DIR)/synth/rve_top.v --netlist rve_top.place=$(TOP_PLACED)
+
+# SLVT share of each placed level and of the whole design
+check-slvt: $(SLICE_PLACED) $(TOP_PLACED)
+	@$(CHECK_PYTHON) scripts/slvt_share.py --lef $(LEFS) \
+	  --netlist rve_slice=$(SLICE_PLACED) --copies rve_slice=4 --netlist rve_top=$(TOP_PLACED)
+
+# SRAM enables under the testbench's traffic, with a monitor bound into the RTL
+check-sram-enables:
+	@$(CHECK_PYTHON) scripts/sram_enables.py --sources $(RTL_FILES) $(BENCH_SOURCES) tests/sram_enable/sram_enable_monitor.sv \
+	  --library $(SEQ_MODEL) --tests $(SRAM_TESTS) --srams $(SRAM_COUNT) --threads $(THREADS) --work $(CHECKS_DIR)/sram_enables
+
+# Four-state run from an unknown start through reset, init and one response
+check-reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@echo "reset x: four-state run of reset_x_tb, log in $(RESET_X_DIR)/run.log"
+	@$(call four_state_run,$(RESET_X_RTL) sim/fakeram_256x64.v tests/reset_x/reset_x_tb.sv,$(SEQ_MODEL),reset_x_tb,$(RESET_X_DIR)/run.log,^reset x:); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^PASS reset x' $(RESET_X_DIR)/run.log; then echo "PASS reset x"; \
+	else grep -h '^FAIL reset x' $(RESET_X_DIR)/run.log; echo "FAIL reset x (exit $$status)"; exit 1; fi
+
+# Scan shift through every chain of the placed netlists, partition first
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(SLICE_PLACED)
+	@$(CHECK_PYTHON) scripts/scan_shift.py --name rve_slice --netlist $(SLICE_PLACED) --chains $(SLICE_DIR)/scan_chains.tsv \
+	  --models $(CELL_MODELS) --threads $(THREADS) --work $(CHECKS_DIR)/scan/rve_slice
+
+check-scan-top: $(TOP_PLACED) $(SLICE_PLACED)
+	@$(CHECK_PYTHON) scripts/scan_shift.py --name rve_top --netlist $(TOP_PLACED) --chains $(TOP_DIR)/scan_chains.tsv \
+	  $(addprefix --partition ,$(SLICE_CHAINS)) --partition-netlist $(SLICE_PLACED) --partition-chains $(SLICE_DIR)/scan_chains.tsv \
+	  --models $(CELL_MODELS) --threads $(THREADS) --work $(CHECKS_DIR)/scan/rve_top
+
+# Each check must fail on its bad input in tests/cases
+# A fault is caught when its check exits non-zero, its last verdict line is FAIL and its log holds the expected words.
+FAULT_DIR := $(CHECKS_DIR)/faults
+
+checks-faults: $(SLICE_PLACED)
+	@mkdir -p $(FAULT_DIR)
+	@passed=0; failed=0; \
+	expect_fail() { \
+	  name=$$1; words=$$2; shift 2; echo "fault $$name"; \
+	  if "$$@" > $(FAULT_DIR)/$$name.log 2>&1; then echo "missed $$name: the check passed"; failed=$$((failed + 1)); \
+	  elif grep -E '^(PASS|FAIL)' $(FAULT_DIR)/$$name.log | tail -n 1 | grep -q '^FAIL' && grep -q "$$words" $(FAULT_DIR)/$$name.log; then \
+	    echo "caught $$name: $$(grep '^FAIL' $(FAULT_DIR)/$$name.log | tail -n 1)"; passed=$$((passed + 1)); \
+	  else tail -n 5 $(FAULT_DIR)/$$name.log; echo "missed $$name: no '$$words' in its log"; failed=$$((failed + 1)); fi; \
+	}; \
+	expect_fail clock_gating "not through a clock gate" \
+	  $(CHECK_PYTHON) scripts/clock_gating.py --lef $(LEFS) --netlist case=tests/cases/clock_gating_ungated.v; \
+	expect_fail slvt "SLVT share 66" \
+	  $(CHECK_PYTHON) scripts/slvt_share.py --lef $(LEFS) --netlist case=tests/cases/slvt_heavy.v; \
+	expect_fail sram_enables "wasted enabled cycles" \
+	  $(CHECK_PYTHON) scripts/sram_enables.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_always_enabled.v \
+	  $(BENCH_SOURCES) tests/sram_enable/sram_enable_monitor.sv --library $(SEQ_MODEL) --tests config --srams $(SRAM_COUNT) \
+	  --threads $(THREADS) --work $(FAULT_DIR)/sram_enables; \
+	rm -rf $(FAULT_DIR)/reset_x; mkdir -p $(FAULT_DIR)/reset_x; cp -r rtl $(FAULT_DIR)/reset_x/; \
+	patch -s -p1 -d $(FAULT_DIR)/reset_x < tests/cases/reset_x_verdict_unreset.patch || exit 1; \
+	expect_fail reset_x "unknown control outputs" \
+	  $(CHECKS_MAKE) check-reset-x RESET_X_DIR=$(FAULT_DIR)/reset_x RESET_X_RTL="$(addprefix $(FAULT_DIR)/reset_x/,$(RTL_FILES))"; \
+	for fault in swap cut; do \
+	  $(CHECK_PYTHON) tests/cases/scan_chain_faults.py --fault $$fault --netlist $(SLICE_PLACED) --chains $(SLICE_DIR)/scan_chains.tsv \
+	    --out $(FAULT_DIR)/scan_$$fault/rve_slice.v || exit 1; \
+	done; \
+	expect_fail scan_swap "flop at position" \
+	  $(CHECK_PYTHON) scripts/scan_shift.py --name rve_slice.swap --netlist $(FAULT_DIR)/scan_swap/rve_slice.v \
+	  --chains $(SLICE_DIR)/scan_chains.tsv --models $(CELL_MODELS) --threads $(THREADS) --work $(FAULT_DIR)/scan_swap; \
+	expect_fail scan_cut ": output" \
+	  $(CHECK_PYTHON) scripts/scan_shift.py --name rve_slice.cut --netlist $(FAULT_DIR)/scan_cut/rve_slice.v \
+	  --chains $(SLICE_DIR)/scan_chains.tsv --models $(CELL_MODELS) --threads $(THREADS) --work $(FAULT_DIR)/scan_cut; \
+	echo "faults: $$passed caught, $$failed missed"; \
+	if [ $$failed -ne 0 ]; then echo "FAIL checks-faults"; exit 1; fi; \
+	echo "PASS checks-faults"

@@ -1,0 +1,30 @@
+// Top with ungated flops and partitions
+module rve_top (core_clk, scan_en, enable, d, q);
+  input core_clk;
+  input scan_en;
+  input enable;
+  input [3:0] d;
+  output [3:0] q;
+  wire high;
+  wire gated;
+  wire gated_buffered;
+  wire gated_tied;
+  wire slice_clk0;
+  wire slice_clk1;
+  wire inverted;
+  TIEHIx1_ASAP7_75t_R u_tie (.H(high));
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(gated), .CLK(core_clk), .ENA(enable), .SE(scan_en));
+  BUFx2_ASAP7_75t_R u_buffer (.A(gated), .Y(gated_buffered));
+  DFFHQNx1_ASAP7_75t_R \r[0]$_DFF_P_  (.QN(q[0]), .CLK(gated_buffered), .D(d[0]));
+  DFFHQNx1_ASAP7_75t_R \r[1]$_DFF_P_  (.QN(q[1]), .CLK(core_clk), .D(d[1]));
+  INVx1_ASAP7_75t_R u_invert (.A(core_clk), .Y(inverted));
+  DFFHQNx1_ASAP7_75t_R \r[2]$_DFF_P_  (.QN(q[2]), .CLK(inverted), .D(d[2]));
+  ICGx1_ASAP7_75t_R u_gate_tied (.GCLK(gated_tied), .CLK(core_clk), .ENA(high), .SE(scan_en));
+  DFFHQNx1_ASAP7_75t_R \r[3]$_DFF_P_  (.QN(q[3]), .CLK(gated_tied), .D(d[3]));
+  ICGx1_ASAP7_75t_R u_gate0 (.GCLK(slice_clk0), .CLK(core_clk), .ENA(enable), .SE(scan_en));
+  ICGx1_ASAP7_75t_R u_gate1 (.GCLK(slice_clk1), .CLK(core_clk), .ENA(enable), .SE(scan_en));
+  rve_slice u_slice0 (.core_clk(slice_clk0));
+  rve_slice u_slice1 (.core_clk(slice_clk1));
+  rve_slice u_slice2 (.core_clk(core_clk));
+  rve_slice u_slice3 (.core_clk(slice_clk0));
+endmodule
