@@ -1,9 +1,11 @@
 # Maipu-RVE build
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 BUILD_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 VTS ?= LVT RVT SLVT
 
 # Cells kept out of synthesis and repair: flops without a scan twin (DFFHQx4 has only Q), latches, and the
@@ -13,9 +15,16 @@ DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7
 SHELL := /bin/bash
 
 include tools/tools.mk
+include model/model.mk
 
 SLICE_DIR := $(BUILD_DIR)/rve_slice
 TOP_DIR := $(BUILD_DIR)/rve_top
+
+# Stage whose layout is signed off and handed on (final, or eco after an ECO round), and sign-off's parasitics
+# for the ECO
+SLICE_STAGE ?= final
+TOP_STAGE ?= final
+ECO_PARASITICS ?= build/signoff_slice_layout/parasitics
 
 # Platform files
 corner_libs = $(foreach vt,$(VTS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -23,10 +32,12 @@ LIBS_SLOW := $(call corner_libs,SS)
 LIBS_FAST := $(call corner_libs,FF)
 LIBS_TYPICAL := $(call corner_libs,TT)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(subst VT,,$(VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,$(subst VT,,$(VTS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLICE_VIEWS := $(SLICE_DIR)/views/rve_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/views/rve_slice_$(corner).lib)
 
 export PLATFORM_DIR
 export FLOW_THREADS := $(THREADS)
+export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export FLOW_DONT_USE := $(DONT_USE_CELLS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_LIBS_SLOW := $(LIBS_SLOW)
@@ -34,7 +45,7 @@ export FLOW_LIBS_FAST := $(LIBS_FAST)
 export FLOW_LIBS_TYPICAL := $(LIBS_TYPICAL)
 
 .PHONY: synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top check-floorplan
-.PHONY: cts-slice check-floorplan-slice check-floorplan-top check-floorplan-faults FORCE
+.PHONY: cts-top grt-top route-top final-top gds-top picture-top cts-slice grt-slice route-slice final-slice eco-slice gds-slice picture-slice check-floorplan-slice check-floorplan-top check-floorplan-faults FORCE
 .DELETE_ON_ERROR:
 
 synth-slice: $(SLICE_DIR)/synth/rve_slice.v
@@ -42,9 +53,21 @@ floorplan-slice: $(SLICE_DIR)/floorplan.odb
 place-slice: $(SLICE_DIR)/place.odb
 views-slice: $(SLICE_VIEWS)
 cts-slice: $(SLICE_DIR)/cts.odb
+grt-slice: $(SLICE_DIR)/grt.odb
+route-slice: $(SLICE_DIR)/route.odb
+final-slice: $(SLICE_DIR)/final.def
+eco-slice: $(SLICE_DIR)/eco.def
+gds-slice: $(SLICE_DIR)/$(SLICE_STAGE).gds
+picture-slice: runs/rve_slice_routed.png
 synth-top: $(TOP_DIR)/synth/rve_top.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb
+cts-top: $(TOP_DIR)/cts.odb
+grt-top: $(TOP_DIR)/grt.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.def
+gds-top: $(TOP_DIR)/$(TOP_STAGE).gds
+picture-top: runs/rve_top_routed.png
 
 # A stage runs again only when the content of its inputs or settings changes: its stamp holds their digest and is
 # rewritten only when that differs.
@@ -93,18 +116,77 @@ $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.stamp
 	  $(call pnr_run,flow/rve_slice/cts.tcl,$(SLICE_DIR)/cts.log)
 	@grep -h "^timing of" $(SLICE_DIR)/cts.log
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/views.tcl FORCE
+$(SLICE_DIR)/grt.stamp: $(SLICE_DIR)/cts.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/grt.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.stamp
+	@echo "global route of rve_slice"
+	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  $(call pnr_run,flow/rve_slice/grt.tcl,$(SLICE_DIR)/grt.log)
+	@grep -h "^timing of" $(SLICE_DIR)/grt.log
+
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/grt.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/route.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
+	@echo "detailed route of rve_slice"
+	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  $(call pnr_run,flow/rve_slice/route.tcl,$(SLICE_DIR)/route.log)
+	@grep -h "^route:" $(SLICE_DIR)/route.log
+
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/route.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/final.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/final.stamp
+	@echo "final database of rve_slice"
+	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  $(call pnr_run,flow/rve_slice/final.tcl,$(SLICE_DIR)/final.log)
+	@grep -h "^final:\|^timing of" $(SLICE_DIR)/final.log
+
+# ECO round on the final database, timed on sign-off's parasitics
+# The round stops unless that sign-off run read this very layout, since a stale file matches most net names and
+# misleads the repair.
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef constraints/rve_slice.func.sdc \
+  $(SLICE_FLOW) flow/rve_slice/eco.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
+
+$(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco.def $(SLICE_DIR)/eco.spef &: $(SLICE_DIR)/eco.stamp
+	@echo "ECO of rve_slice"
+	@grep -q "$$(sha256sum < $(SLICE_DIR)/final.def | cut -d ' ' -f 1)" $(ECO_PARASITICS)/../report.json \
+	  || { echo "eco: $(ECO_PARASITICS) was not extracted from $(SLICE_DIR)/final.def"; exit 1; }
+	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) ECO_PARASITICS=$(ECO_PARASITICS) \
+	  $(call pnr_run,flow/rve_slice/eco.tcl,$(SLICE_DIR)/eco.log)
+	@grep -h "^eco:\|^timing of" $(SLICE_DIR)/eco.log
+
+# GDS, views and picture of the signed-off stage
+$(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/$(SLICE_STAGE).def flow/merge_gds.py FORCE
+	$(call stamp,$(LEFS) $(CELL_GDS))
+
+$(SLICE_DIR)/$(SLICE_STAGE).gds: $(SLICE_DIR)/gds.stamp
+	@echo "GDS of rve_slice from $(SLICE_STAGE)"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(SLICE_DIR)/$(SLICE_STAGE).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(SLICE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
+	@grep -h "^merge: wrote" $(SLICE_DIR)/gds.log
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_STAGE).odb $(SLICE_DIR)/$(SLICE_STAGE).spef constraints/rve_slice.func.sdc \
+  $(SLICE_FLOW) flow/rve_slice/views.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS))
 
 # Write the partition's views one corner a session, because several loaded corners give every view the slow
 # clock-to-output.
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.stamp
-	@echo "views of rve_slice"
+	@echo "views of rve_slice from $(SLICE_STAGE)"
 	@mkdir -p $(SLICE_DIR)/views
 	@for corner in slow fast typical; do \
-	  VIEW_CORNER=$$corner SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
+	  VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_STAGE) SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) \
 	    $(call pnr_run,flow/rve_slice/views.tcl,$(SLICE_DIR)/views/$$corner.log) || exit 1; \
 	done
+
+runs/rve_slice_routed.png: $(SLICE_DIR)/$(SLICE_STAGE).def flow/picture.tcl
+	@echo "picture of rve_slice"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  openroad -exit -no_init flow/picture.tcl > $(SLICE_DIR)/picture.log 2>&1 || { tail -20 $(SLICE_DIR)/picture.log; exit 1; }
 
 # Top
 $(TOP_DIR)/synth.stamp: $(RTL_FILES) constraints/rve_top.func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -132,6 +214,59 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	@SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
 	  $(call pnr_run,flow/rve_top/place.tcl,$(TOP_DIR)/place.log)
 	@grep -h "^timing of" $(TOP_DIR)/place.log
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/cts.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	@echo "clock tree of rve_top"
+	@SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/rve_top/cts.tcl,$(TOP_DIR)/cts.log)
+	@grep -h "^timing of" $(TOP_DIR)/cts.log
+
+$(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/grt.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
+	@echo "global route of rve_top"
+	@SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/rve_top/grt.tcl,$(TOP_DIR)/grt.log)
+	@grep -h "^timing of" $(TOP_DIR)/grt.log
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/route.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	@echo "detailed route of rve_top"
+	@SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/rve_top/route.tcl,$(TOP_DIR)/route.log)
+	@grep -h "^route:" $(TOP_DIR)/route.log
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/final.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
+	@echo "final database of rve_top"
+	@SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/rve_top/final.tcl,$(TOP_DIR)/final.log)
+	@grep -h "^final:\|^timing of" $(TOP_DIR)/final.log
+
+# The top's GDS takes in the partition's
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/$(TOP_STAGE).def $(SLICE_DIR)/$(SLICE_STAGE).gds flow/merge_gds.py FORCE
+	$(call stamp,$(LEFS) $(CELL_GDS))
+
+$(TOP_DIR)/$(TOP_STAGE).gds: $(TOP_DIR)/gds.stamp
+	@echo "GDS of rve_top from $(TOP_STAGE)"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_DIR)/$(TOP_STAGE).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEFS) $(SLICE_DIR)/views/rve_slice.lef --gds $(CELL_GDS) $(SLICE_DIR)/$(SLICE_STAGE).gds \
+	  --allow-empty 'fakeram_.*' --out $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	@grep -h "^merge: wrote" $(TOP_DIR)/gds.log
+
+runs/rve_top_routed.png: $(TOP_DIR)/$(TOP_STAGE).def flow/picture.tcl
+	@echo "picture of rve_top"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	  PICTURE_LEFS="$(SLICE_DIR)/views/rve_slice.lef" \
+	  openroad -exit -no_init flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 # Floorplan and scan checks on the placed databases
 check-floorplan: check-floorplan-slice check-floorplan-top
@@ -163,3 +298,5 @@ endef
 check-floorplan-faults: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 	@$(call fault_loop,rve_slice,$(SLICE_DIR),$(SLICE_FAULTS))
 	@export SLICE_VIEWS_DIR=$(SLICE_DIR)/views; $(call fault_loop,rve_top,$(TOP_DIR),$(TOP_FAULTS))
+
+include mk/checks.mk

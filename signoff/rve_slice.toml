@@ -1,10 +1,15 @@
 include = "signoff/rve_slice.limits.toml"
 design = "designs/rve_slice.json"
 
+# Layout stage that is signed off: final, or eco after an ECO round (-D stage=eco)
+[vars]
+flow = "build/flow/rve_slice"
+stage = "final"
+
 [files]
-synth = "build/flow/rve_slice/synth/rve_slice.v"
-def = "build/flow/rve_slice/final.def"
-gds = "build/flow/rve_slice/final.gds"
+synth = "$flow/synth/rve_slice.v"
+def = "$flow/$stage.def"
+gds = "$flow/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -24,3 +29,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; the RTL has the ports, outputs tied low"
+
+# Port budgets at the spine: commands arrive 444 ps and snapshots leave 534 ps after the mean clock, both shares of the
+# top's register-to-register path; shift allows 4 ns each way at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.534]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Each SRAM counts 2.0 mW, as if it were enabled in every cycle; the partition is fed over its M6 pins
+[power]
+macro_mw.fakeram_256x64 = 2.0

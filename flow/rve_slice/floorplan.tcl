@@ -56,10 +56,14 @@ set column_x [list $core_x0 \
     [expr {$core_x0 + $sram_width + $channel}] \
     [expr {$core_x0 + 2 * $sram_width + $channel}] \
     [expr {$core_x0 + 3 * $sram_width + 2 * $channel}]]
-set stack_y0 [expr {($core_y0 + $core_y1) / 2 - $sram_height}]
+# Keep the two SRAMs of a column apart, to let M2 and M4 cross each column at the middle, where the traffic between
+# the east edge and the bank channels runs; over the SRAMs only M6 is free for it. The upper SRAM's lowest pin
+# (rd_out[0]), 48 nm above its edge, can't be reached beside an abutting SRAM either.
+set sram_gap 4.32
+set stack_y0 [expr {($core_y0 + $core_y1 - $sram_gap) / 2 - $sram_height}]
 for {set index 0} {$index < 8} {incr index} {
     set column [expr {$index / 2}]
-    set y [expr {$stack_y0 + ($index % 2) * $sram_height}]
+    set y [expr {$stack_y0 + ($index % 2) * ($sram_height + $sram_gap)}]
     place_macro -macro_name [lindex $srams $index] -location [list [lindex $column_x $column] $y] \
         -orientation [lindex $column_orients $column]
 }

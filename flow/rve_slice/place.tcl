@@ -13,10 +13,12 @@ global_placement -timing_driven -incremental -density $density
 rve_save_stage place_global
 rve_report_timing place_global
 
+# Buffer the inputs, so that no port drives logic directly (core_rst_n feeds gates)
+buffer_ports -inputs
+
 # Repair slew, load and fanout, and legalize
-# scan_en is held low in this mode, so -case_ports is needed to give it a buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+rve_repair_design
 detailed_placement
 check_placement -verbose
 rve_check_stage

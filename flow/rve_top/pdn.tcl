@@ -7,16 +7,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails in the spine, straps on M5 to M7, and a mesh on M8 and M9 for the bumps
+# Each net's M9 straps lie 50 um apart, VSS 25 um east of VDD, so that every bump of the 50 um grid lands on a strap
+# of its own net.
 # M6 to M7 vias get a cut pitch of 0.078 and M8 to M9 vias one of 0.114, because the default arrays break the
 # deck's cut spacing there.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 21.8 -pitch 50.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -40,3 +42,39 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Put the bumps on the M9 straps as supply pins, VDD on a 50 um grid and VSS on the same grid 25 um to the east
+# Each pin is a 16 um length of its strap, centred on the bump.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m9 [[ord::get_db_tech] findLayer M9]
+set die [$block getDieArea]
+set bump_pitch [expr {round(50.0 * $dbu)}]
+set pad_half [expr {round(8.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    set bumps 0
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] ne $m9 || [$wire isVia]} {
+                continue
+            }
+            for {set y [expr {$bump_pitch / 2}]} {$y + $pad_half <= [$die yMax]} {incr y $bump_pitch} {
+                if {$y - $pad_half < [$wire yMin] || $y + $pad_half > [$wire yMax]} {
+                    continue
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $m9 [$wire xMin] [expr {$y - $pad_half}] [$wire xMax] [expr {$y + $pad_half}]
+                $bpin setPlacementStatus FIRM
+                incr bumps
+            }
+        }
+    }
+    if {$bumps == 0} {
+        error "pdn: no bump fits on a $net_name strap"
+    }
+    puts "pdn: $bumps bumps on $net_name"
+}

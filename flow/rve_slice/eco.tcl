@@ -1,0 +1,126 @@
+# rve_slice ECO
+
+source flow/rve_slice/setup.tcl
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+rve_read_libraries {slow fast}
+read_db $::env(STAGE_DIR)/final.odb
+set ::clock_tree_built 1
+rve_read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Time on sign-off's parasitics, a file for each corner
+set parasitics $::env(ECO_PARASITICS)
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before.drv.txt
+
+# Note every cell's master and place and every net's pins, to find what the repair touches
+set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Take the fill out and lock the standing cells, so that only new and resized cells move
+remove_fillers
+dict for {name cell} $cells_before {
+    if {[lindex $cell 2] eq "PLACED"} {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+}
+
+# Repair slew, setup and hold on the extracted wires, and pad only the ends that miss the hold margin
+# The margin covers flat timing at the top, which reads hold inside a partition a few ps worse than alone.
+set hold_margin 5
+global_route -start_incremental
+rve_repair_design
+repair_timing -setup -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+
+# Mend the hold ends that repair left, with a buffer in front of each failing pin
+set mended 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+    incr mended
+}
+puts "eco: $mended hold ends mended by hand"
+
+# Legalize the new and resized cells, then give the rest their own status again
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+dict for {name cell} $cells_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus [lindex $cell 2]
+    }
+}
+
+# Take the wires off every net whose pins or cells changed, and route those nets again
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set changed_cells $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [dict size $changed_cells] cells changed, $rerouted nets to route again"
+global_route -end_incremental
+
+# Fill again ahead of the router, then route the changed nets
+set fill_cells {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_*
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -bottom_routing_layer M2 -top_routing_layer $routing_top -output_drc $reports/eco.drc.rpt -verbose 1
+rve_check_stage
+rve_save_stage eco
+
+# Time the result on fresh extraction
+puts "eco: [rve_count_violations $reports/eco.drc.rpt] routing violations"
+rve_extract $::env(STAGE_DIR)/eco.spef
+rve_report_timing eco extracted
