@@ -1,0 +1,156 @@
+# Continuous integration
+
+include tools/equiv.mk
+
+CI_DIR ?= build/ci
+SIGNOFF ?= signoff
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_STEPS := lock function-slice function-top place-slice placed-slice equiv-slice early-slice floorplan-slice \
+  place-top placed-top early-top floorplan-top
+CI_SLICE_NETLIST := $(CI_DIR)/equiv/rve_slice/rve_slice.v
+CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: ci ci-faults $(addprefix ci-,$(CI_STEPS))
+
+# Run every step in order and stop at the first that fails
+# Each step is a target of its own, so that one can be run again alone. The steps that passed are written
+# to passed.txt with their times.
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/passed.txt
+	@for command in $(SIGNOFF) $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
+	done
+	@test -d $(PLATFORM_DIR) || { echo "ci: no platform in $(PLATFORM_DIR)"; exit 1; }
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if ! $(CI_MAKE) ci-$$step; then \
+	    echo "ci: $$step failed after $$(($$(date +%s) - start)) s"; \
+	    exit 1; \
+	  fi; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  echo "$$step $$seconds" >> $(CI_DIR)/passed.txt; \
+	  echo "ci: $$step passed in $$seconds s"; \
+	done
+	@echo "ci: $$(wc -l < $(CI_DIR)/passed.txt) steps passed in $$(awk '{total += $$2} END {print total}' $(CI_DIR)/passed.txt) s"
+
+# Compare the project with the locked files
+ci-lock:
+	$(SIGNOFF) lock
+
+# Check the design description and run the testbench on the RTL of each level
+ci-function-slice:
+	$(SIGNOFF) run signoff/rve_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice
+
+ci-function-top:
+	$(SIGNOFF) run signoff/rve_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_top
+
+# Synthesize, floorplan and place the partition
+ci-place-slice: $(SLICE_DIR)/place.odb
+
+# Check constraints, placement, macros and supplies of a placed level in each mode
+# ci_placed_check: level, placed database
+define ci_placed_check
+mkdir -p $(CI_DIR)/placed; \
+for mode in func shift; do \
+  export CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_SDC=constraints/$(1).$$mode.sdc SLICE_VIEWS_DIR=$(SLICE_DIR)/views; \
+  $(call pnr_report,flow/check_placed.tcl,$(CI_DIR)/placed/$(1).$$mode.log) || exit 1; \
+done
+endef
+
+ci-placed-slice: $(SLICE_DIR)/place.odb
+	@$(call ci_placed_check,rve_slice,$<)
+
+# Prove the placed partition's netlist equal to its RTL, in functional mode with the scan outputs left out
+$(CI_SLICE_NETLIST): $(SLICE_DIR)/place.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist of the placed rve_slice"
+	@NETLIST_BLOCK=rve_slice NETLIST_LAYOUT=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS='scan_out*' \
+	  $(call pnr_run,flow/write_netlist.tcl,$(@D)/netlist.log)
+
+# ci_slice_equiv: netlist, work folder
+ci_slice_equiv = $(call equiv_run,rve_slice,$(RTL_FILES),fakeram_256x64,scan_out,scan_en=0,core_clk,$(1),$(SLICE_DIR)/synth/stages,$(2),$(LIBS_SLOW))
+
+ci-equiv-slice: $(CI_SLICE_NETLIST)
+	@$(call ci_slice_equiv,$<,$(CI_DIR)/equiv/rve_slice/work)
+
+# Hold the partition's constraints and taps to its limits, and its placement to the floorplan and scan targets
+ci-early-slice: $(SLICE_DIR)/place.odb
+	$(SIGNOFF) run signoff/rve_slice.toml --early $(SLICE_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice.early
+
+ci-floorplan-slice: check-floorplan-slice
+
+# Place the top on the partition's views, which come from its routed database
+ci-place-top: $(SLICE_VIEWS) $(TOP_DIR)/place.odb
+
+ci-placed-top: $(TOP_DIR)/place.odb
+	@$(call ci_placed_check,rve_top,$<)
+
+# The top is judged on its synthesized netlist, as its partitions are laid out in CI only as far as their views
+ci-early-top: $(TOP_DIR)/synth/rve_top.v
+	$(SIGNOFF) run signoff/rve_top.toml --early $< -j $(THREADS) --out $(CI_DIR)/signoff/rve_top.early
+
+ci-floorplan-top: check-floorplan-top
+
+# Each fault must make its check fail
+# A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault
+# edits a copy of the placed database before its netlist is written. The budget case gives the clean netlist
+# one second, so that the proof ends with no answer, which must not pass.
+CI_SDC_FAULTS := sdc_unmatched:constraints_match sdc_unconstrained:constrained
+CI_PLACED_FAULTS := macro_overlap:macros macro_unfixed:macros supply_open:supplies
+CI_NETLIST_FAULTS := gate_swap sram_address
+CI_FAULT_DIR := $(CI_DIR)/faults
+
+ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
+	@mkdir -p $(CI_FAULT_DIR)
+	@echo "clean inputs first"
+	@$(CI_MAKE) ci-placed-slice ci-equiv-slice
+	@passed=0; failed=0; \
+	for item in $(CI_SDC_FAULTS) $(CI_PLACED_FAULTS); do \
+	  fault=$${item%%:*}; expected=$${item#*:}; \
+	  echo "fault $$fault"; \
+	  if [ -f tests/cases/$$fault.sdc ]; then \
+	    export CHECK_LAYOUT=$< CHECK_SDC=tests/cases/$$fault.sdc; \
+	  else \
+	    export FAULT=$$fault FAULT_LAYOUT=$< FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
+	    $(call pnr_run,tests/cases/placed_faults.tcl,$(CI_FAULT_DIR)/$$fault.log) || exit 1; \
+	    export CHECK_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb CHECK_SDC=constraints/rve_slice.func.sdc; \
+	  fi; \
+	  export CHECK_BLOCK=rve_slice; \
+	  if ( $(call pnr_report,flow/check_placed.tcl,$(CI_FAULT_DIR)/$$fault.check.log) ); then \
+	    echo "missed $$fault: the check passed"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL $$expected:" $(CI_FAULT_DIR)/$$fault.check.log; then \
+	    echo "caught $$fault"; passed=$$((passed + 1)); \
+	  else \
+	    echo "missed $$fault: the check failed, but not at $$expected"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	for fault in $(CI_NETLIST_FAULTS) budget; do \
+	  echo "fault $$fault"; \
+	  netlist=$(CI_SLICE_NETLIST); budget=$(EQUIV_BUDGET); \
+	  if [ $$fault = budget ]; then \
+	    budget=1; \
+	  else \
+	    export FAULT=$$fault FAULT_LAYOUT=$< FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
+	    $(call pnr_run,tests/cases/netlist_faults.tcl,$(CI_FAULT_DIR)/$$fault.log) || exit 1; \
+	    netlist=$(CI_FAULT_DIR)/$$fault.v; \
+	    export NETLIST_BLOCK=rve_slice NETLIST_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb NETLIST_OUT=$$netlist NETLIST_DROP_PORTS='scan_out*'; \
+	    $(call pnr_run,flow/write_netlist.tcl,$(CI_FAULT_DIR)/$$fault.netlist.log) || exit 1; \
+	  fi; \
+	  if $(CI_MAKE) ci-equiv-fault FAULT_NETLIST=$$netlist FAULT_NAME=$$fault EQUIV_BUDGET=$$budget \
+	      > $(CI_FAULT_DIR)/$$fault.equiv.log 2>&1; then \
+	    echo "missed $$fault: the proof passed"; failed=$$((failed + 1)); \
+	  elif grep "not proved" $(CI_FAULT_DIR)/$$fault.equiv.log; then \
+	    echo "caught $$fault"; passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $(CI_FAULT_DIR)/$$fault.equiv.log; \
+	    echo "missed $$fault: the check stopped before its verdict"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "faults: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-equiv-fault
+ci-equiv-fault:
+	@$(call ci_slice_equiv,$(FAULT_NETLIST),$(CI_FAULT_DIR)/$(FAULT_NAME))

@@ -1,0 +1,5 @@
+# Functional constraints with an exception on a port that does not exist
+
+source constraints/rve_slice.func.sdc
+
+set_false_path -from [get_ports cmd_probe_tag*]
