@@ -4,6 +4,7 @@ THREADS ?= 4
 ROUTE_THREADS ?= 8
 BUILD_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 VTS ?= LVT RVT SLVT
@@ -17,12 +18,13 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/model.mk
 
+SIGNOFF ?= signoff
 SLICE_DIR := $(BUILD_DIR)/rve_slice
 TOP_DIR := $(BUILD_DIR)/rve_top
 
 # Stage whose layout is signed off and handed on (final, or eco after an ECO round), and sign-off's parasitics
 # for the ECO
-SLICE_STAGE ?= final
+SLICE_STAGE ?= eco
 TOP_STAGE ?= final
 ECO_PARASITICS ?= build/signoff_slice_layout/parasitics
 
@@ -158,16 +160,24 @@ $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco.def $(SLICE_DIR)/eco.spef &: $(SLICE_DIR)/
 	  $(call pnr_run,flow/rve_slice/eco.tcl,$(SLICE_DIR)/eco.log)
 	@grep -h "^eco:\|^timing of" $(SLICE_DIR)/eco.log
 
+# Sign-off's own extraction of the final layout, which the ECO times on
+$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
+	@echo "sign-off extraction of rve_slice final"
+	@$(SIGNOFF) run signoff/rve_slice.toml -D stage=final --only parasitics -j $(THREADS) --out $(dir $(ECO_PARASITICS)) \
+	  > $(SLICE_DIR)/eco_parasitics.log 2>&1 || { tail -20 $(SLICE_DIR)/eco_parasitics.log; exit 1; }
+
 # GDS, views and picture of the signed-off stage
-$(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/$(SLICE_STAGE).def flow/merge_gds.py FORCE
+$(SLICE_DIR)/%.gds.stamp: $(SLICE_DIR)/%.def flow/merge_gds.py FORCE
 	$(call stamp,$(LEFS) $(CELL_GDS))
 
-$(SLICE_DIR)/$(SLICE_STAGE).gds: $(SLICE_DIR)/gds.stamp
-	@echo "GDS of rve_slice from $(SLICE_STAGE)"
-	@$(PYTHON_EXE) flow/merge_gds.py --def $(SLICE_DIR)/$(SLICE_STAGE).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(SLICE_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
-	@grep -h "^merge: wrote" $(SLICE_DIR)/gds.log
+$(SLICE_DIR)/%.gds: $(SLICE_DIR)/%.gds.stamp
+	@echo "GDS of rve_slice from $*"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(SLICE_DIR)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(SLICE_DIR)/$*.gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/$*.gds.log; exit 1; }
+	@grep -h "^merge: wrote" $(SLICE_DIR)/$*.gds.log
+
+.PRECIOUS: $(SLICE_DIR)/%.gds.stamp $(SLICE_DIR)/%.gds
 
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_STAGE).odb $(SLICE_DIR)/$(SLICE_STAGE).spef constraints/rve_slice.func.sdc \
   $(SLICE_FLOW) flow/rve_slice/views.tcl FORCE

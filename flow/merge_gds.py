@@ -50,6 +50,45 @@ for path in args.gds:
         replaced.add(name)
     print(f"merge: {path} gave {len(replaced)} cells so far")
 
+# Place each block again from the DEF's own placement
+# The DEF reader mirrors a block about its LEF view's drawn extent, which is narrower than its outline, so a mirrored
+# copy lands off its place.
+sizes = {}
+for path in args.lef:
+    with open(path) as lef:
+        macro = None
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["CLASS"] and macro and words[1] == "BLOCK":
+                sizes[macro] = None
+            elif words[:1] == ["SIZE"] and macro in sizes and sizes[macro] is None:
+                sizes[macro] = (float(words[1]), float(words[3]))
+blocks = {name for name in replaced if sizes.get(name)}
+orients = {"N": db.DTrans.R0, "S": db.DTrans.R180, "W": db.DTrans.R90, "E": db.DTrans.R270,
+           "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M45, "FE": db.DTrans.M135}
+placements = []
+with open(args.def_file) as def_text:
+    units = None
+    for line in def_text:
+        words = line.replace("(", " ").replace(")", " ").split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif len(words) >= 8 and words[0] == "-" and words[2] in blocks and words[3] == "+":
+            placements.append((words[1], words[2], float(words[5]) / units, float(words[6]) / units, words[7]))
+if blocks:
+    for instance in list(top.each_inst()):
+        if instance.cell.name in blocks:
+            instance.delete()
+    for name, master, x, y, orient in placements:
+        width, height = sizes[master]
+        rotation = db.DTrans(orients[orient])
+        outline = rotation * db.DBox(0, 0, width, height)
+        trans = db.DTrans(orients[orient], db.DVector(x - outline.left, y - outline.bottom))
+        top.insert(db.DCellInstArray(layout.cell(master).cell_index(), trans))
+        print(f"merge: placed {name} ({master}) at {x:.3f} {y:.3f} {orient}")
+
 # Stop on a cell without a layout unless it may keep its LEF view
 missing = sorted(placed - replaced)
 allowed = [name for name in missing if args.allow_empty and re.fullmatch(args.allow_empty, name)]

@@ -4,7 +4,7 @@ design = "designs/rve_slice.json"
 # Layout stage that is signed off: final, or eco after an ECO round (-D stage=eco)
 [vars]
 flow = "build/flow/rve_slice"
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "$flow/synth/rve_slice.v"
