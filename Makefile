@@ -315,3 +315,4 @@ include mk/flat_timing.mk
 include mk/ir.mk
 include mk/signoff.mk
 include mk/power.mk
+include mk/views.mk

@@ -24,7 +24,10 @@ set_max_transition 150 [current_design]
 set_max_fanout 32 [current_design]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the drivers out where the timing views are written, or the model counts the clock port's driver into every arc.
+if {![info exists ::rve_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -11,37 +11,43 @@ doc/interface.rst, and the design in doc/spec.rst.
 Views
 -----
 
-The Makefile builds every view from this repository (see the README). The
-views are not kept in the repository.
+``make views`` builds both levels from this repository (see the README) and
+writes their hand-off views to build/views/rve_top/ and build/views/rve_slice/;
+``make signoff`` runs it too. The views are not kept in the repository. Each
+folder holds a MANIFEST with the commit and each file's SHA-256.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - rve_top
-     - rve_slice
+     - file in build/views/LEVEL/
+     - written by
    * - GDS
-     - build/flow/rve_top/final.gds (partitions merged in)
-     - build/flow/rve_slice/eco.gds
+     - LEVEL.gds
+     - the GDS merge of the handed-on stage (rve_top final, partitions merged
+       in; rve_slice eco)
    * - LEF abstract
-     - not written yet
-     - build/flow/rve_slice/views/rve_slice.lef
+     - LEVEL.lef
+     - write_abstract_lef on the handed-on database, with the SS view
    * - Liberty, SS, TT and FF
-     - not written yet
-     - build/flow/rve_slice/views/rve_slice_{slow,typical,fast}.lib, each
-       written in a session with its corner alone
+     - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
+     - write_timing_model, one session with that corner alone, from the
+       constraints without port drivers (``::rve_views``), so that the
+       clock port's driver is not counted into every arc
    * - netlist
-     - build/checks/netlist/rve_top.final.v (make checks)
-     - build/checks/netlist/rve_slice.eco.v
-   * - SPEF, SS and FF
-     - build/signoff/rve_top/parasitics/ (sign-off's extraction)
-     - build/signoff/rve_slice/parasitics/
-   * - SDC
-     - constraints/rve_top.func.sdc, constraints/rve_top.shift.sdc
-     - constraints/rve_slice.func.sdc, constraints/rve_slice.shift.sdc
+     - LEVEL.v
+     - write_verilog of the handed-on database, fill and taps left out
+   * - SPEF, SS, TT and FF
+     - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - sign-off's extraction (``signoff run --only parasitics``); the kit has
+       one set of extraction rules, so the three files hold the same values
+   * - SDC, func and shift mode
+     - LEVEL_func.sdc, LEVEL_shift.sdc
+     - copies of constraints/LEVEL.func.sdc and constraints/LEVEL.shift.sdc
 
-A single ``make views`` target for both levels, and the top's own LEF and
-Liberty, are not written yet.
+The top's Liberty times rve_top with the partitions' own Liberty inside, so
+it leaves out the paths inside the partitions, as sign-off's top run does;
+runs/flat_timing.rst has the flat timing across both levels.
 
 Clock and port budgets
 ----------------------

@@ -6,11 +6,13 @@ OWN_SCRIPTS ?= checks checks-faults flat-timing flat-timing-fault power power-fa
 
 .PHONY: signoff signoff-slice signoff-top own-scripts
 
-# Build both levels to GDS with their views, sign off the partition and then the top, whose levels check reads the
-# partition's run in build/signoff, and run the own scripts; every step runs, and the failed ones are listed
+# Build both levels to GDS, write the hand-off views (mk/views.mk), sign off the partition and then the top, whose
+# levels check reads the partition's run in build/signoff, and run the own scripts; every step runs, and the failed
+# ones are listed
 signoff:
 	@$(MAKE) --no-print-directory gds-top views-slice picture-slice picture-top
 	@failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory signoff-slice || failed="$$failed rve_slice"; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed rve_top"; \
 	$(MAKE) --no-print-directory own-scripts || failed="$$failed own-scripts"; \
