@@ -98,3 +98,124 @@ proc rve_check_stage {} {
         }
     }
 }
+
+# Take out the grid's vias whose M4 cover stands closer than the M4 spacing to a signal pin of one of the macros
+# An SRAM's M4 supply pins start 24 nm past the ends of its signal pins at the macro's edge. Where an M5 strap
+# crosses that edge, pdngen drops a via onto the supply pin whose M4 cover ends 30 nm from a signal pin, under the
+# deck's 40 nm (M4.S.2). The router's checker leaves supply wires to the deck, so nothing else finds it. Each
+# supply pin keeps its other vias; the procedure stops if one of them is left with none.
+proc rve_clear_macro_pin_vias {macros {spacing 0.040}} {
+    set block [ord::get_db_block]
+    set limit [expr {round($spacing * [$block getDbUnitsPerMicron])}]
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set pins {}
+    set supplies {}
+    set areas {}
+    foreach name $macros {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no macro $name"
+        }
+        set area [$inst getBBox]
+        lappend areas [list [expr {[$area xMin] - $limit}] [expr {[$area yMin] - $limit}] \
+            [expr {[$area xMax] + $limit}] [expr {[$area yMax] + $limit}]]
+        set transform [$inst getTransform]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            set kind [$mterm getSigType]
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[$shape getTechLayer] ne $m4} {
+                        continue
+                    }
+                    set box [$shape getBox]
+                    $transform apply $box
+                    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {$kind eq "POWER" || $kind eq "GROUND"} {
+                        lappend supplies [list $name [$mterm getName] $rect]
+                    } else {
+                        lappend pins $rect
+                    }
+                }
+            }
+        }
+    }
+    # The M4 covers of the supply nets' vias
+    set vias {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    continue
+                }
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getBlockVia]
+                }
+                lassign [$wire getViaXY] x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $m4} {
+                        continue
+                    }
+                    set cover [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    lassign $cover x0 y0 x1 y1
+                    foreach area $areas {
+                        lassign $area ax0 ay0 ax1 ay1
+                        if {$x1 > $ax0 && $x0 < $ax1 && $y1 > $ay0 && $y0 < $ay1} {
+                            lappend vias [list $wire [$net getName] $cover]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set removed {}
+    foreach entry $vias {
+        lassign $entry wire net_name cover
+        lassign $cover x0 y0 x1 y1
+        foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            set dx [expr {max($px0 - $x1, $x0 - $px1, 0)}]
+            set dy [expr {max($py0 - $y1, $y0 - $py1, 0)}]
+            if {$dx < $limit && $dy < $limit} {
+                lappend removed $wire
+                break
+            }
+        }
+    }
+    set removed [lsort -unique $removed]
+    foreach wire $removed {
+        odb::dbSBox_destroy $wire
+    }
+    # Every supply pin shape of the macros must still hold a via of its own net
+    set bare 0
+    foreach supply $supplies {
+        lassign $supply name pin rect
+        lassign $rect sx0 sy0 sx1 sy1
+        set held 0
+        foreach entry $vias {
+            lassign $entry wire net_name cover
+            if {$net_name ne $pin || [lsearch -exact $removed $wire] >= 0} {
+                continue
+            }
+            lassign $cover x0 y0 x1 y1
+            if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+                set held 1
+                break
+            }
+        }
+        if {!$held} {
+            puts "no via left on $pin of $name at $rect"
+            incr bare
+        }
+    }
+    if {$bare > 0} {
+        error "$bare supply pin shapes of the macros have no via left"
+    }
+    puts "pdn: took out [llength $removed] of [llength $vias] vias over the macros, within $limit database units of a signal pin"
+    return [llength $removed]
+}

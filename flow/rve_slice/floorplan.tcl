@@ -97,14 +97,4 @@ set_routing_layers -signal M2-$routing_top -clock M2-$routing_top
 
 source flow/rve_slice/pdn.tcl
 
-# Block M4 to M5 vias over the SRAMs for the signal router, after the grid has made its own
-# This was meant to keep the router's via off the SRAM 30 nm past the end of the M4 wire that reaches a pin, which
-# breaks the deck's M4 spacing (M4.S.2) though the two shapes are one net. The router still puts that via there,
-# so the spacing fault stays open.
-set via_layer [[ord::get_db_tech] findLayer V4]
-foreach name $srams {
-    set box [[$block findInst $name] getBBox]
-    odb::dbObstruction_create $block $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 rve_save_stage floorplan

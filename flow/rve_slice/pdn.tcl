@@ -27,3 +27,12 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Keep the SRAM grid's vias clear of the SRAMs' signal pins (deck rule M4.S.2)
+set sram_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $sram_cells [[$inst getMaster] getName]] >= 0} {
+        lappend sram_insts [$inst getName]
+    }
+}
+rve_clear_macro_pin_vias $sram_insts

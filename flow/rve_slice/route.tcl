@@ -33,12 +33,4 @@ if {$antennas > 0} {
 }
 puts "route: [rve_count_violations $reports/route.drc.rpt] routing violations, $antennas antenna violations"
 
-# Take off the via blockages over the SRAMs, which only steer the router and overlap the grid's own vias
-set via_layer [[ord::get_db_tech] findLayer V4]
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $via_layer} {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
-
 rve_save_stage route

@@ -44,6 +44,15 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Keep the SRAM grid's vias clear of the SRAMs' signal pins (deck rule M4.S.2)
+set sram_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $sram_cells [[$inst getMaster] getName]] >= 0} {
+        lappend sram_insts [$inst getName]
+    }
+}
+rve_clear_macro_pin_vias $sram_insts
+
 # Put the bumps on the M9 straps as supply pins, VDD on a 50 um grid and VSS on the same grid 25 um to the east
 # Each pin is a 16 um length of its strap, centred on the bump.
 set block [ord::get_db_block]
