@@ -89,6 +89,16 @@ output folder under build/.
      - rve_top, final, whole run
      - FAIL: drc (M4.S.2, 38 markers); open: ir (tool); levels and record
        pass after their rows left pending (signoff_rve_top.txt)
+   * - signoff/rve_slice (whole run)
+     - dbd2bad, testbench c74c77d
+     - rve_slice, eco, whole run
+     - SIGNOFF PASS: setup +58.6 ps, hold +8.5 ps (signoff_rve_slice.txt)
+   * - signoff/rve_top (whole run)
+     - dbd2bad, testbench c74c77d
+     - rve_top, final, whole run
+     - drc passes (0 markers of M4.S.2, closure.rst), levels passes; ir
+       open (tool, 4.35 / 3.78 %); setup +82.1 ps, hold +8.2 ps; FAIL only
+       on the stale pending row of drc, since removed (signoff_rve_top.txt)
 
 Layout runs
 -----------
@@ -164,6 +174,24 @@ standard-cell area without fill (scripts/area_growth.py).
      - not recorded
      - 0
      - 4,323.3 um2 (sign-off)
+   * - dbd2bad
+     - rve_slice
+     - eco
+     - +58.3 ps
+     - 0
+     - +7.3 ps
+     - 5 tracks
+     - 0
+     - 4,700.7 um2 (sign-off)
+   * - dbd2bad
+     - rve_top
+     - final
+     - +73.3 ps
+     - 0
+     - +8.3 ps
+     - 8 tracks
+     - 0
+     - 4,560.2 um2 (sign-off)
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,

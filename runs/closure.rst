@@ -93,17 +93,51 @@ Top DRC, M4 spacing
 
 Run so_top4 (layout of commit 214e84e) failed drc on M4.S.2, which stock
 blocks do not break: 38 markers in the 220 of 1,100 windows that the run
-drew, at the same place in every partition. Each is a gap of 30 nm, against
-40, between the end of an M4 wire that reaches an SRAM pin on the SRAM's
-west edge (x = 0 to 0.024 um of the macro) and an M4 to M5 via of the same
-net, 30 nm inside the SRAM. The router sees no fault, because the two shapes
-are one net; the deck measures spacing by shape alone.
+drew, at the same places in every partition::
 
-Commit 258c128 blocks V4 over each SRAM for the router (made after the grid,
-taken off after detailed routing). The via stayed where it was, and run
-signoff/rve_top (same commit) reads the same 38 markers. The partition's own
-run passed drc only because its 44 drawn windows of 216 missed these spots.
-The row stands in signoff/pending. Still to try: a wider M4 pin access (an
-M4 obstruction strip just inside each SRAM edge, or a via keep-out on the
-pin's access point), and a drc run of the partition with another --seed to
-show the markers there.
+    fail rule/M4.S.2: 38 of 'Min. horizontal spacing between M4 : 40nm' at
+    (309.14, 29.96) in rve_top, (309.14, 32.26) in rve_top, ...
+
+Each marker is a pair of edges 30 nm apart, at x = 125.019 and 125.049 um of
+the partition, beside SRAMs g_bank[6] and g_bank[7] (placed R0 at x =
+124.995 um, pins on their west edge). The first reading took the second shape
+for the router's via on the pin's own net, and commit 258c128 blocked V4 over
+the SRAMs for the router, which changed nothing (run signoff/rve_top on
+258c128, same 38 markers). Reading the partition's DEF at those places shows
+the cause. The shape at 125.049 is the M4 cover of a VIA45 of the supply
+grid (VSS or VDD), which pdngen drops where an M5 strap (x = 124.98 to 125.10)
+crosses the SRAM's M4 supply pin. The SRAM's supply pins start at x = 0.048
+um of the macro, 24 nm past the end of its signal pins (x = 0 to 0.024), and
+the via's M4 cover starts at 0.054, 30 nm from the signal pin of another
+net. The router's checker leaves supply wires to the deck, so no flow report
+shows it. The SRAMs placed MY, and those whose edge no strap crosses, have
+no such via.
+
+The grid step now takes out every supply via whose M4 cover comes within
+40 nm of an SRAM's M4 signal pin, and stops if that leaves any supply pin
+shape of an SRAM without a via of its own net (rve_clear_macro_pin_vias in
+flow/common.tcl, called from both levels' pdn.tcl). It took out 50 of the
+3,080 vias over the partition's SRAMs and none at the top. Asked to clear
+20 um instead of 40 nm, it stops with "880 supply pin shapes of the macros
+have no via left". The ineffective V4 blockage was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - M4.S.2 markers in the 220 drawn windows
+     - drc
+   * - signoff/rve_top
+     - 258c128
+     - 38
+     - FAIL
+   * - signoff/rve_top
+     - via clearance (this change)
+     - 0
+     - pass
+
+The partition's own run draws 44 of its 216 windows and missed these places
+on both layouts, so the top's run is the one that shows the change. Both
+whole runs on the new layout are in signoff_rve_slice.txt and
+signoff_rve_top.txt.

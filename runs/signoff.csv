@@ -12,18 +12,18 @@ rve_slice,bench_quarter_end_ns,3041.27
 rve_slice,bench_quarter_start_ns,1220.6
 rve_slice,bench_workload_end_ns,4605.02
 rve_slice,bench_workload_start_ns,3920.49
-rve_slice,cell_area_um2,4694.99
+rve_slice,cell_area_um2,4700.65
 rve_slice,core_area_um2,19947
 rve_slice,die_area_um2,20259.6
 rve_slice,excepted_endpoints,0
 rve_slice,exceptions,4
-rve_slice,hold_slack_ns,0.007504
+rve_slice,hold_slack_ns,0.008462
 rve_slice,period_ns,0.889
-rve_slice,power_mw,46.844
-rve_slice,setup_slack_ns,0.075799
+rve_slice,power_mw,46.7555
+rve_slice,setup_slack_ns,0.058621
 rve_slice,synth_cells,24094
 rve_slice,timed_endpoints,20970
-rve_slice,wire_length_um,311582
+rve_slice,wire_length_um,305486
 rve_top,bench_cycles,5755
 rve_top,bench_deep_queue_drops,369
 rve_top,bench_full_load_sweep_cycles,1344
@@ -37,15 +37,15 @@ rve_top,bench_quarter_end_ns,3041.27
 rve_top,bench_quarter_start_ns,1220.6
 rve_top,bench_workload_end_ns,4605.02
 rve_top,bench_workload_start_ns,3920.49
-rve_top,cell_area_um2,4323.33
+rve_top,cell_area_um2,4560.2
 rve_top,core_area_um2,106912
 rve_top,die_area_um2,107648
 rve_top,excepted_endpoints,0
 rve_top,exceptions,4
-rve_top,hold_slack_ns,0.010079
+rve_top,hold_slack_ns,0.008196
 rve_top,period_ns,0.889
-rve_top,power_mw,208.821
-rve_top,setup_slack_ns,0.055154
+rve_top,power_mw,208.827
+rve_top,setup_slack_ns,0.082134
 rve_top,synth_cells,21721
 rve_top,timed_endpoints,19720
-rve_top,wire_length_um,193888
+rve_top,wire_length_um,195156
