@@ -48,7 +48,7 @@
       "+test=config",
       "+test=reset",
       "+test=gaps",
-      "+test=drain",
+      "+test=drain +then=flood",
       "+test=bound",
       "+test=hash",
       "+test=idle"
