@@ -175,6 +175,7 @@ module rve_sched #(
     reg [NB-1:0] walk_taken;
     reg [NB-1:0] safe_access;
     reg [NB-1:0] safe_flood;
+    reg [NB-1:0] safe_flood_dropped;
     reg [7*NB-1:0] wait_count;
     reg [8*NB-1:0] sweep_pointer;
     reg [NB-1:0] swept;
@@ -203,6 +204,8 @@ module rve_sched #(
     wire [NB-1:0] access_ok_after;
     wire [NB-1:0] flood_ok;
     wire [NB-1:0] flood_ok_after;
+    wire [NB-1:0] flood_dropped_ok;
+    wire [NB-1:0] flood_dropped_ok_after;
     wire [NB-1:0] requested;
     wire [NB-1:0] granted;
     wire [NB-1:0] sweep_granted;
@@ -293,9 +296,21 @@ module rve_sched #(
             wire ahead_6 = over_probe[p] | y2[PROBE_LIMIT] | exceeds(level_of(w6_access), e7, PROBE_LIMIT);
 
             assign access_ok[p] = ~(ahead_4 | y3[ACCESS_LIMIT] | exceeds(level_of(w5_access), e6, ACCESS_LIMIT) | exceeds(y4, e5, ACCESS_LIMIT));
-            assign flood_ok[p] = ~(ahead_6 | y3[PROBE_LIMIT] | exceeds(level_of(w5_access), e6, PROBE_LIMIT) | exceeds(y4, e5, PROBE_LIMIT));
             assign access_ok_after[p] = ~(ahead_4 | y3_after[ACCESS_LIMIT] | exceeds(level_of(w5_access), e6, ACCESS_LIMIT) | exceeds(y4_after, e5, ACCESS_LIMIT));
+
+            // Flood checks without the claim before's access write, and without the decrement of p5
+            // That write counts only in the case where the claim before is granted. The drop of p5 is
+            // known only in the grant cycle, so the check is registered both ways and drop selects.
+            wire [1:0] w4_dropped = {1'b0, a1};
+            wire [1:0] w5_plain = {1'b0, p4};
+            wire [6:0] y4_dropped = occ_step(y3, 1'b0, w4_dropped);
+            wire [6:0] y4_after_dropped = occ_step(y3_after, 1'b0, w4_dropped);
+            wire [6:0] e5_plain = demand_step(e6, w5_plain, ~s1_hot[p]);
+
+            assign flood_ok[p] = ~(ahead_6 | y3[PROBE_LIMIT] | exceeds(level_of(w5_plain), e6, PROBE_LIMIT) | exceeds(y4, e5_plain, PROBE_LIMIT));
             assign flood_ok_after[p] = ~(ahead_6 | y3_after[PROBE_LIMIT] | exceeds(level_of(w5_access), e6, PROBE_LIMIT) | exceeds(y4_after, e5, PROBE_LIMIT));
+            assign flood_dropped_ok[p] = ~(ahead_6 | y3[PROBE_LIMIT] | exceeds(level_of(w5_plain), e6, PROBE_LIMIT) | exceeds(y4_dropped, e5_plain, PROBE_LIMIT));
+            assign flood_dropped_ok_after[p] = ~(ahead_6 | y3_after[PROBE_LIMIT] | exceeds(level_of(w5_access), e6, PROBE_LIMIT) | exceeds(y4_after_dropped, e5, PROBE_LIMIT));
         end
     endgenerate
 
@@ -318,7 +333,7 @@ module rve_sched #(
             for (b = 0; b < BANKS; b = b + 1) begin : bank
                 assign overdue[b] = wait_count[7*(BANKS*p + b) + 6];
                 assign safe[b] = safe_access[BANKS*p + b];
-                assign safe_overdue[b] = safe_flood[BANKS*p + b];
+                assign safe_overdue[b] = safe_flood[BANKS*p + b] | (drop & safe_flood_dropped[BANKS*p + b]);
             end
 
             // An overdue bank alternates its free slots between the sweep and the inserts
@@ -572,9 +587,11 @@ module rve_sched #(
         if (rst) begin
             safe_access <= {NB{1'b1}};
             safe_flood <= {NB{1'b1}};
+            safe_flood_dropped <= {NB{1'b1}};
         end else begin
             safe_access <= (granted & access_ok_after) | (~granted & access_ok);
             safe_flood <= (granted & flood_ok_after) | (~granted & flood_ok);
+            safe_flood_dropped <= (granted & flood_dropped_ok_after) | (~granted & flood_dropped_ok);
         end
     end
 
