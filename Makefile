@@ -180,7 +180,7 @@ $(SLICE_DIR)/%.gds: $(SLICE_DIR)/%.gds.stamp
 .PRECIOUS: $(SLICE_DIR)/%.gds.stamp $(SLICE_DIR)/%.gds
 
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_STAGE).odb $(SLICE_DIR)/$(SLICE_STAGE).spef constraints/rve_slice.func.sdc \
-  $(SLICE_FLOW) flow/rve_slice/views.tcl FORCE
+  $(SLICE_FLOW) flow/views.tcl flow/rve_slice/views.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS))
 
 # Write the partition's views one corner a session, because several loaded corners give every view the slow

@@ -18,7 +18,7 @@ views: $(SLICE_HANDOFF)/MANIFEST $(TOP_HANDOFF)/MANIFEST
 views-top: $(TOP_VIEWS)
 
 $(TOP_DIR)/views.stamp: $(TOP_DIR)/$(TOP_STAGE).odb $(TOP_DIR)/$(TOP_STAGE).spef $(SLICE_VIEWS) constraints/rve_top.func.sdc \
-  $(TOP_FLOW) flow/rve_top/views.tcl FORCE
+  $(TOP_FLOW) flow/views.tcl flow/rve_top/views.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS))
 
 $(TOP_VIEWS) &: $(TOP_DIR)/views.stamp

@@ -3,15 +3,8 @@
 source flow/rve_slice/setup.tcl
 set corner $::env(VIEW_CORNER)
 set folder $::env(STAGE_DIR)/views
-rve_read_libraries $corner
-read_db $::env(STAGE_DIR)/$::env(VIEW_STAGE).odb
-
-# Read the constraints without port drivers, which the model would count into every arc
-set ::rve_views 1
-set ::clock_tree_built 1
-rve_read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/$::env(VIEW_STAGE).spef
+source flow/views.tcl
+rve_read_view_session $corner $::env(VIEW_STAGE) $::env(SDC)
 
 # Write one corner's timing model, and the abstract with the slow one
 write_timing_model -library_name rve_slice_$corner $folder/rve_slice_$corner.lib
