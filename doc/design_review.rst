@@ -202,15 +202,19 @@ the rows above count as covered.
      - covered by
    * - FR-1
      - The flood grant (rve_sched, ``first = flood_first``) is never taken.
-       In the drain, bank and bound runs the r_ready hole fired 1, 5 and 8
-       times, and at every hole slot the bank's pending-write bound was 0,
-       yet the bank was not safe against PROBE_LIMIT, because the probes
-       claimed just before the hole still count. So the hole's slot never
-       goes to the waiting access, and the fixes of DR-4 and CR-3 are not
-       shown to work: the one-bank collision run does not cover them.
+       The r_ready hole fires on time, but the check of its slot counted an
+       access write for the claim before, which was not granted, and the
+       decrement of the probe claimed six cycles earlier, whose drop is
+       known only in the grant cycle. With responses that drop on an empty
+       bank the Safety rule's worst case is five decrements and the access's
+       write, 6, which is safe against PROBE_LIMIT, while the scheduler
+       counted 8. So the fixes of DR-4 and CR-3 never took effect.
      - high
-     - Open. The safety rule at the hole's slot needs review against the
-       probes that the hole itself stops; no RTL change was made after the
-       freeze.
-     - Not covered: the branch rtl/rve_sched.v:351 stays uncovered in every
-       coverage run (99.5 % of the top's branches)
+     - Fixed after the freeze in commit e3edbd4: the flood check is
+       registered without the first write, and both with and without the
+       second, and the drop picks. With responses that pass, the rule never
+       grants the hole's slot (8 decrements and the write), and the r_ready
+       hold frees slots instead, as the specification's Flood rules allow.
+     - test=drain with the flood run after it (+then=flood), which fails on
+       the frozen RTL and passes with the change; the flood branch at
+       rtl/rve_sched.v is covered

@@ -459,3 +459,9 @@ The RTL is frozen at commit 7821bd6, whose rtl/ folder is that of commit
 214e84e. The floorplan's sizes above come from it. A later change to rtl/
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason.
+
+rtl/rve_sched.v changed once after the freeze, in commit e3edbd4, because the
+testbench's flood run failed on it (finding FR-1): the flood check of the
+r_ready hole's slot counted two writes that the Safety rule leaves out. The
+partition's RTL is unchanged, and the outline was checked again on the new
+build.

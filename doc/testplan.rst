@@ -134,8 +134,16 @@ document.
      - Unknown responses read one bank of every partition in every cycle
        while every query needs that bank, for 190 cycles on each bank in
        turn. The query stream then stops, the retry queue drains, and every
-       query must pass.
-     - DR-1, DR-6; interface, retry push and refill
+       query must pass. The flood run follows (``+then=flood``): responses
+       that drop read one bank of partition 0 in every slot while inserts
+       wait on it. The r_ready hole must come within 80 edges of an insert,
+       its slot must go to the insert when the bank is safe against
+       PROBE_LIMIT, and with two inserts waiting the holes go to the older
+       one, then to none (the older one's increment still counts), then to
+       the younger one. Responses for the inserts' keys that must pass or
+       drop check each grant.
+     - DR-1, DR-4, DR-6, CR-3, FR-1; interface, retry push and refill;
+       specification, Flood rules
    * - +test=bound
      - A response just beyond INSERT_BOUND when idle and at full load, early
        responses whose outcome is free, and a deep retry queue behind one
@@ -188,14 +196,18 @@ Coverage and mutants are measured by the sign-off command with
      - 26 of 30 (86.7 %, bar 85 %)
      - 15 of 20 (75 %, bar 70 %)
    * - rve_top
-     - 100 % (570 of 570)
-     - 99.5 % (193 of 194)
+     - 100 % (572 of 572)
+     - 100 % (194 of 194)
      - 26 of 30 (86.7 %, bar 85 %)
      - 14 of 20 (70 %, bar 70 %)
 
-The figures come from runs of this testbench on the RTL of commit 214e84e,
-in which no register repeats its own clock gate's enable as its load
-condition. Before that commit, and with the eleven runs that preceded
+The figures come from runs of this testbench on the RTL of commit e3edbd4
+(the frozen RTL with the scheduler change of finding FR-1), in which no
+register repeats its own clock gate's enable as its load condition. On the
+frozen RTL itself the top had 570 of 570 lines and 193 of 194 branches. The
+scheduler change gave the top's draw new mutants in the flood check, and
+with the flood run on one bank only it caught 25 of 30, so the flood run
+now covers every bank (run so_mut3: 26 of 30). Before that commit, and with the eleven runs that preceded
 test=idle, the figures were 85.3 % and 84.7 % of branches, and 20 of 30
 mutants caught at both levels. Before the directed sequences of test=epoch
 against the sweep and the pending entries, 24 and 25 of 30 were caught. The
@@ -203,17 +215,22 @@ bank-fold arm of the scheduler's bank_hot
 function is excluded in signoff/rve_top.toml, because a 3-bit bank field
 never reaches BANKS = 8.
 
-The branch still open at the top is the flood choice in rve_sched
-(``first = (|flood_ok_any) ? flood_first : plain_first``). A simulation with
-a monitor on the scheduler's registers showed the r_ready hole of the flood
-rule firing once in test=drain, 5 times in test=bank and 8 times in
-test=bound. At every slot that a hole left, the bank's occupancy bound was
-0, yet the bank was not safe against PROBE_LIMIT. The likely cause
-is that the probes claimed in the cycles just before the hole, which must
-read that bank for the wait count to reach 64, still count as passing. The
-waiting insert or sweep read is served later, in a slot that the hold rule
-frees. No run reaches the flood grant, so CR-3 is not covered by a bench
-run.
+The flood choice in rve_sched
+(``first = (|flood_ok_any) ? flood_first : plain_first``) was the branch left
+open at the top on the frozen RTL. A monitor bound into the scheduler
+(tests/flood/flood_monitor.sv, not part of the sign-off runs) showed the
+r_ready hole firing once in test=drain, 5 times in test=bank and 8 times in
+test=bound, and the flood check refusing every one of those slots with 8
+writes counted against PROBE_LIMIT = 6. The flood run fails on that RTL, which
+is the reason for the scheduler change of commit e3edbd4 (finding FR-1 in
+doc/design_review.rst). With it the drain run's one hole, the bank run's 6
+and 4 of the bound run's 7 are granted, and every branch at the top is
+covered. The flood run has known gaps: it takes any low r_ready 68 edges
+or more after the query for the hole, since a hold and a hole look alike at
+the ports, and it runs no flood of passing responses and no hole during the
+sweep. The plain access check (access_ok) still counts the same two writes.
+That is stricter than the Safety rule and costs inserts only, so it was
+left as it is.
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +287,7 @@ enable check (``make check-sram-enables``), not by this testbench.
      - a bank drains during init
      - The buffer is empty in init, because the reset that starts init clears
        it and no command arrives before init is done.
-   * - rve_top 16, rve_top 93
+   * - rve_top 17, rve_top 93
      - the occupancy and claim gates of rve_sched held open
      - When the gate would be closed, every register behind it already holds
        the value that it would load (zero occupancy, no claims), except the
@@ -309,16 +326,16 @@ they act.
        test=bound and test=workload also passed with it under eight bench
        seeds, so the rest of the hold rule's margin seems to cover the
        missing demand.
-   * - rve_top 26
+   * - rve_top 28
      - stage 8 of partition 3 ignores sweep writes of its word
      - A sweep write at the edge at which stage 8 loads the word, followed by
        a pass that writes the stage back. The sweep must then read the word
        in the probe's own SRAM slot, which only a bypassed probe leaves
        free, and the count that the pass restores shows only once the
        retired slot is current again.
-   * - rve_top 29
-     - the combined decrement of group 0, slot 2 in partition 3 no longer
-       saturates at 0
-     - A decrement and an insert of one word at one edge after the sweep has
-       cleared the decremented counter, that is, a rotation within three
-       cycles of the probe's resolve.
+   * - rve_top 14
+     - the flood check of partition 3, bank 7 steps its demand wrongly when
+       the probe claimed four cycles before the slot is not on that bank
+     - A hole at which that probe is missing, that is, a flood with a gap
+       four claims before the hole. The flood run reads the bank at every
+       slot, so the mutated steps never arise there.
