@@ -54,8 +54,8 @@ Clock and port budgets
 
 core_clk is 889 ps in func mode and 10 ns in shift mode. The block's budgets
 count from the mean clock arrival at its registers, which sign-off measured
-at 461 ps (SS) on the layout of commit 258c128, with a clock skew figure of
-27.5 ps and a port skew figure of 7.4 ps. The chip must deliver its inputs
+at 415 ps (SS), 309 ps (TT) and 248 ps (FF) on the layout of commit e3edbd4,
+with a clock skew figure of 27.5 ps and a port skew figure of 9.8 ps. The chip must deliver its inputs
 and take its outputs within these budgets:
 
 .. list-table::
@@ -70,8 +70,8 @@ and take its outputs within these budgets:
      - outputs are required at most 445 ps after it
 
 Inside the block, flat timing across both levels gives the partitions'
-registers a mean clock arrival 13 to 31 ps after the top's at SS and 10 to
-15 ps after at FF (runs/flat_timing.rst).
+registers a mean clock arrival 9 to 30 ps after the top's at SS and 8 to
+23 ps after at FF (runs/flat_timing.rst).
 
 Floorplan, pins and supplies
 ----------------------------
@@ -85,7 +85,7 @@ M7; power straps cross it.
 
 The supplies enter at bumps on a 50 um grid, VDD and VSS 25 um apart, each
 pin a 16 um length of an M9 strap: 45 VDD and 45 VSS pins. The own IR map
-gives 2.21 % (VDD) and 2.09 % (VSS) of static drop at 1.25 times full load
+gives 2.28 % (VDD) and 2.53 % (VSS) of static drop at 1.25 times full load
 (runs/ir_maps.rst).
 
 Scan and test
@@ -117,21 +117,20 @@ Standard-cell power from the testbench's activity on the routed netlists
      - standard cells
      - SRAMs, by the specification's 2.0 / 0.05 mW
    * - full
-     - 53.0 mW
+     - 53.5 mW
      - 66.9 mW
    * - quarter
-     - 19.9 mW (37.6 %)
+     - 20.2 mW (37.8 %)
      - 9.4 mW
    * - idle
-     - 3.5 mW (6.6 %)
+     - 3.6 mW (6.6 %)
      - 1.7 mW
 
 Open items
 ----------
 
-The block is not signed off. Open at the top are the drc item (an M4
-spacing fault beside the SRAM pins, also inside every partition) and
-sign-off's IR item, a limit of the sign-off command for which the own IR map
-stands in. signoff/pending lists each with its figure, and FR-1 in
-doc/design_review.rst is an open review finding on the scheduler's flood
-grant.
+The block is not signed off. The partition gives SIGNOFF PASS, and the top
+passes every check but sign-off's IR item, a limit of the sign-off command:
+it draws each partition's current at one node of the top's mesh and adds
+each SRAM's Liberty power to the configured figure. The own IR map stands in
+and passes. signoff/pending gives the row with its figures.

@@ -307,3 +307,36 @@ partitions 283.4 to 288.6 ps. The partitions now sit 13 to 31 ps after the
 top's registers at SS, where they sat 36 to 41 ps before them, so u_slice1
 is 0.7 ps over the plan's 30 ps by the means; the boundary paths keep the
 margins above.
+
+Run with the flood-check change
+-------------------------------
+
+``make flat-timing`` on the layouts of commit e3edbd4 (the scheduler change
+of finding FR-1, with the grid via clearance of dbd2bad) passes in both modes
+at both corners. Shift mode has at least 5.5 ns of setup margin and the same
+hold figures as func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - commands, setup / hold
+     - snapshots, setup / hold
+   * - func, SS
+     - +39.6 ps
+     - +24.9 ps
+     - +219.7 / +112.4 ps
+     - +480.3 / +116.4 ps
+   * - func, FF
+     - +231.9 ps
+     - +8.5 ps
+     - +544.6 / +44.7 ps
+     - +676.9 / +57.9 ps
+
+Mean clock arrival at the registers, SS: top 415.2 ps, u_slice0 424.1,
+u_slice1 443.4, u_slice2 444.9, u_slice3 439.3 ps; FF: top 247.5 ps,
+partitions 255.2 to 270.4 ps. The partitions sit 9 to 30 ps after the top's
+registers at SS (u_slice2 29.7 ps) and 8 to 23 ps at FF, inside the plan's
+30 ps.

@@ -132,4 +132,23 @@ Run on the frozen RTL
     VSS   sum            14.63    2.091                      3.000           2.40  PASS
 
 ``make ir-maps-fault``, fed from every fourth bump, fails at 4.40 % and
-4.35 % on the top, as it must. The maps in runs/ are of this run.
+4.35 % on the top, as it must.
+
+Run with the flood-check change
+-------------------------------
+
+``make ir-maps`` on the layouts of commit e3edbd4, with the load of
+``make power`` on the same layouts, passes::
+
+    rail  level       worst mV  worst %     x um     y um  limit %  share at 1x %  result
+    VDD   rve_top        13.87    1.982   201.26   114.21    2.375           1.90  PASS
+    VDD   rve_slice       2.10    0.300   122.42    61.83    0.625           0.50  PASS
+    VDD   sum            15.97    2.282                      3.000           2.40  PASS
+    VSS   rve_top        15.57    2.225   217.73   174.42    2.375           1.90  PASS
+    VSS   rve_slice       2.12    0.304    19.82    55.62    0.625           0.50  PASS
+    VSS   sum            17.70    2.528                      3.000           2.40  PASS
+
+The top's worst VSS node is now at the scheduler's claim gate, whose
+logic the flood-check change enlarged. At 1x the top's share is 1.59 % and
+1.78 %, under its 1.9 %. ``make ir-maps-fault`` fails at 4.56 % and 4.86 %
+on the top, as it must. The maps in runs/ are of this run.

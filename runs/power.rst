@@ -205,3 +205,14 @@ commit c74c77d, passes: full load 53.047 mW of standard-cell power for the
 whole block (SRAMs apart, 66.868 mW by the specification's figures),
 quarter load 19.944 mW (37.6 %) and idle 3.491 mW (6.6 %). ``make
 power-fault`` fails its planted ungated idle activity at 119.6 %, as it must.
+
+Run with the flood-check change
+-------------------------------
+
+``make power`` on the layouts of commit e3edbd4 (the scheduler change of
+finding FR-1), with the testbench of commit 9c89e31, passes: full load
+53.458 mW of standard-cell power for the whole block (top 21.881 mW,
+partitions 7.87 to 7.92 mW each; SRAMs apart, 66.868 mW by the
+specification's figures), quarter load 20.183 mW (37.8 %) and idle 3.550 mW
+(6.6 %). ``make power-fault`` fails its planted ungated idle activity at
+118.7 %, as it must.

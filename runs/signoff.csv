@@ -1,6 +1,6 @@
 name,figure,value
 rve_slice,bench_cycles,5755
-rve_slice,bench_deep_queue_drops,369
+rve_slice,bench_deep_queue_drops,361
 rve_slice,bench_full_load_sweep_cycles,1344
 rve_slice,bench_idle_end_ns,4957.06
 rve_slice,bench_idle_start_ns,3136.39
@@ -25,7 +25,7 @@ rve_slice,synth_cells,24094
 rve_slice,timed_endpoints,20970
 rve_slice,wire_length_um,305486
 rve_top,bench_cycles,5755
-rve_top,bench_deep_queue_drops,369
+rve_top,bench_deep_queue_drops,361
 rve_top,bench_full_load_sweep_cycles,1344
 rve_top,bench_idle_end_ns,4957.06
 rve_top,bench_idle_start_ns,3136.39
@@ -37,15 +37,15 @@ rve_top,bench_quarter_end_ns,3041.27
 rve_top,bench_quarter_start_ns,1220.6
 rve_top,bench_workload_end_ns,4605.02
 rve_top,bench_workload_start_ns,3920.49
-rve_top,cell_area_um2,4560.2
+rve_top,cell_area_um2,4583.54
 rve_top,core_area_um2,106912
 rve_top,die_area_um2,107648
 rve_top,excepted_endpoints,0
 rve_top,exceptions,4
-rve_top,hold_slack_ns,0.008196
+rve_top,hold_slack_ns,0.009208
 rve_top,period_ns,0.889
-rve_top,power_mw,208.827
-rve_top,setup_slack_ns,0.082134
-rve_top,synth_cells,21721
-rve_top,timed_endpoints,19720
-rve_top,wire_length_um,195156
+rve_top,power_mw,209.053
+rve_top,setup_slack_ns,0.040164
+rve_top,synth_cells,22392
+rve_top,timed_endpoints,19848
+rve_top,wire_length_um,201050
