@@ -17,6 +17,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed rve_top"; \
 	$(MAKE) --no-print-directory own-scripts || failed="$$failed own-scripts"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	open=""; \
+	for level in rve_slice rve_top; do \
+	  verdict=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json) \
+	    || { echo "FAIL signoff: no verdict in build/signoff/$$level/report.json"; exit 1; }; \
+	  echo "signoff: $$level $$verdict"; \
+	  [ "$$verdict" = PASS ] || open="$$open $$level"; \
+	done; \
+	if [ -n "$$open" ]; then echo "OPEN signoff: pending rows stay open for$$open (signoff/pending); own scripts pass"; exit 0; fi; \
 	echo "PASS signoff: both levels and the own scripts"
 
 signoff-slice:
