@@ -99,6 +99,23 @@ output folder under build/.
      - drc passes (0 markers of M4.S.2, closure.rst), levels passes; ir
        open (tool, 4.35 / 3.78 %); setup +82.1 ps, hold +8.2 ps; FAIL only
        on the stale pending row of drc, since removed (signoff_rve_top.txt)
+   * - signoff/rve_slice, signoff/rve_top (whole runs)
+     - e3edbd4, testbench d782bbc
+     - both levels, eco and final
+     - rve_slice SIGNOFF PASS (setup +58.6 ps, hold +8.5 ps); rve_top FAIL
+       on mutants only (25 of 30: the flood run covered one bank), ir open
+       (tool), drc passes
+   * - so_mut3
+     - e3edbd4, testbench 9c89e31
+     - rve_top, bench and mutants
+     - PASS: 26 of 30, 14 of 20 in control logic, with the flood run on
+       every bank
+   * - release run (make signoff, clean checkout)
+     - 0877bd7
+     - both levels, whole runs, views and own scripts
+     - rve_slice SIGNOFF PASS; rve_top SIGNOFF OPEN on ir (tool, 4.35 /
+       3.78 %), setup +40.2 ps, hold +9.2 ps, 28 checks pass; layouts equal
+       to those of e3edbd4 (signoff_rve_slice.txt, signoff_rve_top.txt)
 
 Layout runs
 -----------
@@ -192,6 +209,15 @@ standard-cell area without fill (scripts/area_growth.py).
      - 8 tracks
      - 0
      - 4,560.2 um2 (sign-off)
+   * - e3edbd4
+     - rve_top
+     - final
+     - +29.2 ps
+     - 0
+     - +9.7 ps
+     - 9 tracks
+     - 0
+     - 4,583.5 um2 (sign-off)
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
