@@ -48,6 +48,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Each SRAM counts 2.0 mW, as if it were enabled in every cycle; the partition is fed over its M6 pins
-[power]
-macro_mw.fakeram_256x64 = 2.0
+# No macro power is configured. The SRAM's Liberty already draws 3.16 mW in every cycle, which is above the
+# specification's 2.0 mW for an enabled macro, so the analysis stays at or above the specification's load. A
+# configured figure would be added to the Liberty's and count each SRAM twice.
