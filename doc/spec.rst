@@ -422,9 +422,7 @@ Descriptor pins sit on the spine's north edge (M3 and M5) and verdict pins on
 its south edge. The monitor's 30 x 30 um keep-out is centred in the spine with
 its south edge 21 um north of the die's centre, and blocks cells and M1 to M7.
 The two retry SRAMs sit at the spine's sides south of the centre. The top
-routes on M2 to M7. The grid has rails on M1 and M2, straps on M5 to M7, and a
-mesh on M8 and M9 that runs to the die's edge, so that every VDD and VSS bump
-of the 50 um grid (VSS 25 um east of VDD) lands on an M9 strap of its net.
+routes on M2 to M7, and its power grid is described below.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +441,68 @@ of the 50 um grid (VSS 25 um east of VDD) lands on an M9 strap of its net.
 These sizes come from the build of commit 258c128 and stand for the frozen
 RTL (see RTL freeze below); check-outline holds the utilization and aspect of
 every later build.
+
+Power grid
+----------
+
+The partition has rails on M1 and M2 and straps on M5 and M6, and its M6
+straps are its supply pins, 22 a rail. The top has the same rails and M5 and
+M6 straps in its own rows, and runs M7, M8 and M9 over the whole die, the
+partitions included. The M8 and M9 straps run to the die's edge, so that every
+VDD and VSS bump of the 50 um grid (VSS 25 um east of VDD) lands on an M9
+strap of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of each rail (um)
+     - carries
+   * - M7
+     - 0.544
+     - 5.377, VSS and VDD 0.2 um apart
+     - the partitions' M6 pins and the spine's M6 straps up to M8
+   * - M8
+     - 1.6
+     - 6.4, VDD and VSS alternating
+     - current across to the bump columns
+   * - M9
+     - 3.2
+     - 50, plus a second strap 12.5 um east of each bump strap
+     - current along the bump columns to the bumps
+
+The widths are the largest that the kit allows or that earlier builds passed
+in the deck: M7's width table ends at 0.544 um, and M8 may be at most 2.0 um
+wide. The pitches follow from a partition's current. A partition draws
+30.8 mW in its sign-off run, 44 mA a rail at 0.70 V, and the top's share of
+the drop is 1.9 %, or 13.3 mV, so the path from a partition to the bumps
+must stay well under 0.3 ohm. The sign-off analysis feeds each partition
+into the top at the middle of each of its M6 pins, on its centre line. The
+bump grid puts one rail's column 8.5 um from that line and the other's
+16.6 um away, in the west and the east pair alike. No shift of the 50 um grid
+does better for both pairs, because their centre lines are 258.096 um apart,
+8.1 um off the grid.
+
+On the grid of release 1.0 (M7 at 10.8 um, M8 at 25 um and one M9 strap a
+rail every 50 um) that path measured about 0.45 ohm, and the current files
+of the sign-off analysis show where (runs/closure.rst):
+
+* the current left each M6 pin through the M7 strap nearest the centre line,
+  1.24 um away in the west pair and 2.34 um in the east pair, over a
+  0.288 um pin (up to 4.6 mA in that piece),
+* each M7 strap ran 25 um, 46 squares, between two M8 straps (5.8 mA in one
+  segment),
+* M8 carried it across to the bump column (6.6 mA in one segment).
+
+An M7 pitch of 5.377 um, which is 258.096 um over 48, puts a VSS and VDD
+pair astride the centre line of every partition, so that each pin reaches
+M7 within 0.37 um, and doubles the M7 straps and their M6 vias. An M8 pitch
+of 6.4 um gives 3.9 times the M8 of a 25 um pitch and cuts each M7 run
+between M8 straps to 6.4 um. The second M9 strap of each rail doubles the
+M9 that carries the current along the columns. The spine's M7 is then 20 %
+strap, and its signal wire on M7 went from 18,017 um to 15,848 um with no
+routing violation.
 
 Scan
 ----

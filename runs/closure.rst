@@ -88,6 +88,76 @@ about 47 mW where the specification's figures give about 25 mW at full load
 in signoff/pending as a tool limit, and the project's own IR map, which
 passes, stands in for it.
 
+Top IR drop, release 1.1
+------------------------
+
+Two causes of the top's IR item lay in the design, not in the sign-off
+command, and both were changed.
+
+The partition's sign-off configuration added 2.0 mW to each SRAM on top of
+the Liberty's own 3.16 mW (every cycle), so each SRAM counted twice. The
+Liberty's figure alone is above the specification's 2.0 mW for an enabled
+macro, so the configured figure was taken out (signoff/rve_slice.toml says
+why). A partition then draws 30.76 mW at sign-off instead of 46.76 mW.
+
+The top's grid was thin where the partitions' current rises. In the release
+run's VDD.current.csv each partition's current left the middles of its M6
+pins through the one M7 strap beside its centre line (up to 4.6 mA over the
+1.24 um or 2.34 um of 0.288 um pin to that strap, 5.8 mA in one M7 segment
+at 90.28, 116.85 um) and crossed to the bump column on M8 (6.6 mA in one
+segment at 82 to 90, 67.8 um). flow/rve_top/pdn.tcl now puts the M7 pairs
+at 5.377 um with a VSS and VDD pair astride each partition's centre line, M8
+at 6.4 um instead of 25 um, and a second M9 strap of each rail 12.5 um east
+of each bump strap (doc/spec.rst, Power grid, derives them). The new run's
+largest segment currents are 2.5 mA on M6, 1.3 mA on M7, 2.5 mA on M8 and
+3.8 mA on M9 next to a bump.
+
+Each step was run with ``--only power,ir`` on its own layout (so_top_ir0 on
+the grid of release 1.0 rebuilt, so_top_ir1 on the new grid), both with the
+partition's 30.76 mW from its whole run on the unchanged partition layout.
+The own IR map (``make ir-maps``, 1.25 times full load, top's share) ran on
+the new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition power
+     - top grid
+     - VDD
+     - VSS
+   * - release run (signoff/rve_top, layout of e3edbd4)
+     - 46.76 mW
+     - release 1.0
+     - 4.35 % at u_slice3's node
+     - 3.78 % at u_slice2's node
+   * - so_top_ir0
+     - 30.76 mW
+     - release 1.0
+     - 2.86 % (20.0 mV) at u_slice3's node
+     - 2.48 % (17.4 mV) at u_slice2's node
+   * - so_top_ir1
+     - 30.76 mW
+     - new
+     - 1.04 % (7.3 mV) at u_slice3's node
+     - 1.31 % (9.2 mV) at a clock buffer north of the keep-out
+   * - own IR map, release 1.0
+     - specification's load
+     - release 1.0
+     - 1.98 %
+     - 2.23 %
+   * - own IR map, new grid
+     - specification's load
+     - new
+     - 1.21 %
+     - 2.02 % at the same clock buffer
+
+Both rails now pass at 1.9 %, so the pending row is gone. The worst VSS node
+of both analyses is now a cell in the row along the keep-out's north edge
+(220.37, 174.42 um). The keep-out takes out the M5 to M7 straps over it, so
+that row's VSS rail is fed from the keep-out's sides. It passes with margin
+and was left as it is.
+
 Top DRC, M4 spacing
 -------------------
 
