@@ -1,4 +1,38 @@
 // Simulation model of fakeram_256x64
+
+// Enable record of every instance, read by the testbench's SRAM check
+package rve_sram_use;
+
+  typedef struct {
+    string name;
+    bit enabled;
+    bit write;
+    bit [7:0] address;
+    longint edges;
+  } macro_t;
+
+  macro_t macros [$];
+
+  function automatic int enter(string name);
+    macro_t macro;
+    macro.name = name;
+    macro.enabled = 0;
+    macro.write = 0;
+    macro.address = 0;
+    macro.edges = 0;
+    macros.push_back(macro);
+    return macros.size() - 1;
+  endfunction
+
+  function automatic void sample(int id, bit enabled, bit write, bit [7:0] address);
+    macros[id].enabled = enabled;
+    macros[id].write = write;
+    macros[id].address = address;
+    macros[id].edges++;
+  endfunction
+
+endpackage
+
 module fakeram_256x64 (
     rd_out,
     addr_in,
@@ -22,6 +56,13 @@ module fakeram_256x64 (
     reg [BITS-1:0] mem [0:WORD_DEPTH-1];
 
     integer word;
+    integer use_id;
+
+    initial use_id = rve_sram_use::enter($sformatf("%m"));
+
+    // Record the pins of every edge; an unknown enable counts as enabled
+    always @(posedge clk)
+        rve_sram_use::sample(use_id, ce_in !== 1'b0, we_in === 1'b1, addr_in);
 
     // A write replaces the word, unlike the kit's model, which ORs it in.
     // An unknown enable, write enable or address spoils the whole array.
