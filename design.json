@@ -33,6 +33,7 @@
     "files": [
       "sim/fakeram_256x64.v",
       "model/rve_model.sv",
+      "tb/rve_sram_check.sv",
       "tb/rve_tb.sv"
     ],
     "inc": [],

@@ -17,7 +17,7 @@ TOP_PLACED := $(CHECKS_DIR)/netlist/rve_top.place.v
 SLICE_FINAL := $(CHECKS_DIR)/netlist/rve_slice.$(SLICE_STAGE).v
 TOP_FINAL := $(CHECKS_DIR)/netlist/rve_top.$(TOP_STAGE).v
 SLICE_CHAINS := u_slice0=4 u_slice1=8 u_slice2=12 u_slice3=16
-BENCH_SOURCES := sim/fakeram_256x64.v model/rve_model.sv tb/rve_tb.sv
+BENCH_SOURCES := sim/fakeram_256x64.v model/rve_model.sv tb/rve_sram_check.sv tb/rve_tb.sv
 SRAM_TESTS ?= workload epoch reset drain replay bank
 SRAM_COUNT ?= 34
 RESET_X_RTL ?= $(RTL_FILES)
