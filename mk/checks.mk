@@ -24,7 +24,7 @@ RESET_X_RTL ?= $(RTL_FILES)
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 CHECKS := outline clock-gating slvt sram-enables reset-x scan-slice scan-top
 
-.PHONY: checks checks-faults check-scan $(addprefix check-,$(CHECKS))
+.PHONY: checks checks-faults checks-faults-rtl check-scan $(addprefix check-,$(CHECKS))
 
 # Run every check, and list the ones that failed
 checks:
@@ -100,16 +100,42 @@ check-scan-top: $(TOP_FINAL) $(SLICE_FINAL)
 # A fault is caught when its check exits non-zero, its last verdict line is FAIL and its log holds the expected words.
 FAULT_DIR := $(CHECKS_DIR)/faults
 
+# expect_fail NAME WORDS COMMAND...: a shell function that runs one fault and counts it in passed or failed
+define expect_fail_function
+passed=0; failed=0; \
+expect_fail() { \
+  name=$$1; words=$$2; shift 2; echo "fault $$name"; \
+  if "$$@" > $(FAULT_DIR)/$$name.log 2>&1; then echo "missed $$name: the check passed"; failed=$$((failed + 1)); \
+  elif grep -E '^(PASS|FAIL)' $(FAULT_DIR)/$$name.log | tail -n 1 | grep -q '^FAIL' && grep -q "$$words" $(FAULT_DIR)/$$name.log; then \
+    echo "caught $$name: $$(grep '^FAIL' $(FAULT_DIR)/$$name.log | tail -n 1)"; passed=$$((passed + 1)); \
+  else tail -n 5 $(FAULT_DIR)/$$name.log; echo "missed $$name: no '$$words' in its log"; failed=$$((failed + 1)); fi; \
+}
+endef
+
+# Faults that need only the sources
+# The testbench's SRAM check runs on the short idle test, in which every cycle of an always-enabled SRAM is a stray read.
+checks-faults-rtl:
+	@mkdir -p $(FAULT_DIR)
+	@$(expect_fail_function); \
+	expect_fail sram_enables "wasted enabled cycles" \
+	  $(CHECK_PYTHON) scripts/sram_enables.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_always_enabled.v \
+	  $(BENCH_SOURCES) tests/sram_enable/sram_enable_monitor.sv --library $(SEQ_MODEL) --tests config --srams $(SRAM_COUNT) \
+	  --threads $(THREADS) --work $(FAULT_DIR)/sram_enables; \
+	expect_fail sram_bench "that no probe, insert or sweep asked for" \
+	  $(CHECK_PYTHON) scripts/bench_run.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_always_enabled.v \
+	  $(BENCH_SOURCES) --library $(SEQ_MODEL) --tests idle --threads $(THREADS) --work $(FAULT_DIR)/sram_bench; \
+	rm -rf $(FAULT_DIR)/reset_x; mkdir -p $(FAULT_DIR)/reset_x; cp -r rtl $(FAULT_DIR)/reset_x/; \
+	patch -s -p1 -d $(FAULT_DIR)/reset_x < tests/cases/reset_x_verdict_unreset.patch || exit 1; \
+	expect_fail reset_x "unknown control outputs" \
+	  $(CHECKS_MAKE) check-reset-x RESET_X_DIR=$(FAULT_DIR)/reset_x RESET_X_RTL="$(addprefix $(FAULT_DIR)/reset_x/,$(RTL_FILES))"; \
+	echo "faults: $$passed caught, $$failed missed"; \
+	if [ $$failed -ne 0 ]; then echo "FAIL checks-faults-rtl"; exit 1; fi; \
+	echo "PASS checks-faults-rtl"
+
 checks-faults: $(SLICE_PLACED)
 	@mkdir -p $(FAULT_DIR)
-	@passed=0; failed=0; \
-	expect_fail() { \
-	  name=$$1; words=$$2; shift 2; echo "fault $$name"; \
-	  if "$$@" > $(FAULT_DIR)/$$name.log 2>&1; then echo "missed $$name: the check passed"; failed=$$((failed + 1)); \
-	  elif grep -E '^(PASS|FAIL)' $(FAULT_DIR)/$$name.log | tail -n 1 | grep -q '^FAIL' && grep -q "$$words" $(FAULT_DIR)/$$name.log; then \
-	    echo "caught $$name: $$(grep '^FAIL' $(FAULT_DIR)/$$name.log | tail -n 1)"; passed=$$((passed + 1)); \
-	  else tail -n 5 $(FAULT_DIR)/$$name.log; echo "missed $$name: no '$$words' in its log"; failed=$$((failed + 1)); fi; \
-	}; \
+	@$(expect_fail_function); \
+	$(CHECKS_MAKE) checks-faults-rtl || failed=$$((failed + 1)); \
 	expect_fail outline "utilization 80" \
 	  $(CHECK_PYTHON) scripts/area_growth.py --name case --lef $(LEFS) --synth tests/cases/outline_crowded.v \
 	  --stage final=tests/cases/outline_crowded.def --target 53 --tolerance 2 --aspect 1.5; \
@@ -117,14 +143,6 @@ checks-faults: $(SLICE_PLACED)
 	  $(CHECK_PYTHON) scripts/clock_gating.py --lef $(LEFS) --netlist case=tests/cases/clock_gating_ungated.v; \
 	expect_fail slvt "SLVT share 66" \
 	  $(CHECK_PYTHON) scripts/slvt_share.py --lef $(LEFS) --netlist case=tests/cases/slvt_heavy.v; \
-	expect_fail sram_enables "wasted enabled cycles" \
-	  $(CHECK_PYTHON) scripts/sram_enables.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_always_enabled.v \
-	  $(BENCH_SOURCES) tests/sram_enable/sram_enable_monitor.sv --library $(SEQ_MODEL) --tests config --srams $(SRAM_COUNT) \
-	  --threads $(THREADS) --work $(FAULT_DIR)/sram_enables; \
-	rm -rf $(FAULT_DIR)/reset_x; mkdir -p $(FAULT_DIR)/reset_x; cp -r rtl $(FAULT_DIR)/reset_x/; \
-	patch -s -p1 -d $(FAULT_DIR)/reset_x < tests/cases/reset_x_verdict_unreset.patch || exit 1; \
-	expect_fail reset_x "unknown control outputs" \
-	  $(CHECKS_MAKE) check-reset-x RESET_X_DIR=$(FAULT_DIR)/reset_x RESET_X_RTL="$(addprefix $(FAULT_DIR)/reset_x/,$(RTL_FILES))"; \
 	for fault in swap cut; do \
 	  $(CHECK_PYTHON) tests/cases/scan_chain_faults.py --fault $$fault --netlist $(SLICE_PLACED) --chains $(SLICE_DIR)/scan_chains.tsv \
 	    --out $(FAULT_DIR)/scan_$$fault/rve_slice.v || exit 1; \

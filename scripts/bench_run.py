@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# Testbench runs on a chosen set of sources
+
+import argparse
+import os
+import subprocess
+import sys
+
+LABEL = "bench"
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--sources", nargs="+", required=True, help="RTL, models and bench sources")
+parser.add_argument("--library", nargs="*", default=[], help="cell models read as a library")
+parser.add_argument("--top", default="rve_tb")
+parser.add_argument("--tests", nargs="+", default=["workload"], help="plusargs of each run, such as 'drain +then=flood'")
+parser.add_argument("--work", required=True)
+parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--threads", type=int, default=4)
+arguments = parser.parse_args()
+
+
+def progress(message):
+    print(f"{LABEL}: {message}", flush=True)
+
+
+def fail(message):
+    print(f"FAIL {LABEL}: {message}", flush=True)
+    sys.exit(1)
+
+
+# Build the bench as the sign-off command does
+for path in arguments.sources + arguments.library:
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+os.makedirs(arguments.work, exist_ok=True)
+build = os.path.join(arguments.work, "obj")
+command = [
+    "verilator", "--binary", "--timing", "-j", str(arguments.threads), "-O1",
+    "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
+    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+    "--top-module", arguments.top, "-Mdir", build, "-o", "bench",
+] + arguments.sources + [arg for path in arguments.library for arg in ("-v", path)]
+progress(f"building {arguments.top} in {build}")
+log_path = os.path.join(arguments.work, "build.log")
+with open(log_path, "w") as log:
+    status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+if status != 0:
+    with open(log_path) as log:
+        print("".join(line for line in log if "%Error" in line)[:3000], end="")
+    fail(f"the bench did not build (log in {log_path})")
+
+# Run each test and keep its verdict
+failures = []
+for test in arguments.tests:
+    words = test.split()
+    name = "_".join(word.lstrip("+").replace("=", "-") for word in words)
+    progress(f"running +test={test}")
+    run = subprocess.run([os.path.join(build, "bench"), f"+test={words[0]}", *words[1:], f"+seed={arguments.seed}",
+                          "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(arguments.work, f"run.{name}.log"), "w") as log:
+        log.write(run.stdout)
+    lines = run.stdout.splitlines()
+    errors = [line for line in lines if line.startswith("BENCH FAIL")]
+    for line in errors[:10]:
+        progress(f"{test}: {line}")
+    verdicts = [line for line in lines if line.startswith(("BENCH PASS", "BENCH FAIL"))]
+    if not verdicts:
+        failures.append(f"{test}: no verdict (exit {run.returncode})")
+    elif errors or run.returncode != 0:
+        failures.append(f"{test}: {verdicts[-1]}")
+    else:
+        progress(f"{test}: BENCH PASS")
+
+for failure in failures:
+    progress(f"miss: {failure}")
+if failures:
+    fail(f"{len(failures)} of {len(arguments.tests)} runs failed")
+print(f"PASS {LABEL}", flush=True)
