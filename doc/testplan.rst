@@ -9,7 +9,8 @@ is selected with a plusarg (``+test=NAME``), resets the block, waits for init
 and then follows its own script. A run prints its steps as it goes, ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and stops at a watchdog of its own length.
 The partition rve_slice is verified inside the same testbench, as
-``dut.u_slice0``.
+``dut.u_slice0``. tb/rve_sram_check.sv, instantiated in the bench, checks
+the SRAM enables.
 
 Checks made in every run
 ------------------------
@@ -42,10 +43,95 @@ its own script needs (a pass or a drop) on top of them.
    * - readies in reset
      - Both readies are low from the first edge at which core_rst_n is low.
        They rise together between 258 and 270 edges after it returns high.
+   * - SRAM enables
+     - After the first reset, each of the 34 SRAMs is enabled only to write
+       or for a read that a probe, an insert, the sweep or a retry refill
+       needs (see SRAM enable check below).
 
 The model does not know the exact cycle of a rotation. It keeps a window for
 it, narrows the window with every STATUS read, and accepts either live mask
 for a response that resolves inside the window.
+
+SRAM enable check
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's design check does not let the testbench reach inside
+dut, by hierarchical names or by bind, because the same bench also runs on the
+netlists. The check in tb/rve_sram_check.sv therefore sees only what a bench
+may see: the two descriptor streams at the ports, and the pins of every SRAM,
+which the SRAM's simulation model (sim/fakeram_256x64.v) records at each of
+its edges in the package rve_sram_use. The check places each SRAM by its
+instance path (``u_sliceN`` and ``g_bank[N]``, or ``u_retry`` and
+``u_even`` or ``u_odd``). A run fails if it does not find four partitions with
+the same number of banks (6 to 8) and both retry SRAMs.
+
+The check hashes every accepted descriptor with its own copy of the model,
+with the seeds written on the query stream. A response is hashed before a
+seed write accepted at the same edge, as the design does. From the first edge
+after each reset ends, every edge at which an SRAM's chip enable is high must
+fit one of these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - access
+     - accepted when
+   * - any write
+     - always (init, drains of the pending writes, retry pushes)
+   * - bank read for a probe
+     - a response accepted at edge n reads at edge n+6, at the bank and word
+       of its index in that partition
+   * - bank read for an insert
+     - a query accepted at edge n has one read open in each partition, at
+       its bank and word, from edge n+6 on, until a read takes it
+   * - bank read for the sweep
+     - the word lies above the last sweep word read in that bank. A read
+       below it starts a new sweep, at most once in 256 edges per bank.
+   * - retry SRAM read
+     - it reads back an entry that was written after the last reset and has
+       not been read since
+
+Any other enabled edge is a bench error that names the SRAM and the edge::
+
+    BENCH FAIL [1234] sram check: partition 2 bank 4 SRAM enabled at edge 1234 for a read of word 17 that no probe, insert or sweep asked for
+
+It counts into the run's errors, so the run ends with ``BENCH FAIL``. Each
+run closes with a line of counts: inserts and probes seen, bank reads matched
+to probes, inserts and sweep words, refills and writes.
+
+A read that fits an open insert is matched to the insert first. If it also
+fits the sweep, the next read of that word that fits nothing else is taken as
+the insert's, because the sweep may read a word while an insert on it still
+waits. A partition's clock is gated at the top, so an SRAM that takes no edge
+in a cycle is not judged in that cycle.
+
+The check cannot see the pending writes. A read of a word whose newest value
+sits in the pending writes is accepted, as long as a probe, insert or sweep
+asked for that word. The design never makes such a read, because the bank
+leaves the SRAM off when the buffer holds the word (specification, Bank
+model). ``make check-sram-enables`` covers that case. It binds monitors into
+the RTL outside the sign-off runs, sorts every read by what takes its data at
+the next edge, and fails on a read whose value a pending write replaces or
+that nothing takes. The two checks differ in reach only: the bench check
+runs in every run of both levels, mutants included, and the own script
+looks inside the bank.
+
+The check has these limits:
+
+* Any read in rising word order passes as a sweep read, and a bank may
+  start a new sweep every 256 edges, so not every stray read is reported.
+  In the planted fault's idle run below, 96 stray reads of the 32 banks
+  passed as sweep words, and 6,872 enabled edges were reported.
+* A read that a request asked for, but whose data the bank then drops, is
+  not seen here. The verdict and counter checks judge the data.
+* The gate-level runs of the sign-off command were not run with the check.
+  A netlist that renamed the SRAM instances beyond the paths above would
+  fail every run at the map step (``cannot place the macro``).
+
+The planted fault tests/cases/rve_sram_always_enabled.v is an SRAM wrapper
+that enables its macro in every cycle. ``make checks-faults-rtl`` runs
+test=idle on it (fault ``sram_bench``) and must see the check fail.
 
 Runs
 ----
@@ -172,9 +258,10 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 7.5 seconds of simulation
-in the top's bench check, against a budget of 40. test=epoch (2.3 s) and
-test=config (2.2 s) are the longest.
+(the default is 1). The twelve runs together took 7.3 seconds of simulation
+in the top's bench check with the SRAM enable check (run so_top), and 7.8
+seconds in the partition's (run so_slice), against a budget of 40 for each.
+test=epoch and test=config are the longest.
 
 Coverage and mutants
 --------------------
@@ -193,15 +280,25 @@ Coverage and mutants are measured by the sign-off command with
    * - rve_slice
      - 100 % (169 of 169)
      - 100 % (54 of 54)
-     - 26 of 30 (86.7 %, bar 85 %)
-     - 15 of 20 (75 %, bar 70 %)
+     - 27 of 30 (90 %, bar 85 %)
+     - 16 of 20 (80 %, bar 70 %)
    * - rve_top
      - 100 % (572 of 572)
      - 100 % (194 of 194)
      - 26 of 30 (86.7 %, bar 85 %)
-     - 14 of 20 (70 %, bar 70 %)
+     - 17 of 20 (85 %, bar 70 %)
 
-The figures come from runs of this testbench on the RTL of commit e3edbd4
+The figures come from runs so_slice and so_top (``--only
+design,bench,coverage,mutants -j 4``) with the testbench of commit 1b0b713,
+which added the SRAM enable check. The check catches the five mutants that
+hold an SRAM enable high: rve_slice 2 and 108 (caught in test=hash) and
+rve_top 91, 104 and 108 (caught in test=idle). They are equivalent at the
+ports, but they break the requirement that each SRAM is enabled only in the
+cycles that read or write it. Before the check, the partition's draw had 26
+and 15 caught and the top's 26 and 14, in the runs described next. The other
+survivors are those listed below, unchanged.
+
+The figures before that came from runs of this testbench on the RTL of commit e3edbd4
 (the frozen RTL with the scheduler change of finding FR-1), in which no
 register repeats its own clock gate's enable as its load condition. On the
 frozen RTL itself the top had 570 of 570 lines and 193 of 194 branches. The
@@ -237,9 +334,7 @@ Mutants argued equivalent
 
 The mutants below survive every run, and each is equivalent at the ports of
 rve_top in func mode (scan_en and test_mode low) for the reason given.
-Numbers are those of the sign-off command's mutants.csv for the level. The
-SRAM enables that some of them leave on are checked by the project's SRAM
-enable check (``make check-sram-enables``), not by this testbench.
+Numbers are those of the sign-off command's mutants.csv for the level.
 
 .. list-table::
    :header-rows: 1
@@ -248,14 +343,6 @@ enable check (``make check-sram-enables``), not by this testbench.
    * - level, number
      - change
      - argument
-   * - rve_slice 2, rve_slice 108, rve_top 91, rve_top 104
-     - a bank's SRAM chip enable held high, or its read enable held high
-       when the buffer does not hold the word
-     - The SRAM only reads in the extra cycles, and read data is used only in
-       the cycle after a read that the bank asked for. Only power changes.
-   * - rve_top 108
-     - the even retry SRAM's chip enable held high
-     - As above: the extra cycles are reads whose data the queue does not use.
    * - rve_slice 11
      - stage 11 of the probe word pipeline live during reset
      - A decrement needs dec_valid as well, which the same reset clears, and

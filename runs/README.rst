@@ -116,6 +116,12 @@ output folder under build/.
      - rve_slice SIGNOFF PASS; rve_top SIGNOFF OPEN on ir (tool, 4.35 /
        3.78 %), setup +40.2 ps, hold +9.2 ps, 28 checks pass; layouts equal
        to those of e3edbd4 (signoff_rve_slice.txt, signoff_rve_top.txt)
+   * - so_slice, so_top
+     - 1b0b713
+     - both levels, design, bench, coverage and mutants
+     - PASS with the testbench's SRAM enable check: rve_slice 27 of 30 and
+       16 of 20, rve_top 26 of 30 and 17 of 20; the five SRAM enable
+       mutants are caught (doc/testplan.rst)
 
 Layout runs
 -----------
