@@ -67,7 +67,11 @@ the same number of banks (6 to 8) and both retry SRAMs.
 
 The check hashes every accepted descriptor with its own copy of the model,
 with the seeds written on the query stream. A response is hashed before a
-seed write accepted at the same edge, as the design does. From the first edge
+seed write accepted at the same edge, as the design does. Note that rve_tb's
+own bookkeeping takes the write first: in test=config the response accepted
+with the first seed write (edge 270) gets other partition-0 indices in the
+bench's model than in the design. That run still passes, but the bench's
+verdict check of that response rests on the wrong indices. From the first edge
 after each reset ends, every edge at which an SRAM's chip enable is high must
 fit one of these rules:
 
