@@ -51,7 +51,7 @@ POWER_WINDOW_idle := idle_start_ns idle_end_ns
 
 POWER_NETLISTS := $(POWER_DIR)/netlist/rve_top.v $(POWER_DIR)/netlist/rve_slice.v
 POWER_SIM_NETLISTS := $(POWER_DIR)/sim/rve_top.v $(POWER_DIR)/sim/rve_slice.v
-POWER_BENCH := model/rve_model.sv tb/rve_tb.sv
+POWER_BENCH := model/rve_model.sv tb/rve_sram_check.sv tb/rve_tb.sv
 POWER_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v) sim/fakeram_256x64.v
 POWER_FAULT_CASE ?= tests/cases/power_ungated_idle.py
