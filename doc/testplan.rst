@@ -81,11 +81,17 @@ document.
        afterwards.
      - DR-4; interface, probe and probe on one counter and on one bank slot
    * - +test=bank
-     - A counter saturated at 15, eight keys on one counter, and the four
-       groups of one word. Then 640 passing responses, 80 at a time on each
-       bank of every partition in turn, across a rotation, with inserts on
-       the same bank. Every replay must drop, so no decrement was lost, and
-       every insert made during the flood must pass.
+     - Bursts of 14 passing responses sent back to back on one bank of one
+       partition, whose pending writes are empty, for every bank of every
+       partition in turn. The hold rule admits 12 of them in a row, which
+       fills the bank's six pending entries exactly. Each burst is followed
+       by a probe of each of its counters in that partition alone, which
+       must drop. Then a counter saturated at 15, eight keys on one counter,
+       and the four groups of one word. Then 640 passing responses, 80 at a
+       time on each bank of every partition in turn, across a rotation
+       (EPOCH_LEN = 8,192), with inserts on the same bank. Every replay must
+       drop, so no decrement was lost, and every insert made during the flood
+       must pass.
      - DR-2, DR-4, CR-1, MB-1; interface, many probes on one bank
    * - +test=epoch
      - Six rotations at EPOCH_LEN = 6,144, each in an idle window. Checks
@@ -112,7 +118,14 @@ document.
        partition 0 is read from pending entry 4 with a slot-2 count of 4,
        and 48 passing responses on distinct words of bank 0 of partition 0
        fill its pending writes to the hold limit, after which anchored
-       probes must find each of their counters there at 0.
+       probes must find each of their counters there at 0. During the idle
+       sweep of the third rotation, which clears epoch 0, bank k of every
+       partition gets two probes of word 8 + 4k one cycle apart: a response
+       that drops because its group differs in one partition, then a
+       passing response for a key recorded in epochs 0 and 2. The second
+       probe is bypassed, so the sweep reads the word in its SRAM slot and
+       writes it as that probe's copy enters stage 8. After the fourth
+       rotation the key's counter must be 0 in every partition.
      - CR-5, DR-6; specification, Bank model, Snapshot and the resolver's
        adjustment, and Epochs and the sweep
    * - +test=config
@@ -172,9 +185,9 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 7.5 seconds of simulation
-in the top's bench check, against a budget of 40. test=epoch (2.3 s) and
-test=config (2.2 s) are the longest.
+(the default is 1). The twelve runs together took 6.7 seconds of simulation
+in the top's bench check of run so_top, against a budget of 40. test=config
+(2.3 s) and test=epoch (1.5 s) are the longest, and test=bank took 0.5 s.
 
 Coverage and mutants
 --------------------
@@ -198,10 +211,16 @@ Coverage and mutants are measured by the sign-off command with
    * - rve_top
      - 100 % (572 of 572)
      - 100 % (194 of 194)
-     - 26 of 30 (86.7 %, bar 85 %)
+     - 27 of 30 (90 %, bar 85 %)
      - 14 of 20 (70 %, bar 70 %)
 
-The figures come from runs of this testbench on the RTL of commit e3edbd4
+The top's row comes from run so_top and the partition's from run so_slice,
+both on the RTL of commit e3edbd4 with the bursts of test=bank and the
+bypassed probes of test=epoch (``--only design,bench,coverage,mutants -j 4``;
+the mutants took 760 s at the top and 255 s in the partition). The bypassed
+probes catch rve_top 28. The bursts catch no further mutant, and the
+partition's figures and survivors are those of the earlier run. Earlier figures came from runs of this
+testbench on the RTL of commit e3edbd4
 (the frozen RTL with the scheduler change of finding FR-1), in which no
 register repeats its own clock gate's enable as its load condition. On the
 frozen RTL itself the top had 570 of 570 lines and 193 of 194 branches. The
@@ -214,6 +233,14 @@ against the sweep and the pending entries, 24 and 25 of 30 were caught. The
 bank-fold arm of the scheduler's bank_hot
 function is excluded in signoff/rve_top.toml, because a 3-bit bank field
 never reaches BANKS = 8.
+
+The two sequences were seen to fail on planted faults kept in tests/cases/.
+With sched_hold_demand_low.patch, which leaves the writes of the fourth SRAM
+edge ahead out of the hold of partition 3, bank 2, test=bank loses a
+decrement in that bank's burst, and r_ready then stays low until the run's
+watchdog fails it. With slice_stage8_sweep_ignored.patch, test=epoch fails
+on the anchored probes after the fourth rotation. Apply a patch to a copy
+of rtl/ and run the test in the simulator. No make target runs them.
 
 The flood choice in rve_sched
 (``first = (|flood_ok_any) ? flood_first : plain_first``) was the branch left
@@ -298,6 +325,18 @@ enable check (``make check-sram-enables``), not by this testbench.
      - The gate then closes only when an access is possible with no probe,
        access or occupancy in flight. The safety registers then hold 1,
        which is also the value that they would load.
+   * - rve_top 14
+     - the flood check of partition 3, bank 7 steps its demand wrongly at
+       SRAM edge c+3 of claim c when the probe claimed at c-5 is not on
+       that bank
+     - The flood check decides a grant only for an overdue bank, whose wait
+       count reached 64 because a probe read the bank in each of the 64
+       claims before c. The count restarts at every claim without a probe
+       read, so the probe claimed at c-5 is always on the bank when the
+       check counts. A monitor bound into the scheduler, which is not kept
+       in the repository, saw no overdue bank without it in test=bank,
+       test=drain with test=flood, test=bound, test=epoch, test=workload and
+       test=replay.
 
 rve_top 95 shortens the stretch of the internal reset from three edges after
 the pin to one. The readies then rise two edges earlier, 261 edges after the
@@ -309,8 +348,11 @@ if the interface gave the exact edge.
 Survivors not caught
 ~~~~~~~~~~~~~~~~~~~~
 
-These survivors change the function, but no run reaches the case in which
-they act.
+rve_top 28 (stage 8 of partition 3 ignoring a sweep write of its word) was
+listed here before. The bypassed probes of test=epoch against the third
+rotation's sweep now reach its case on every bank of every partition, and
+the run catches it (run so_top). The survivor below changes the function,
+but no run catches it.
 
 .. list-table::
    :header-rows: 1
@@ -320,22 +362,26 @@ they act.
      - change
      - case that would catch it
    * - rve_top 1
-     - the probe hold's demand for partition 3, bank 2 one lower in some
-       steps
-     - An overflow of that bank's pending writes. test=bank, test=drain,
-       test=bound and test=workload also passed with it under eight bench
-       seeds, so the rest of the hold rule's margin seems to cover the
-       missing demand.
-   * - rve_top 28
-     - stage 8 of partition 3 ignores sweep writes of its word
-     - A sweep write at the edge at which stage 8 loads the word, followed by
-       a pass that writes the stage back. The sweep must then read the word
-       in the probe's own SRAM slot, which only a bypassed probe leaves
-       free, and the count that the pass restores shows only once the
-       retired slot is current again.
-   * - rve_top 14
-     - the flood check of partition 3, bank 7 steps its demand wrongly when
-       the probe claimed four cycles before the slot is not on that bank
-     - A hole at which that probe is missing, that is, a flood with a gap
-       four claims before the hole. The flood run reads the bank at every
-       slot, so the mutated steps never arise there.
+     - one bit of the probe hold's demand for partition 3, bank 2 (demand
+       of at least 2 from SRAM edge T+4 on, in the decision cycle T)
+     - In the netlist that the sign-off command mutates, the bit reads the
+       demand of the later edges alone whenever the edge carries neither one
+       write without a free slot nor two writes with one. The hold is then
+       one higher when the edge is free and has no write, and one or two
+       lower when it has two writes and no free slot. The lower case needs
+       an access claimed at T. An access granted against ACCESS_LIMIT
+       leaves at most 4 entries at T+3, and the bit decides only with 5. An
+       overdue access needs probe reads of the bank in the claims before
+       it, whose decrements make the later demand at least 2, and the bit
+       then does not decide either. So the mutant can only hold r_ready one
+       cycle longer than the Safety rule, with 5 entries at T+3. The bench
+       does not predict r_ready edge by edge, so it cannot see that.
+       Catching it needs a checker of r_ready built from the Safety rule
+       and a sequence with 5 entries at T+3, no write and a free slot at
+       T+4, and a later demand of exactly 2. Neither is written yet.
+       The bursts of test=bank fill every bank of every partition to the
+       hold limit from empty pending writes. A hand-made variant that lowers
+       every bit of that demand failed test=bank there (a decrement lost,
+       then r_ready held to the watchdog), but the drawn mutant passes it.
+       The monitor named under rve_top 14 saw the drawn bit change no
+       bank's check in the same six runs.
