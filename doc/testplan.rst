@@ -171,11 +171,17 @@ document.
        afterwards.
      - DR-4; interface, probe and probe on one counter and on one bank slot
    * - +test=bank
-     - A counter saturated at 15, eight keys on one counter, and the four
-       groups of one word. Then 640 passing responses, 80 at a time on each
-       bank of every partition in turn, across a rotation, with inserts on
-       the same bank. Every replay must drop, so no decrement was lost, and
-       every insert made during the flood must pass.
+     - Bursts of 14 passing responses sent back to back on one bank of one
+       partition, whose pending writes are empty, for every bank of every
+       partition in turn. The hold rule admits 12 of them in a row, which
+       fills the bank's six pending entries exactly. Each burst is followed
+       by a probe of each of its counters in that partition alone, which
+       must drop. Then a counter saturated at 15, eight keys on one counter,
+       and the four groups of one word. Then 640 passing responses, 80 at a
+       time on each bank of every partition in turn, across a rotation
+       (EPOCH_LEN = 8,192), with inserts on the same bank. Every replay must
+       drop, so no decrement was lost, and every insert made during the flood
+       must pass.
      - DR-2, DR-4, CR-1, MB-1; interface, many probes on one bank
    * - +test=epoch
      - Six rotations at EPOCH_LEN = 6,144, each in an idle window. Checks
@@ -202,7 +208,14 @@ document.
        partition 0 is read from pending entry 4 with a slot-2 count of 4,
        and 48 passing responses on distinct words of bank 0 of partition 0
        fill its pending writes to the hold limit, after which anchored
-       probes must find each of their counters there at 0.
+       probes must find each of their counters there at 0. During the idle
+       sweep of the third rotation, which clears epoch 0, bank k of every
+       partition gets two probes of word 8 + 4k one cycle apart: a response
+       that drops because its group differs in one partition, then a
+       passing response for a key recorded in epochs 0 and 2. The second
+       probe is bypassed, so the sweep reads the word in its SRAM slot and
+       writes it as that probe's copy enters stage 8. After the fourth
+       rotation the key's counter must be 0 in every partition.
      - CR-5, DR-6; specification, Bank model, Snapshot and the resolver's
        adjustment, and Epochs and the sweep
    * - +test=config
@@ -262,10 +275,10 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 7.3 seconds of simulation
-in the top's bench check with the SRAM enable check (run so_top), and 7.8
-seconds in the partition's (run so_slice), against a budget of 40 for each.
-test=epoch and test=config are the longest.
+(the default is 1). The twelve runs together took @TOPSIM@ seconds of simulation
+in the top's bench check of run so_bench11, and @SLICESIM@ seconds in the
+partition's, against a budget of 40 for each. test=config and test=epoch are
+the longest.
 
 Coverage and mutants
 --------------------
@@ -289,20 +302,25 @@ Coverage and mutants are measured by the sign-off command with
    * - rve_top
      - 100 % (572 of 572)
      - 100 % (194 of 194)
-     - 26 of 30 (86.7 %, bar 85 %)
-     - 17 of 20 (85 %, bar 70 %)
+     - @TOPALL@
+     - @TOPCTL@
 
-The figures come from runs so_slice and so_top (``--only
-design,bench,coverage,mutants -j 4``) with the testbench of commit 1b0b713,
-which added the SRAM enable check. The check catches the five mutants that
-hold an SRAM enable high: rve_slice 2 and 108 (caught in test=hash) and
-rve_top 91, 104 and 108 (caught in test=idle). They are equivalent at the
-ports, but they break the requirement that each SRAM is enabled only in the
-cycles that read or write it. Before the check, the partition's draw had 26
-and 15 caught and the top's 26 and 14, in the runs described next. The other
-survivors are those listed below, unchanged.
+The figures come from runs so_bench11 of both levels (``--only
+design,bench,coverage,mutants -j 8``) on the RTL of commit e3edbd4, with the
+testbench that holds the SRAM enable check and the directed sequences of
+test=bank and test=epoch below.
 
-The figures before that came from runs of this testbench on the RTL of commit e3edbd4
+The SRAM enable check catches the five mutants that hold an SRAM enable
+high: rve_slice 2 and 108 and rve_top 91, 104 and 108. They are equivalent
+at the ports, but they break the requirement that each SRAM is enabled only
+in the cycles that read or write it. With the check alone (runs so_slice and
+so_top on the testbench of commit 1b0b713) the partition's draw had 27 and 16
+caught and the top's 26 and 17. The bypassed probes of test=epoch then catch
+rve_top 28 (run so_top on commit a89cc18: 27 of 30 in all, without the SRAM
+check). The bursts of test=bank catch no further mutant. Before both
+changes, the partition's draw had 26 and 15 caught and the top's 26 and 14.
+
+Earlier figures came from runs of this testbench on the RTL of commit e3edbd4
 (the frozen RTL with the scheduler change of finding FR-1), in which no
 register repeats its own clock gate's enable as its load condition. On the
 frozen RTL itself the top had 570 of 570 lines and 193 of 194 branches. The
@@ -315,6 +333,14 @@ against the sweep and the pending entries, 24 and 25 of 30 were caught. The
 bank-fold arm of the scheduler's bank_hot
 function is excluded in signoff/rve_top.toml, because a 3-bit bank field
 never reaches BANKS = 8.
+
+The two sequences were seen to fail on planted faults kept in tests/cases/.
+With sched_hold_demand_low.patch, which leaves the writes of the fourth SRAM
+edge ahead out of the hold of partition 3, bank 2, test=bank loses a
+decrement in that bank's burst, and r_ready then stays low until the run's
+watchdog fails it. With slice_stage8_sweep_ignored.patch, test=epoch fails
+on the anchored probes after the fourth rotation. Apply a patch to a copy
+of rtl/ and run the test in the simulator. No make target runs them.
 
 The flood choice in rve_sched
 (``first = (|flood_ok_any) ? flood_first : plain_first``) was the branch left
@@ -389,6 +415,18 @@ Numbers are those of the sign-off command's mutants.csv for the level.
      - The gate then closes only when an access is possible with no probe,
        access or occupancy in flight. The safety registers then hold 1,
        which is also the value that they would load.
+   * - rve_top 14
+     - the flood check of partition 3, bank 7 steps its demand wrongly at
+       SRAM edge c+3 of claim c when the probe claimed at c-5 is not on
+       that bank
+     - The flood check decides a grant only for an overdue bank, whose wait
+       count reached 64 because a probe read the bank in each of the 64
+       claims before c. The count restarts at every claim without a probe
+       read, so the probe claimed at c-5 is always on the bank when the
+       check counts. A monitor bound into the scheduler, which is not kept
+       in the repository, saw no overdue bank without it in test=bank,
+       test=drain with test=flood, test=bound, test=epoch, test=workload and
+       test=replay.
 
 rve_top 95 shortens the stretch of the internal reset from three edges after
 the pin to one. The readies then rise two edges earlier, 261 edges after the
@@ -400,8 +438,11 @@ if the interface gave the exact edge.
 Survivors not caught
 ~~~~~~~~~~~~~~~~~~~~
 
-These survivors change the function, but no run reaches the case in which
-they act.
+rve_top 28 (stage 8 of partition 3 ignoring a sweep write of its word) was
+listed here before. The bypassed probes of test=epoch against the third
+rotation's sweep now reach its case on every bank of every partition, and
+the run catches it (run so_top). The survivor below changes the function,
+but no run catches it.
 
 .. list-table::
    :header-rows: 1
@@ -411,22 +452,26 @@ they act.
      - change
      - case that would catch it
    * - rve_top 1
-     - the probe hold's demand for partition 3, bank 2 one lower in some
-       steps
-     - An overflow of that bank's pending writes. test=bank, test=drain,
-       test=bound and test=workload also passed with it under eight bench
-       seeds, so the rest of the hold rule's margin seems to cover the
-       missing demand.
-   * - rve_top 28
-     - stage 8 of partition 3 ignores sweep writes of its word
-     - A sweep write at the edge at which stage 8 loads the word, followed by
-       a pass that writes the stage back. The sweep must then read the word
-       in the probe's own SRAM slot, which only a bypassed probe leaves
-       free, and the count that the pass restores shows only once the
-       retired slot is current again.
-   * - rve_top 14
-     - the flood check of partition 3, bank 7 steps its demand wrongly when
-       the probe claimed four cycles before the slot is not on that bank
-     - A hole at which that probe is missing, that is, a flood with a gap
-       four claims before the hole. The flood run reads the bank at every
-       slot, so the mutated steps never arise there.
+     - one bit of the probe hold's demand for partition 3, bank 2 (demand
+       of at least 2 from SRAM edge T+4 on, in the decision cycle T)
+     - In the netlist that the sign-off command mutates, the bit reads the
+       demand of the later edges alone whenever the edge carries neither one
+       write without a free slot nor two writes with one. The hold is then
+       one higher when the edge is free and has no write, and one or two
+       lower when it has two writes and no free slot. The lower case needs
+       an access claimed at T. An access granted against ACCESS_LIMIT
+       leaves at most 4 entries at T+3, and the bit decides only with 5. An
+       overdue access needs probe reads of the bank in the claims before
+       it, whose decrements make the later demand at least 2, and the bit
+       then does not decide either. So the mutant can only hold r_ready one
+       cycle longer than the Safety rule, with 5 entries at T+3. The bench
+       does not predict r_ready edge by edge, so it cannot see that.
+       Catching it needs a checker of r_ready built from the Safety rule
+       and a sequence with 5 entries at T+3, no write and a free slot at
+       T+4, and a later demand of exactly 2. Neither is written yet.
+       The bursts of test=bank fill every bank of every partition to the
+       hold limit from empty pending writes. A hand-made variant that lowers
+       every bit of that demand failed test=bank there (a decrement lost,
+       then r_ready held to the watchdog), but the drawn mutant passes it.
+       The monitor named under rve_top 14 saw the drawn bit change no
+       bank's check in the same six runs.
