@@ -275,8 +275,8 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took @TOPSIM@ seconds of simulation
-in the top's bench check of run so_bench11, and @SLICESIM@ seconds in the
+(the default is 1). The twelve runs together took 8.1 seconds of simulation
+in the top's bench check of run so_bench11, and 8.9 seconds in the
 partition's, against a budget of 40 for each. test=config and test=epoch are
 the longest.
 
@@ -302,8 +302,8 @@ Coverage and mutants are measured by the sign-off command with
    * - rve_top
      - 100 % (572 of 572)
      - 100 % (194 of 194)
-     - @TOPALL@
-     - @TOPCTL@
+     - 27 of 30 (90 %, bar 85 %)
+     - 17 of 20 (85 %, bar 70 %)
 
 The figures come from runs so_bench11 of both levels (``--only
 design,bench,coverage,mutants -j 8``) on the RTL of commit e3edbd4, with the

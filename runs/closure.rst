@@ -211,3 +211,53 @@ The partition's own run draws 44 of its 216 windows and missed these places
 on both layouts, so the top's run is the one that shows the change. Both
 whole runs on the new layout are in signoff_rve_slice.txt and
 signoff_rve_top.txt.
+
+DRC over more of the die
+------------------------
+
+A whole run's drc draws 44 of the partition's 216 windows and 220 of the
+top's 1,100, by seed. Four more seeds were run with ``--only drc --seed N``
+at each level, each with its own folder, on the layouts that release 1.1
+ships (the partition's layout is that of release 1.0, the top's is that of
+commit 4cfe5da with the new grid). Every run passed, with no marker outside
+the rules that stock blocks break too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - seed
+     - windows drawn
+     - judged markers
+     - stock-rule markers (not judged)
+   * - rve_slice
+     - whole run on the partition's layout
+     - default
+     - 44 of 216
+     - 0
+     - 19,445
+   * - rve_slice
+     - drc_seeds/rve_slice_s2 to s5
+     - 2, 3, 4, 5
+     - 44 of 216 each
+     - 0 each
+     - 18,904, 19,229, 19,015, 17,950
+   * - rve_top
+     - so_top_lay1 (layout, decks and timing groups)
+     - default
+     - 220 of 1,100
+     - 0
+     - 288,997
+   * - rve_top
+     - drc_seeds/rve_top_s2 to s5
+     - 2, 3, 4, 5
+     - 220 of 1,100 each
+     - 0 each
+     - 289,151, 289,889, 286,113, 289,005
+
+Draws overlap. Taken from the extents of the window files that each run
+keeps, the five runs together covered about 100 of the partition's 216
+windows and about 560 of the top's 1,100 (two windows whose extents round to
+the same corner count once, so these are lower bounds by a few). The rest of
+each die was not checked by the deck. No marker needed a fix.
