@@ -122,6 +122,38 @@ output folder under build/.
      - PASS with the testbench's SRAM enable check: rve_slice 27 of 30 and
        16 of 20, rve_top 26 of 30 and 17 of 20; the five SRAM enable
        mutants are caught (doc/testplan.rst)
+   * - signoff/rve_slice (whole run)
+     - 58cd02f, layout of e3edbd4
+     - rve_slice, eco, whole run
+     - 28 checks pass, power 30.76 mW without the configured SRAM power;
+       FAIL on record only, against the release 1.0 figures
+   * - so_top_ir0
+     - 58cd02f, grid of release 1.0
+     - rve_top, final, power and ir
+     - ir 2.86 % VDD and 2.48 % VSS at partition nodes (closure.rst)
+   * - so_top_ir1, so_top_lay1
+     - 4cfe5da (new grid)
+     - rve_top, final, power and ir; layout, decks and timing groups
+     - ir 1.04 % and 1.31 %; setup +92.8 ps, hold +6.6 ps; routing, drc
+       (220 windows), lvs, clocks and sdc pass (closure.rst)
+   * - so_slice_gs, so_top_gs
+     - e3f101e
+     - both levels, gatesim (and power at the partition)
+     - PASS with the SRAM enable check in the bench on the netlists
+   * - drc_seeds/rve_slice_s2 to s5, drc_seeds/rve_top_s2 to s5
+     - layouts of e3edbd4 (partition) and 4cfe5da (top)
+     - both levels, drc alone, seeds 2 to 5
+     - PASS, 0 judged markers in each run (closure.rst)
+   * - so_bench11_rve_slice, so_bench11_rve_top
+     - a5a0e42
+     - both levels, design, bench, coverage and mutants
+     - PASS: coverage 100 %; rve_slice 27 of 30 and 16 of 20, rve_top
+       27 of 30 and 17 of 20 (doc/testplan.rst)
+   * - so_mut_seed2_rve_slice, so_mut_seed2_rve_top
+     - a5a0e42
+     - both levels, mutants alone, seed 2
+     - rve_slice PASS (26 of 30, 17 of 20); rve_top FAIL, 20 of 30 against
+       the 85 % bar, 18 of 20 (mutants.rst)
 
 Layout runs
 -----------
