@@ -122,6 +122,11 @@ output folder under build/.
      - PASS with the testbench's SRAM enable check: rve_slice 27 of 30 and
        16 of 20, rve_top 26 of 30 and 17 of 20; the five SRAM enable
        mutants are caught (doc/testplan.rst)
+   * - so_mut_seed2_rve_slice, so_mut_seed2_rve_top
+     - 269ece0
+     - both levels, mutants with seed 2
+     - rve_slice PASS (26 of 30 and 17 of 20), rve_top FAIL (20 of 30,
+       below 85 %, and 18 of 20), on the bench of so_bench11 (mutants.rst)
 
 Layout runs
 -----------
@@ -227,4 +232,4 @@ standard-cell area without fill (scripts/area_growth.py).
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
-flat_timing.rst, power.rst and ir_maps.rst.
+flat_timing.rst, power.rst, ir_maps.rst and mutants.rst.

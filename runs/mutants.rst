@@ -1,0 +1,147 @@
+Mutant draws
+============
+
+The sign-off command's mutant check draws 30 mutants from all of a level's
+logic and 20 from its control logic, runs every bench run on each, and
+counts the mutants that some run fails. The draw depends on the seed, so a
+second seed shows how much of a level's score rests on which mutants were
+drawn. Both levels were drawn twice on the same RTL and testbench: with the
+default seed in runs so_bench11, and with ``--seed 2`` in runs
+so_mut_seed2_rve_slice and so_mut_seed2_rve_top::
+
+    signoff run signoff/rve_slice.toml --only mutants --seed 2 --out build/so_mut_seed2_rve_slice
+    signoff run signoff/rve_top.toml --only mutants --seed 2 --out build/so_mut_seed2_rve_top
+
+All four runs used commit 269ece0, which holds the RTL of commit e3edbd4 and
+the testbench of commit a5a0e42. The testbench was not changed for the
+second draw, and no run was repeated.
+
+Results
+-------
+
+A mutant number belongs to its own draw. rve_top 14 of the default draw and
+rve_top 14 of the second draw are different mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - seed
+     - all logic (bar 85 %)
+     - control logic (bar 70 %)
+     - survivors, all
+     - survivors, control
+     - mutant check
+   * - rve_slice
+     - so_bench11
+     - default
+     - 27 of 30 (90 %), 1 proved equivalent
+     - 16 of 20 (80 %)
+     - 11, 16, 26
+     - 92, 93, 100, 103
+     - pass
+   * - rve_slice
+     - so_mut_seed2_rve_slice
+     - 2
+     - 26 of 30 (86.7 %), 1 proved equivalent, 1 set aside
+     - 17 of 20 (85 %), 1 proved equivalent
+     - 4, 20, 21, 31
+     - 92, 101, 105
+     - pass
+   * - rve_top
+     - so_bench11
+     - default
+     - 27 of 30 (90 %)
+     - 17 of 20 (85 %), 1 proved equivalent
+     - 1, 14, 17
+     - 93, 95, 99
+     - pass
+   * - rve_top
+     - so_mut_seed2_rve_top
+     - 2
+     - 20 of 30 (66.7 %), 3 proved equivalent
+     - 18 of 20 (90 %)
+     - 5, 6, 8, 12, 14, 15, 19, 24, 26, 32
+     - 96, 106
+     - FAIL
+
+The report of so_mut_seed2_rve_top reads::
+
+    all fail 66.667 % (at least 85), 20 of 30 caught (3 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The top's second draw is below the 85 % bar. The partition passes both bars
+with both seeds, but in its second draw one more survivor in all logic would
+have put it below 85 %. The
+checks took 204 and 629 seconds in the second draw, against 210 and 507 in
+the first.
+
+Second draw survivors
+---------------------
+
+Each survivor was judged by reading its mutated line against the
+specification and the interface. Apart from the command's own runs no
+survivor was simulated, and no argument was proved by a tool. The test plan
+(section Second draw, under Coverage and mutants) lists each survivor with
+its reason.
+
+Of the 19 survivors, 9 change what the ports show, 2 more are equivalent at
+the ports but break a rule of the specification, and 8 are argued equivalent
+at the ports of rve_top in func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rve_slice
+     - rve_top
+   * - changes the function at the ports
+     - 4, 20, 21, 92
+     - 6, 15, 24, 26, 32
+   * - equivalent at the ports, breaks a stated rule
+     - 101 (scan mode)
+     - 96 (SRAM enable)
+   * - argued equivalent
+     - 31, 105
+     - 5, 8, 12, 14, 19, 106
+
+Even without the six that are argued equivalent, the top would score 20 of
+24 (83.3 %), still below the bar. That figure is not a result of the command
+and does not replace the 66.7 %.
+
+Four of the function-changing survivors sit where a directed sequence
+reaches one bank or one partition only. test=epoch times a sweep write against stage 10
+on bank 6 of partition 0 alone, and a decrement against the sweep's merge on
+bank 7 of partition 1 alone. The flood run floods partition 0 with
+responses that drop. The other function-changing survivors need cases that
+no run makes:
+
+* a count of 4 or more in a slot-3 counter, read from the pending writes
+  (rve_slice 20),
+* a replay five cycles behind its first copy, with an insert of the same
+  word between them (rve_slice 21),
+* an insert that shares a bypassed probe's slot (rve_slice 92),
+* a decrement and an insert meeting on one word at one edge, with the count
+  in slot 2 (rve_top 24),
+* seven entries in the issue window, the youngest waiting for a flooded bank
+  (rve_top 6).
+
+Two survivors pass the testbench's SRAM enable check. rve_slice 92 makes
+bank 6 read its SRAM for a bypassed probe. In the command's test=config run
+of that mutant the check matched
+11,290 bank reads to probes with the mutant and 8,218 without it, and
+reported none of the 3,072 extra reads. That figure is four partitions times
+256 words times three bypassed copies, which also shows that the
+partition's draw builds all four partitions from the mutated netlist.
+rve_top 96 reads an SRAM whose word the pending writes hold, which the check
+cannot see.
+
+What was not done
+-----------------
+
+No test was added and no mutant was simulated outside the command, since the record is of
+a draw on which the testbench must not be tuned. ``make
+check-sram-enables``, which looks inside the banks, was not run on rve_slice
+92 or rve_top 96. The equivalence arguments were not handed to the
+equivalence checker. The rve_top mutant check of this draw stays failed.
