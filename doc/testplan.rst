@@ -475,3 +475,188 @@ but no run catches it.
        then r_ready held to the watchdog), but the drawn mutant passes it.
        The monitor named under rve_top 14 saw the drawn bit change no
        bank's check in the same six runs.
+
+Second draw (seed 2)
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command drew the mutants of both levels again with ``--seed 2``
+(runs so_mut_seed2_rve_slice and so_mut_seed2_rve_top), on the same RTL and
+testbench as runs so_bench11. The partition caught 26 of 30 and 17 of 20, and
+passes both bars. The top caught 20 of 30 and 18 of 20, so its draw is below
+the 85 % bar. The run record Mutant draws compares the two draws. Numbers
+below are those of the second draw's mutants.csv, and name other mutants
+than the same numbers above. In the partition's draw every copy of rve_slice
+is built from the mutated netlist, so a partition mutant sits in all four
+partitions.
+
+Apart from the sign-off runs no survivor was simulated. Each reason below
+comes from reading the mutated line against the specification and the
+interface, and is an argument that was not proved.
+
+The survivors below change the function at the ports, or break a rule of
+the specification, and no run catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - level, number
+     - change
+     - case that would catch it
+   * - rve_slice 4
+     - Stage 10 of the probe word pipeline ignores a sweep write of its word
+       in banks 0 to 5 (banks 6 and 7 are still seen). A passing probe whose
+       word the sweep writes as it enters stage 10 keeps the retired slot's
+       old counts, and its decrement writes them back. They reappear when
+       that slot becomes current.
+     - A passing probe on a bank from 0 to 5 whose own word the sweep writes
+       as it enters stage 10, with a count left in the retired slot of that
+       word. After the next rotation an anchored probe of that counter must
+       drop. test=epoch times such writes at stage 8 on every bank, but at
+       stage 10 only for the word with bit 5 inverted, on bank 6 of
+       partition 0.
+   * - rve_slice 20
+     - Bit 62 of bank 2's read data (group 3, slot 3, counter bit 2) reads 0
+       when the word comes from the pending writes. A count of 4 to 7 or 12
+       to 15 in that counter then loses 4.
+     - With slot 3 current, a key recorded four times on group 3 of a word
+       in bank 2, and its response sent beyond INSERT_BOUND just behind an
+       insert of another key on the same word, so that the probe reads the
+       word from the pending writes. It must pass. test=epoch makes such a
+       read only on bank 1 with a slot-2 count.
+   * - rve_slice 21
+     - Stage 7 takes a decrement of its word even when the insert write of
+       the same edge already holds it (the combined case), and so loads the
+       OR of the insert's result and the plain decrement. This happens to a
+       probe claimed five cycles after a passing probe of the same word, with
+       an insert of that word claimed four cycles after the first. Its
+       decrement then writes the wrong count back, for example 2 where 1 is
+       due.
+     - A key recorded twice, its response, a third record of the key whose
+       insert is claimed four cycles after that response, and a copy of the
+       response five cycles after the first. Beyond INSERT_BOUND a further
+       copy must pass and the next one must drop. test=replay sends copies
+       five cycles behind, but with no insert between them.
+   * - rve_slice 92
+     - Bank 6 reads its SRAM for a bypassed probe, which breaks the rule
+       that a bypassed probe does not enable the SRAM. The scheduler gives
+       a bypassed probe's slot to an access, and the bank then reads the
+       probe's word for an insert there. The insert's merge writes that
+       word's counts, with the increment, to the insert's own word. The
+       scheduler also counts a drain in that slot that the bank does not
+       make.
+     - A response replayed at line rate on bank 6, and a third record of a
+       key recorded twice on another word of that bank, whose insert takes
+       one of the bypassed slots. Beyond INSERT_BOUND the key must pass
+       three times. The SRAM enable check misses the read itself (see
+       below).
+   * - rve_slice 101
+     - test_mode no longer holds bank 6's SRAM disabled. Func mode is
+       unchanged, but the rule that test_mode holds every SRAM's chip enable
+       low (specification, Scan) is broken in scan mode.
+     - A shift run with test_mode high that fails when any SRAM's chip
+       enable rises. No bench run drives test_mode, and the scan shift
+       simulation checks the chains only.
+   * - rve_top 6
+     - Window entry 6 is never issued to partition 3 and does not count as
+       waiting there. It is issued once an older entry leaves and it moves
+       down. Reordered inserts are free, but the entry can miss the hole
+       that the flood rule owes it.
+     - Seven window entries, the one at position 6 waiting only for a bank
+       of partition 3 that a probe stream reads in every cycle, and the six
+       older ones waiting on banks of partitions 0 to 2 that the same stream
+       reads. At the first hole the entry must be granted, which the flood
+       run's grant check would see.
+   * - rve_top 15
+     - The flood check of partition 3, bank 4 also refuses the hole's slot
+       whenever the demand that it steps back over the later SRAM edges
+       (e5_plain) is 2 or more. A flood of probes on the bank gives that,
+       because each unresolved probe counts as a write. Where only the flood
+       rule would grant the slot, because the pending writes are above the
+       access limit, the waiting insert or sweep gets no hole until the
+       flood ends.
+     - The flood run with passing responses on partition 3, bank 4, which
+       keep the bank above ACCESS_LIMIT, and its grant check. The flood run
+       floods partition 0 with responses that drop, where the plain access
+       check grants the slot anyway.
+   * - rve_top 32
+     - The flood check of partition 3, bank 3 always refuses (its flood_ok
+       is held low). Under the flood rule the hole's slot is then granted
+       there only after a grant on the bank in the claim before, or when the
+       probe resolving in that cycle drops.
+     - The same case as rve_top 15, on partition 3, bank 3.
+   * - rve_top 24
+     - Partition 3 drops the decrement of group 0, slot 2 in the combined
+       case, where an insert write and a decrement of one word fall on the
+       same edge.
+     - A passing response whose partition-3 counter is group 0 with its
+       count in slot 2, and an insert on the same word of partition 3
+       claimed four cycles later. An anchored probe must then find the count
+       that the insert and the decrement leave. The replay drops anyway,
+       because the other three partitions decrement.
+   * - rve_top 26
+     - The sweep merge of partition 3, bank 2 compares a decrement's word
+       with its swept word with bit 6 forced high. For a swept word with bit
+       6 clear, a decrement landing on it as the sweep loads it is lost, and
+       a decrement of the word 64 above at that edge is copied into it.
+     - A decrement landing as the sweep loads the same word, on bank 2 of
+       partition 3 and a word whose bit 6 is clear. An anchored probe must
+       then find the counter decremented. test=epoch makes this timing on
+       bank 7 of partition 1 only.
+   * - rve_top 96
+     - Bank 5 of partition 2 enables its SRAM for a read whose word the
+       pending writes hold. The merge takes the buffer's copy, so the ports
+       see no change, but the bank no longer leaves the SRAM off for that
+       read.
+     - Any read of a pending word in that bank. ``make check-sram-enables``
+       sorts such reads as superseded, and so should fail here, but it was
+       not run on this mutant.
+
+The testbench's SRAM enable check lets rve_slice 92 and rve_top 96 through
+for two reasons. It accepts any bank read at edge n+6 of a response accepted
+at edge n, at that response's bank and word, and has no model of the bypass
+flag. A bypassed probe's read therefore fits the rule for a probe read. In
+the partition's draw, the test=config run of rve_slice 92 matched 11,290 bank
+reads to probes, against 8,218 in the run without a mutant, and reported
+none of the 3,072 extra reads. Because a probe is never refused, the check could apply the
+scheduler's rule itself and refuse a probe read when a response of the same
+partition, bank and word was accepted one to four edges earlier. The check
+also cannot see the pending writes (see SRAM enable check above), so a read
+that the buffer makes useless passes as long as a probe, insert or sweep
+asked for its word. Neither change was made, since the bench is not tuned
+on this draw.
+
+The survivors below are argued equivalent at the ports of rve_top in func
+mode:
+
+* rve_slice 31, bank 3's pending flag held high. busy then stays high, which
+  keeps the partition's gate at the top open. busy is read only by that
+  enable and by the reset's init start marks, where it is high anyway in
+  reset and init. Only the idle clock power changes.
+* rve_slice 105, bit 6 of init_word inverted at the register's output. The
+  walker visits the words in another order (64, 1, 66, 3 and so on), but
+  writes all 256 in 256 cycles and reaches 255 at the same edge. This was
+  checked by stepping the walker's next-state function through its 256
+  states, not on the netlist.
+* rve_top 5, stage-1 valid of partition 3's insert hash set by reset. Its
+  stage-3 valid reaches only partition 3's gate enable, in the second cycle
+  after reset while busy holds that gate open. The index it loads is used
+  only with partition 0's insert valid, which it does not raise.
+* rve_top 8, partition 0's init start mark not cleared by reset. gate_force
+  waits for all four marks, and marks 1 to 3 rise at the edge at which mark
+  0 would, since the four partitions take one reset register and are forced
+  alike.
+* rve_top 12, partition 2's gate enable held high. The enable is built from
+  every command source and busy, so the gate only saves power.
+* rve_top 14, WAIT_LIMIT read as 72 in one bank's wait count. The count
+  saturates at 72 instead of 64, and only its bit 6 (overdue) is read, which
+  is set alike from 64 to 72.
+* rve_top 19, partition 0's init_write not masked by its reset. During reset
+  every bank of the partition writes 0 to word 0, because init_active is set
+  and init_word is 0 from the first reset edge. Init clears every word
+  afterwards, and nothing is read meanwhile. These enables are writes, which
+  the enable rule allows.
+* rve_top 106, active_last held at 0, so the scheduler's safety gate closes
+  one cycle earlier after activity. In the last active cycle no probe, claim
+  or access is in flight and the stepped occupancy is at most 1, so the
+  safety registers already hold 1, the value that the extra edge would load.
