@@ -259,4 +259,4 @@ standard-cell area without fill (scripts/area_growth.py).
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
-flat_timing.rst, power.rst and ir_maps.rst.
+flat_timing.rst, power.rst, ir_maps.rst and mutants.rst.
