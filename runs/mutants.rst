@@ -12,8 +12,8 @@ so_mut_seed2_rve_slice and so_mut_seed2_rve_top::
     signoff run signoff/rve_slice.toml --only mutants --seed 2 --out build/so_mut_seed2_rve_slice
     signoff run signoff/rve_top.toml --only mutants --seed 2 --out build/so_mut_seed2_rve_top
 
-All four runs used commit 269ece0, which holds the RTL of commit e3edbd4 and
-the testbench of commit a5a0e42. The testbench was not changed for the
+All four runs used the files of commit a5a0e42 (the RTL of commit e3edbd4
+and the testbench with the SRAM enable check and the directed sequences). The testbench was not changed for the
 second draw, and no run was repeated.
 
 Results
