@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+import bench_build
+
 LABEL = "bench"
 
 parser = argparse.ArgumentParser()
@@ -29,25 +31,8 @@ def fail(message):
 
 
 # Build the bench as the sign-off command does
-for path in arguments.sources + arguments.library:
-    if not os.path.isfile(path):
-        fail(f"missing {path}")
-os.makedirs(arguments.work, exist_ok=True)
-build = os.path.join(arguments.work, "obj")
-command = [
-    "verilator", "--binary", "--timing", "-j", str(arguments.threads), "-O1",
-    "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
-    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-    "--top-module", arguments.top, "-Mdir", build, "-o", "bench",
-] + arguments.sources + [arg for path in arguments.library for arg in ("-v", path)]
-progress(f"building {arguments.top} in {build}")
-log_path = os.path.join(arguments.work, "build.log")
-with open(log_path, "w") as log:
-    status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-if status != 0:
-    with open(log_path) as log:
-        print("".join(line for line in log if "%Error" in line)[:3000], end="")
-    fail(f"the bench did not build (log in {log_path})")
+bench = bench_build.build(arguments.sources, arguments.library, arguments.top, arguments.work, arguments.threads,
+                            progress, fail, "")
 
 # Run each test and keep its verdict
 failures = []
@@ -55,7 +40,7 @@ for test in arguments.tests:
     words = test.split()
     name = "_".join(word.lstrip("+").replace("=", "-") for word in words)
     progress(f"running +test={test}")
-    run = subprocess.run([os.path.join(build, "bench"), f"+test={words[0]}", *words[1:], f"+seed={arguments.seed}",
+    run = subprocess.run([bench, f"+test={words[0]}", *words[1:], f"+seed={arguments.seed}",
                           "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(arguments.work, f"run.{name}.log"), "w") as log:

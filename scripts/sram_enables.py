@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+import bench_build
+
 LABEL = "sram enables"
 
 parser = argparse.ArgumentParser()
@@ -32,25 +34,8 @@ def fail(message):
 
 
 # Build the bench with the monitors bound in
-for path in arguments.sources + arguments.library:
-    if not os.path.isfile(path):
-        fail(f"missing {path}")
-os.makedirs(arguments.work, exist_ok=True)
-build = os.path.join(arguments.work, "obj")
-command = [
-    "verilator", "--binary", "--timing", "-j", str(arguments.threads), "-O1",
-    "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
-    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-    "--top-module", arguments.top, "-Mdir", build, "-o", "bench",
-] + arguments.sources + [arg for path in arguments.library for arg in ("-v", path)]
-progress(f"building {arguments.top} with the monitors in {build}")
-log_path = os.path.join(arguments.work, "build.log")
-with open(log_path, "w") as log:
-    status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-if status != 0:
-    with open(log_path) as log:
-        print("".join(line for line in log if "%Error" in line)[:3000], end="")
-    fail(f"the bench did not build (log in {log_path})")
+bench = bench_build.build(arguments.sources, arguments.library, arguments.top, arguments.work, arguments.threads,
+                            progress, fail, " with the monitors")
 
 # Run each test and collect the monitors' counts
 MACRO = re.compile(r"^sram enable: macro (\S+)\.u_sram_enable_count enabled (\d+)$")
@@ -63,7 +48,7 @@ totals = collections.defaultdict(collections.Counter)
 failures = []
 for test in arguments.tests:
     progress(f"running +test={test}")
-    run = subprocess.run([os.path.join(build, "bench"), f"+test={test}", f"+seed={arguments.seed}",
+    run = subprocess.run([bench, f"+test={test}", f"+seed={arguments.seed}",
                           "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(arguments.work, f"run.{test}.log"), "w") as log:
