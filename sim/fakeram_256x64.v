@@ -3,32 +3,27 @@
 // Enable record of every instance, read by the testbench's SRAM check
 package rve_sram_use;
 
-  typedef struct {
-    string name;
-    bit enabled;
-    bit write;
-    bit [7:0] address;
-    longint edges;
-  } macro_t;
-
-  macro_t macros [$];
+  // One entry a macro in each array, because some simulators take no unpacked structs
+  string names [$];
+  bit enabled [$];
+  bit write [$];
+  bit [7:0] address [$];
+  longint edges [$];
 
   function automatic int enter(string name);
-    macro_t macro;
-    macro.name = name;
-    macro.enabled = 0;
-    macro.write = 0;
-    macro.address = 0;
-    macro.edges = 0;
-    macros.push_back(macro);
-    return macros.size() - 1;
+    names.push_back(name);
+    enabled.push_back(0);
+    write.push_back(0);
+    address.push_back(0);
+    edges.push_back(0);
+    return names.size() - 1;
   endfunction
 
-  function automatic void sample(int id, bit enabled, bit write, bit [7:0] address);
-    macros[id].enabled = enabled;
-    macros[id].write = write;
-    macros[id].address = address;
-    macros[id].edges++;
+  function automatic void sample(int id, bit is_enabled, bit is_write, bit [7:0] word);
+    enabled[id] = is_enabled;
+    write[id] = is_write;
+    address[id] = word;
+    edges[id]++;
   endfunction
 
 endpackage
@@ -58,11 +53,13 @@ module fakeram_256x64 (
     integer word;
     integer use_id;
 
-    initial use_id = rve_sram_use::enter($sformatf("%m"));
+    import rve_sram_use::enter, rve_sram_use::sample;
+
+    initial use_id = enter($sformatf("%m"));
 
     // Record the pins of every edge; an unknown enable counts as enabled
     always @(posedge clk)
-        rve_sram_use::sample(use_id, ce_in !== 1'b0, we_in === 1'b1, addr_in);
+        sample(use_id, ce_in !== 1'b0, we_in === 1'b1, addr_in);
 
     // A write replaces the word, unlike the kit's model, which ORs it in.
     // An unknown enable, write enable or address spoils the whole array.
