@@ -48,7 +48,7 @@ ir-maps:
 	@$(call ir_levels,$(IR_DIR),)
 	@set -o pipefail; $(call ir_report,$(IR_DIR),$(IR_PICTURES)) | tee $(IR_DIR)/ir_maps.txt
 
-# The top fed from every fourth bump must fail on its drop
+# The top fed from every eighth bump must fail on its drop
 ir-maps-fault:
 	@$(call ir_levels,$(IR_DIR)/fault,$(IR_FAULT_CASE))
 	@set -o pipefail; if $(call ir_report,$(IR_DIR)/fault,$(IR_DIR)/fault) > $(IR_DIR)/fault/ir_maps.txt; then \

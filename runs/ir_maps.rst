@@ -18,7 +18,7 @@ build/ir/, prints the table below into build/ir/ir_maps.txt, and draws one map
 a rail and level into build/ir/ and runs/ (ir_rve_top_VDD.png and so on). A
 map shows the worst drop of the nodes near each point, the outlines of the
 blocks and sources, a white square round the worst node, and the level's
-limit on the scale. ``make ir-maps-fault`` feeds the top from every fourth
+limit on the scale. ``make ir-maps-fault`` feeds the top from every eighth
 bump (tests/cases/ir_few_bumps.tcl) and passes only if the top then fails on
 its drop on both rails.
 
