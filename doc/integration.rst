@@ -84,9 +84,10 @@ spine with its south edge 21 um north of the die's centre, and blocks M1 to
 M7; power straps cross it.
 
 The supplies enter at bumps on a 50 um grid, VDD and VSS 25 um apart, each
-pin a 16 um length of an M9 strap: 45 VDD and 45 VSS pins. The own IR map
-gives 2.28 % (VDD) and 2.53 % (VSS) of static drop at 1.25 times full load
-(runs/ir_maps.rst).
+pin a 16 um length of an M9 strap: 45 VDD and 45 VSS pins. The grid of M7,
+M8 and M9 is given in doc/spec.rst (Power grid). Sign-off gives 1.04 % (VDD)
+and 1.31 % (VSS) of static drop at full load, and the own IR map 1.50 % and
+2.30 % for both levels together at 1.25 times full load (runs/ir_maps.rst).
 
 Scan and test
 -------------
@@ -117,20 +118,21 @@ Standard-cell power from the testbench's activity on the routed netlists
      - standard cells
      - SRAMs, by the specification's 2.0 / 0.05 mW
    * - full
-     - 53.5 mW
+     - 53.2 mW
      - 66.9 mW
    * - quarter
-     - 20.2 mW (37.8 %)
+     - 20.1 mW (37.7 %)
      - 9.4 mW
    * - idle
-     - 3.6 mW (6.6 %)
+     - 3.4 mW (6.4 %)
      - 1.7 mW
 
 Open items
 ----------
 
-The block is not signed off. The partition gives SIGNOFF PASS, and the top
-passes every check but sign-off's IR item, a limit of the sign-off command:
-it draws each partition's current at one node of the top's mesh and adds
-each SRAM's Liberty power to the configured figure. The own IR map stands in
-and passes. signoff/pending gives the row with its figures.
+Both levels give SIGNOFF PASS, and every own script passes. The partitions'
+registers see the clock 33.7 to 37.4 ps after the top's at SS, over the
+plan's 30 ps, though every flat path meets setup and hold
+(runs/flat_timing.rst). The testbench's open points, among them the top's
+second mutant draw at 20 of 30, are listed in doc/testplan.rst and
+runs/mutants.rst.

@@ -154,6 +154,14 @@ output folder under build/.
      - both levels, mutants alone, seed 2
      - rve_slice PASS (26 of 30, 17 of 20); rve_top FAIL, 20 of 30 against
        the 85 % bar, 18 of 20 (mutants.rst)
+   * - release run (make signoff, clean checkout)
+     - 269ece0
+     - both levels, whole runs, views and own scripts
+     - rve_slice SIGNOFF PASS (setup +58.6 ps, hold +8.5 ps); rve_top
+       SIGNOFF PASS (setup +92.8 ps, hold +6.6 ps, ir 1.04 / 1.31 %); own
+       scripts failed on the scan shift build and ir-maps-fault, mended in
+       d9fd0c0 and 0e494cc and run again there (signoff_rve_slice.txt,
+       signoff_rve_top.txt)
 
 Layout runs
 -----------

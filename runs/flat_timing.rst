@@ -340,3 +340,38 @@ u_slice1 443.4, u_slice2 444.9, u_slice3 439.3 ps; FF: top 247.5 ps,
 partitions 255.2 to 270.4 ps. The partitions sit 9 to 30 ps after the top's
 registers at SS (u_slice2 29.7 ps) and 8 to 23 ps at FF, inside the plan's
 30 ps.
+
+Run of release 1.1
+------------------
+
+``make flat-timing`` in the release run (clean checkout of commit 269ece0),
+on the layouts with the strengthened top grid, passes in every mode and
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - commands, setup / hold
+     - snapshots, setup / hold
+   * - func, SS
+     - +64.4 ps
+     - +7.8 ps
+     - +238.6 / +120.3 ps
+     - +487.9 / +133.6 ps
+   * - func, FF
+     - +243.3 ps
+     - +7.5 ps
+     - +559.1 / +48.5 ps
+     - +674.8 / +67.6 ps
+
+Mean clock arrival at the registers, SS: top 460.3 ps, partitions 494.0 to
+497.7 ps; FF: top 270.6 ps, partitions 292.9 to 296.6 ps. The partitions now
+sit 33.7 to 37.4 ps after the top's registers at SS and 22.3 to 26.0 ps at
+FF, so the spread at SS is over the plan's 30 ps. The top's tree was rebuilt
+on the new grid and its registers gained 45 ps of mean arrival, less than
+the partition pins' branches did. Hold between the levels is +7.8 ps at SS
+and +7.5 ps at FF, down from +24.9 ps and +8.5 ps. The spread was not
+mended in this release.

@@ -152,3 +152,27 @@ The top's worst VSS node is now at the scheduler's claim gate, whose
 logic the flood-check change enlarged. At 1x the top's share is 1.59 % and
 1.78 %, under its 1.9 %. ``make ir-maps-fault`` fails at 4.56 % and 4.86 %
 on the top, as it must. The maps in runs/ are of this run.
+
+Run on the grid of release 1.1
+------------------------------
+
+``make ir-maps`` in the release run (clean checkout of commit 269ece0), on the
+layouts with the strengthened top grid (M7 pairs at 5.377 um, M8 at 6.4 um, a
+second M9 strap a rail; doc/spec.rst, Power grid) and the load of
+``make power`` on the same layouts, passes::
+
+    rail  level       worst mV  worst %     x um     y um  limit %  share at 1x %  result
+    VDD   rve_top         8.38    1.198   202.61   107.73    2.375           1.90  PASS
+    VDD   rve_slice       2.10    0.300   122.42    61.83    0.625           0.50  PASS
+    VDD   sum            10.48    1.498                      3.000           2.40  PASS
+    VSS   rve_top        13.96    1.995   220.37   174.42    2.375           1.90  PASS
+    VSS   rve_slice       2.12    0.304    19.82    55.62    0.625           0.50  PASS
+    VSS   sum            16.09    2.298                      3.000           2.40  PASS
+
+The top's worst VSS node is a clock buffer in the row along the keep-out's
+north edge, whose VSS rail is fed from the keep-out's sides, because the
+keep-out takes out the M5 to M7 straps over it. In that run the planted weak
+grid, fed from every fourth bump, failed on VSS only (2.69 %) and passed VDD
+(2.17 %), so ``make ir-maps-fault`` failed. It now feeds the top from every
+eighth bump, and fails on both rails at 4.27 % and 4.97 % (run on commit
+0e494cc). The maps in runs/ are of the release run.

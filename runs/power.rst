@@ -216,3 +216,13 @@ partitions 7.87 to 7.92 mW each; SRAMs apart, 66.868 mW by the
 specification's figures), quarter load 20.183 mW (37.8 %) and idle 3.550 mW
 (6.6 %). ``make power-fault`` fails its planted ungated idle activity at
 118.7 %, as it must.
+
+Run of release 1.1
+------------------
+
+``make power`` in the release run (clean checkout of commit 269ece0), on the
+layouts with the strengthened top grid and the testbench with the SRAM enable
+check and the directed sequences, passes: full load 53.187 mW of
+standard-cell power for the whole block (SRAMs apart), quarter load
+20.055 mW (37.7 %) and idle 3.407 mW (6.4 %). ``make power-fault`` fails its
+planted ungated idle activity at 119.3 %, as it must.

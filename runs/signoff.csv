@@ -19,7 +19,7 @@ rve_slice,excepted_endpoints,0
 rve_slice,exceptions,4
 rve_slice,hold_slack_ns,0.008462
 rve_slice,period_ns,0.889
-rve_slice,power_mw,46.7555
+rve_slice,power_mw,30.7555
 rve_slice,setup_slack_ns,0.058621
 rve_slice,synth_cells,24094
 rve_slice,timed_endpoints,20970
@@ -37,15 +37,15 @@ rve_top,bench_quarter_end_ns,3041.27
 rve_top,bench_quarter_start_ns,1220.6
 rve_top,bench_workload_end_ns,4605.02
 rve_top,bench_workload_start_ns,3920.49
-rve_top,cell_area_um2,4583.54
+rve_top,cell_area_um2,4430.22
 rve_top,core_area_um2,106912
 rve_top,die_area_um2,107648
 rve_top,excepted_endpoints,0
 rve_top,exceptions,4
-rve_top,hold_slack_ns,0.009208
+rve_top,hold_slack_ns,0.00657
 rve_top,period_ns,0.889
-rve_top,power_mw,209.053
-rve_top,setup_slack_ns,0.040164
+rve_top,power_mw,144.871
+rve_top,setup_slack_ns,0.09279
 rve_top,synth_cells,22392
 rve_top,timed_endpoints,19848
-rve_top,wire_length_um,201050
+rve_top,wire_length_um,199284
