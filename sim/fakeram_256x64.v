@@ -57,6 +57,24 @@ module fakeram_256x64 (
 
     initial use_id = enter($sformatf("%m"));
 
+`ifdef FAKERAM_HOLD_READ
+    // Start the array and the read data at random when a seed is given, because the macro's bit cells and output
+    // latches power up holding some value and no reset reaches them. Each instance draws from the seed and its name.
+    initial begin : start_random
+        integer seed;
+        integer entry;
+        string name;
+        name = $sformatf("%m");
+        if ($value$plusargs("sram_start_seed=%d", seed)) begin
+            foreach (name[position])
+                seed = seed * 31 + int'(name[position]);
+            rd_out = {$urandom(seed), $urandom()};
+            for (entry = 0; entry < WORD_DEPTH; entry = entry + 1)
+                mem[entry] = {$urandom(), $urandom()};
+        end
+    end
+`endif
+
     // Record the pins of every edge; an unknown enable counts as enabled
     always @(posedge clk)
         sample(use_id, ce_in !== 1'b0, we_in === 1'b1, addr_in);
@@ -65,7 +83,11 @@ module fakeram_256x64 (
     // An unknown enable, write enable or address spoils the whole array.
     always @(posedge clk) begin
         if (ce_in === 1'b0) begin
+            // The power run holds the read data, as the macro does, so that a disabled cycle toggles nothing.
+            // Other runs drive X instead, so that the bench catches a design that uses a disabled macro's output.
+`ifndef FAKERAM_HOLD_READ
             rd_out <= {BITS{1'bx}};
+`endif
         end else if (ce_in !== 1'b1 || ^we_in === 1'bx || ^addr_in === 1'bx) begin
             for (word = 0; word < WORD_DEPTH; word = word + 1)
                 mem[word] <= {BITS{1'bx}};
