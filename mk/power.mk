@@ -23,6 +23,15 @@ POWER_MIN_ANNOTATED ?= 95
 POWER_SRAM_ENABLED_MW := 2.0
 POWER_SRAM_DISABLED_MW := 0.05
 
+# Start of the simulations, and the largest share of net time at X in any level instance of any load
+# The cells' registers and the SRAM model's array and read data start at random values from POWER_START_SEED (empty
+# starts them at X), and the SRAM model holds rd_out while disabled, as the macro does. Time at X counts no toggles,
+# so any share of it hides power.
+POWER_START_SEED ?= 1
+POWER_SIM_DEFINES := FAKERAM_HOLD_READ
+POWER_MAX_UNKNOWN ?= 0.001
+POWER_PLUSARGS = +period_ns=$(POWER_PERIOD_NS) $(if $(POWER_START_SEED),+sram_start_seed=$(POWER_START_SEED))
+
 # Level instances: the top's own cells and each partition
 POWER_PARTITIONS := u_slice0 u_slice1 u_slice2 u_slice3
 POWER_SCOPES := top $(POWER_PARTITIONS)
@@ -55,11 +64,12 @@ POWER_BENCH := model/rve_model.sv tb/rve_sram_check.sv tb/rve_tb.sv
 POWER_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v) sim/fakeram_256x64.v
 POWER_FAULT_CASE ?= tests/cases/power_ungated_idle.py
+POWER_UNKNOWN_CASE ?= tests/cases/power_unknown_idle.py
 
 POWER_LAYOUT_FILES = $(POWER_TOP_LAYOUT) $(POWER_TOP_SPEF) $(POWER_SLICE_LAYOUT) $(POWER_SLICE_SPEF) \
   $(SLICE_DIR)/views/rve_slice_typical.lib
 
-.PHONY: power power-reports power-fault power-fault-reports power-layouts
+.PHONY: power power-reports power-fault power-fault-reports power-layouts power-start
 
 # Digest of the layouts, which are read here but never built: a change reruns every step
 $(POWER_DIR)/layouts.stamp: power-layouts
@@ -67,6 +77,12 @@ $(POWER_DIR)/layouts.stamp: power-layouts
 	@mkdir -p $(@D)
 	@sha256sum $(POWER_LAYOUT_FILES) > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "power: layouts changed"; fi
+
+# Start of the simulations: a changed seed or define reruns them
+$(POWER_DIR)/sim/start.stamp: power-start
+	@mkdir -p $(@D)
+	@echo "seed $(POWER_START_SEED), defines $(POWER_SIM_DEFINES), plusargs $(POWER_PLUSARGS)" > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "power: simulation start changed"; fi
 
 # Netlists of the handed-on layouts, and their copies for simulation
 $(POWER_DIR)/netlist/rve_top.v: POWER_NETLIST_LAYOUT = $(POWER_TOP_LAYOUT)
@@ -81,9 +97,9 @@ $(POWER_SIM_NETLISTS) &: $(POWER_NETLISTS) scripts/power_per_load.py
 	  --out $(POWER_DIR)/sim
 
 # Bench runs on the netlists: one to find the window, one from each of its ends
-$(POWER_DIR)/sim/%.log: $(POWER_SIM_NETLISTS) $(POWER_BENCH) $(POWER_MODELS)
-	@echo "power: +test=$* on the final netlists"
-	@$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$* +period_ns=$(POWER_PERIOD_NS),,,$@) \
+$(POWER_DIR)/sim/%.log: $(POWER_SIM_NETLISTS) $(POWER_BENCH) $(POWER_MODELS) $(POWER_DIR)/sim/start.stamp
+	@echo "power: +test=$* on the final netlists, registers from seed $(or $(POWER_START_SEED),none)"
+	@$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$* $(POWER_PLUSARGS),,,$@,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
 	  || { tail -5 $@; echo "power: +test=$* failed"; exit 1; }
 	@grep -h "^FIGURE .*_ns\|BENCH" $@
 
@@ -92,7 +108,7 @@ define power_boundary
 $(POWER_DIR)/sim/$(1).$(2).saif: $(POWER_DIR)/sim/$(1).log
 	@from=$$$$($(POWER_PYTHON) scripts/power_per_load.py figure --log $$< --name $(2)) || exit 1; \
 	echo "power: +test=$(1) with activity from $(2) ($$$$from ps)"; \
-	$$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$(1) +period_ns=$(POWER_PERIOD_NS),$$@,$$$$from,$$@.log) \
+	$$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$(1) $(POWER_PLUSARGS),$$@,$$$$from,$$@.log,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
 	  || { tail -5 $$@.log; echo "power: +test=$(1) failed"; exit 1; }
 endef
 POWER_BOUNDARIES := $(sort $(foreach load,$(POWER_LOADS),$(foreach figure,$(POWER_WINDOW_$(load)),$(POWER_RUN_$(load)).$(figure))))
@@ -124,7 +140,7 @@ $(foreach scope,$(POWER_SCOPES),$(POWER_DIR)/$(1)/report/$(scope).json): $(POWER
 	  POWER_OUT=$$(@:.json=) $$(call pnr_run,scripts/power_per_load.tcl,$$(@:.json=.log))
 	@grep -h "^power:" $$(@:.json=.log)
 endef
-$(foreach load,$(POWER_LOADS) fault/idle,$(eval $(call power_load,$(load))))
+$(foreach load,$(POWER_LOADS) fault/idle unknown/idle,$(eval $(call power_load,$(load))))
 
 POWER_REPORTS = $(foreach load,$(1),$(foreach scope,$(POWER_SCOPES),$(POWER_DIR)/$(load)/report/$(scope).json))
 
@@ -133,7 +149,8 @@ define power_summary
 $(POWER_PYTHON) scripts/power_per_load.py summary --load full=$(POWER_DIR)/full --load quarter=$(POWER_DIR)/quarter \
   --load idle=$(1) --idle-limit $(POWER_IDLE_LIMIT) --quarter-limit $(POWER_QUARTER_LIMIT) \
   --sram-enabled-mw $(POWER_SRAM_ENABLED_MW) --sram-disabled-mw $(POWER_SRAM_DISABLED_MW) \
-  --min-annotated $(POWER_MIN_ANNOTATED) --corner $(POWER_CORNER) --out $(2)
+  --min-annotated $(POWER_MIN_ANNOTATED) --max-unknown $(POWER_MAX_UNKNOWN) --start-seed "$(POWER_START_SEED)" \
+  --corner $(POWER_CORNER) --out $(2)
 endef
 
 # Power of every load and level, against the targets
@@ -150,13 +167,25 @@ $(POWER_DIR)/fault/idle/activity/window.saif: $(POWER_DIR)/idle/activity/window.
 	@$(POWER_PYTHON) $(POWER_FAULT_CASE) --window $< --lef $(LEFS) --period-ns $(POWER_PERIOD_NS) --out $@ \
 	  $(foreach scope,$(POWER_SCOPES),--scope $(POWER_SCOPE_$(scope))=$(POWER_DIR)/netlist/$(POWER_LEVEL_$(scope)).v)
 
+# The idle load with its still registers at X, as a start at X leaves them, must fail the limit on X time
+$(POWER_DIR)/unknown/idle/activity/window.saif: $(POWER_DIR)/idle/activity/window.saif $(POWER_NETLISTS) $(POWER_UNKNOWN_CASE)
+	@mkdir -p $(@D)
+	@$(POWER_PYTHON) $(POWER_UNKNOWN_CASE) --window $< --lef $(LEFS) --out $@ \
+	  $(foreach scope,$(POWER_SCOPES),--scope $(POWER_SCOPE_$(scope))=$(POWER_DIR)/netlist/$(POWER_LEVEL_$(scope)).v)
+
+# power_fault_check: folder, line that the summary must print, planted activity
+define power_fault_check
+if $(call power_summary,$(POWER_DIR)/$(1)/idle,$(POWER_DIR)/$(1)/power.json) > $(POWER_DIR)/$(1)/summary.log 2>&1; then \
+  cat $(POWER_DIR)/$(1)/summary.log; echo "FAIL power-fault: the $(3) passed"; exit 1; \
+fi; \
+grep -h "$(2)" $(POWER_DIR)/$(1)/summary.log \
+  || { cat $(POWER_DIR)/$(1)/summary.log; echo "FAIL power-fault: the $(3) failed without '$(2)'"; exit 1; }; \
+echo "PASS power-fault: the $(3) fails as it must"
+endef
+
 power-fault:
 	@$(POWER_MAKE) -j $(POWER_JOBS) power-fault-reports
-	@if $(call power_summary,$(POWER_DIR)/fault/idle,$(POWER_DIR)/fault/power.json) > $(POWER_DIR)/fault/summary.log 2>&1; then \
-	  cat $(POWER_DIR)/fault/summary.log; echo "FAIL power-fault: the ungated idle activity passed"; exit 1; \
-	fi
-	@grep -h "^FAIL power idle/full" $(POWER_DIR)/fault/summary.log \
-	  || { cat $(POWER_DIR)/fault/summary.log; echo "FAIL power-fault: no idle failure in the summary"; exit 1; }
-	@echo "PASS power-fault: the ungated idle activity fails the idle target"
+	@$(call power_fault_check,fault,^FAIL power idle/full,ungated idle activity)
+	@$(call power_fault_check,unknown,^FAIL power unknown idle,idle activity with still registers at X)
 
-power-fault-reports: $(call POWER_REPORTS,full quarter fault/idle)
+power-fault-reports: $(call POWER_REPORTS,full quarter fault/idle unknown/idle)

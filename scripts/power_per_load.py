@@ -225,6 +225,13 @@ def command_window(arguments):
     progress(f"window {arguments.out}: {duration} ps, {nets} nets, {toggles} toggles")
 
 
+def unknown_share(groups):
+    """Share of the nets' time at X, over every net of the given groups."""
+    unknown = sum(values[2] for nets in groups for values in nets.values())
+    known = sum(values[0] + values[1] for nets in groups for values in nets.values())
+    return unknown / max(unknown + known, 1)
+
+
 def pin_activity(module, nets, duration, prefix):
     """Give every pin of every cell of a level its net's activity; return (entries, counts, sram enables)."""
     entries = {}
@@ -273,9 +280,7 @@ def command_pins(arguments):
     period = int(round(arguments.period_ns * 1000))
     cycles = duration / period
     summary = {"window": arguments.window, "duration_ps": duration, "cycles": cycles, "scopes": {}}
-    unknown = sum(values[2] for nets in scopes.values() for values in nets.values())
-    known = sum(values[0] + values[1] for nets in scopes.values() for values in nets.values())
-    summary["unknown_share"] = unknown / max(unknown + known, 1)
+    summary["unknown_share"] = unknown_share(scopes.values())
     levels = {}
     for item in arguments.level:
         name, _, path = item.partition("=")
@@ -302,12 +307,14 @@ def command_pins(arguments):
         clock_period = 2 * duration / clock[3] if clock[3] else arguments.stopped_period_ps
         (Path(arguments.out) / f"{label}.clock_period").write_text(f"{clock_period:.3f}\n")
         summary["scopes"][label] = {"level": level, "scope": scope, "activity": str(target), "srams": srams,
+                                    "unknown_share": unknown_share([scopes[scope]]),
                                     "clock_toggles_per_cycle": clock[3] / cycles, "clock_period_ps": clock_period,
                                     "missing_examples": missing, **counts}
         share = 100.0 * (counts["pins"] - counts["missing"]) / max(counts["pins"], 1)
         progress(f"{label}: {counts['pins']} pins, {share:.1f} % with activity, clock at {clock[3] / cycles / 2:.3f} "
                  f"of its rate, {len(srams)} SRAMs, enabled {sum(s['enabled_cycles'] for s in srams)} of "
-                 f"{len(srams) * round(cycles)} SRAM cycles")
+                 f"{len(srams) * round(cycles)} SRAM cycles, nets at X for "
+                 f"{100 * summary['scopes'][label]['unknown_share']:.2f} % of their time")
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     (Path(arguments.out) / "activity.json").write_text(json.dumps(summary, indent=1) + "\n")
 
@@ -365,8 +372,13 @@ def command_summary(arguments):
     for item in arguments.load:
         load, _, folder = item.partition("=")
         activity = json.loads(read_text(Path(folder) / "activity" / "activity.json"))
-        methods[load] = {"window": activity["window"], "cycles": activity["cycles"],
-                         "unknown_share": activity["unknown_share"]}
+        try:
+            methods[load] = {"window": activity["window"], "cycles": activity["cycles"],
+                             "unknown_share": activity["unknown_share"],
+                             "unknown_share_per_level": {label: scope["unknown_share"]
+                                                         for label, scope in activity["scopes"].items()}}
+        except KeyError as error:
+            fail(f"{folder}: activity.json lacks {error}, so the time at X is not known")
         levels = {}
         for label, scope in activity["scopes"].items():
             report = Path(folder) / "report" / label
@@ -408,13 +420,22 @@ def command_summary(arguments):
             print(f"{load:8} {label:11} {figure['internal']:9.3f} {figure['switching']:9.3f} {figure['leakage']:8.3f} "
                   f"{figure['clock']:8.3f} {figure['total']:8.3f} {figure['sram']:8.3f}")
     low = min(annotation.values())
-    for load, method in methods.items():
-        print(f"power: {load} load: {method['cycles']:.0f} cycles, nets unknown (X) for {100 * method['unknown_share']:.1f} % "
-              f"of their time, which counts no toggles")
     print(f"power: {low:.1f} % to {max(annotation.values()):.1f} % of pins annotated from the bench")
 
-    # Ratios against full load
+    # Time at X per load, which counts no toggles; the limit holds for every level instance
     verdicts = []
+    start = f"random values from seed {arguments.start_seed}" if arguments.start_seed else "X"
+    print(f"power: registers that no reset reaches start at {start}")
+    for load, method in methods.items():
+        per_level = method["unknown_share_per_level"]
+        worst = max(per_level, key=per_level.get)
+        verdict = "PASS" if per_level[worst] <= arguments.max_unknown else "FAIL"
+        verdicts.append(verdict)
+        print(f"{verdict} power unknown {load}: nets at X for {100 * method['unknown_share']:.2f} % of their time in "
+              f"{method['cycles']:.0f} cycles, {100 * per_level[worst]:.2f} % in {worst}, "
+              f"limit {100 * arguments.max_unknown:.2f} % in each level instance")
+
+    # Ratios against full load
     ratios = {}
     full = results["full"]["block"]["total"]
     for load, limit in limits.items():
@@ -435,7 +456,8 @@ def command_summary(arguments):
     summary["ratios"] = {load: {"value": ratios[load], "limit": limits[load]} for load in limits}
     summary["method"] = {"corner": arguments.corner, "loads": methods,
                          "sram_mw": {"enabled": arguments.sram_enabled_mw, "disabled": arguments.sram_disabled_mw},
-                         "min_annotated_pct": low}
+                         "min_annotated_pct": low, "start_seed": arguments.start_seed or None,
+                         "max_unknown_share": arguments.max_unknown}
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"power: summary in {arguments.out}")
@@ -487,6 +509,8 @@ def main():
     step.add_argument("--sram-enabled-mw", type=float, required=True)
     step.add_argument("--sram-disabled-mw", type=float, required=True)
     step.add_argument("--min-annotated", type=float, required=True)
+    step.add_argument("--max-unknown", type=float, required=True, help="largest share of net time at X in any level instance of any load")
+    step.add_argument("--start-seed", required=True, help="seed of the registers' random start, empty for a start at X")
     step.add_argument("--corner", required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=command_summary)
