@@ -16,8 +16,26 @@ The router writes the netlist of each level from its database. A copy for
 simulation leaves out the cells without pins (fill, decap and taps) and maps
 the LVT and SLVT cells onto the kit's RVT models, which are the only ones it
 has. The testbench runs on the top's netlist with the partition's netlist
-under each u_slice instance and the project's SRAM model, four-state from an
-unknown start and without delays. One run takes about 35 seconds.
+under each u_slice instance and the project's SRAM model, four-state and
+without delays. One run takes about 35 seconds.
+
+Every register and latch of the cell models starts at a random value drawn
+from ``POWER_START_SEED`` (1 by default), and so do the SRAM model's array and
+read data. The reset then loads the registers that it reaches, and the
+others keep their random value until the logic loads them. The power run
+also defines ``FAKERAM_HOLD_READ``, with which the SRAM model holds rd_out in
+a cycle where ce_in is low. This stands for the macro, which holds its read
+data while disabled, because its outputs are driven from latches that only a
+read cycle loads. A disabled cycle fires no word line and no sense amplifier,
+so nothing reaches them. The model drives X in such a cycle everywhere else
+so that the testbench catches a design that uses a disabled macro's output,
+and that X was never a state of the macro. Give ``POWER_START_SEED=`` (empty)
+to start from X as before.
+
+The simulation records the time that each net spends at X, which counts no
+toggles, so it hides power. The summary fails a load if any level instance
+(the top's own cells or one partition) keeps more than
+``POWER_MAX_UNKNOWN`` (0.1 %) of its net time at X.
 
 The testbench writes no files, so the simulator records the activity of
 every net under ``rve_tb.dut`` as SAIF, from a given time to the end of the
@@ -179,13 +197,10 @@ SRAMs only by the specification's figures.
 What is weak or not run
 -----------------------
 
-* The simulation is four-state from an unknown start, and the SRAM model
-  drives X on rd_out in a disabled cycle. Time at X counts no toggles: 0.8 %
-  of net time at full load, 17.9 % at quarter load and 62.4 % at idle, where
-  it lies on registers that have not been loaded since the start and do not
-  change. A trial with an SRAM model that holds rd_out and a random start of
-  the cells' registers left 0.6 % at quarter load and gave 38.2 % against
-  37.8 %. It is not the default, because the project keeps no such model.
+* Registers that no reset reaches start from one seed. Their start does not
+  decide which registers the logic loads in the window, but it can shift the
+  power of those that hold still (leakage and the state of the gates after
+  them). Seeds 1 and 2 are compared in `Start without unknowns`_.
 * Delays are not simulated, so glitches are not counted, as in sign-off.
 * LVT and SLVT cells are simulated with RVT models. Only their function is
   used.
@@ -226,3 +241,80 @@ check and the directed sequences, passes: full load 53.187 mW of
 standard-cell power for the whole block (SRAMs apart), quarter load
 20.055 mW (37.7 %) and idle 3.407 mW (6.4 %). ``make power-fault`` fails its
 planted ungated idle activity at 119.3 %, as it must.
+
+Start without unknowns
+----------------------
+
+Before this change the simulation started from X and the SRAM model drove X
+on rd_out in every disabled cycle. The release run's layouts (commit
+269ece0), rerun with ``make power THREADS=4`` at commit 3ed72a1, gave the
+release figures again and left nets at X for part of every window::
+
+    power: full load: 770 cycles, nets unknown (X) for 0.9 % of their time, which counts no toggles
+    power: quarter load: 2048 cycles, nets unknown (X) for 17.8 % of their time, which counts no toggles
+    power: idle load: 3072 cycles, nets unknown (X) for 61.4 % of their time, which counts no toggles
+
+The X lay on registers that the logic had not loaded since the start and on
+the cones after them. At quarter load and idle, the retry queue is never
+read, so its two SRAMs kept rd_out at X and the queue's slot, index and mask
+registers held an X taken in before the window. Holding rd_out alone does not
+clear it, because init writes every bank word and the model returns the old
+word, still X, in a write cycle. A run with the hold and a start at X (commit
+58c99b4 with ``POWER_START_SEED=`` empty) left 0.87 %, 12.30 % and 61.36 % at
+X, and gave 37.8 % and 6.4 %.
+
+``make power`` now starts the cell registers and the SRAM model's array and
+read data at random from seed 1, and holds rd_out while disabled. The run
+with ``THREADS=4`` at commit 58c99b4 on the same layouts passes, and no net
+spends any time at X::
+
+    power: registers that no reset reaches start at random values from seed 1
+    PASS power unknown full: nets at X for 0.00 % of their time in 770 cycles, 0.00 % in top, limit 0.10 % in each level instance
+    PASS power unknown quarter: nets at X for 0.00 % of their time in 2048 cycles, 0.00 % in top, limit 0.10 % in each level instance
+    PASS power unknown idle: nets at X for 0.00 % of their time in 3072 cycles, 0.00 % in top, limit 0.10 % in each level instance
+    PASS power quarter/full: 38.1 % of the block's standard-cell power (20.270 of 53.247 mW), limit 40 %
+    PASS power idle/full: 6.5 % of the block's standard-cell power (3.453 of 53.247 mW), limit 15 %
+
+The testbench printed the same lines and figures in every run before and
+after the change, so the windows are the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make power, standard cells of the block
+     - start at X (commit 3ed72a1)
+     - random start, seed 1 (commit 58c99b4)
+     - random start, seed 2 (commit 58c99b4)
+   * - full load
+     - 53.187 mW
+     - 53.247 mW
+     - 53.247 mW
+   * - quarter load
+     - 20.055 mW (37.7 %)
+     - 20.270 mW (38.1 %)
+     - 20.270 mW (38.1 %)
+   * - idle
+     - 3.407 mW (6.4 %)
+     - 3.453 mW (6.5 %)
+     - 3.453 mW (6.5 %)
+   * - net time at X (full, quarter, idle)
+     - 0.9 %, 17.8 %, 61.4 %
+     - 0, 0, 0
+     - 0, 0, 0
+
+Seed 2 gave other activity on 32,226 of the 164,154 nets at quarter load and
+other toggle counts on 22,895, but the same totals to 1 uW. The quarter
+figure rises by 0.4 points and keeps 1.9 points of margin. The SRAM figures
+are unchanged (66.868 mW at full load), since they follow ce_in, which was
+never at X.
+
+``make power-fault`` now runs two planted faults, and both fail as they
+must. The ungated idle activity fails the idle target at 124.9 % (119.3 %
+from the X start). The second case (tests/cases/power_unknown_idle.py) sets
+every register output that holds still through the idle window to X, as a
+start at X leaves it, and fails the new limit::
+
+    FAIL power unknown idle: nets at X for 14.73 % of their time in 3072 cycles, 14.90 % in u_slice0, limit 0.10 % in each level instance
+
+Sign-off's own power check and the IR maps were not rerun on the new
+figures.
