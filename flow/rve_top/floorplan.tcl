@@ -68,17 +68,12 @@ foreach name [concat $partitions $srams] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Keep cells and M1 to M7 wires out of the monitor's 30 x 30 um square, centred in the spine north of the centre
+# Keep cells out of the monitor's 30 x 30 um square, centred in the spine north of the centre
 set keepout_x0 [expr {($spine_x0 + $spine_x1 - $keepout_size) / 2}]
 set keepout_y0 [expr {$die_height / 2 + $keepout_north_of_centre}]
 set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
 set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
-foreach layer $keepout_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
-        [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]
-}
 
 # Cut the rows that cross the keep-out, so that no cell or tap lands in it
 set cut_x0 [expr {round($keepout_x0 * $dbu)}]
@@ -143,5 +138,62 @@ place_pins -hor_layers M4 -ver_layers $north_layers
 set_routing_layers -signal M2-$routing_top -clock M2-$routing_top
 
 source flow/rve_top/pdn.tcl
+
+# Keep signal wires on M1 to M7 out of the keep-out, but let the power straps cross it
+# The obstructions come after the grid and spare the supply nets, because pdngen cuts its straps at obstructions.
+# Cut there, the rows along the keep-out's north edge were fed only from its sides.
+foreach layer $keepout_layers {
+    set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+        [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]]
+    $obstruction setExceptPGNetsObstruction
+}
+
+# Drop the supply vias from M2 to M5, and their M3 and M4 pieces, on the keep-out's edge rows at a corner of it
+# The router's checker keeps an end-of-line zone round an obstruction's corner for supply wires too, and an M5
+# strap runs along the keep-out's east edge, so its via onto the rail on the north edge breaks that zone. The rails
+# of the rows that the keep-out cuts lie inside it and keep their vias.
+set corner_reach [expr {round(0.1 * $dbu)}]
+set edge_x [list [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_x1 * $dbu)}]]
+set edge_y0 [expr {round($keepout_y0 * $dbu)}]
+set edge_y1 [expr {round($keepout_y1 * $dbu)}]
+set corner_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getBlockVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$wire getTechLayer] getName]
+                if {$layer eq "M2"} {
+                    continue
+                }
+            }
+            if {[lsearch -exact {M2 M3 M4} $layer] < 0} {
+                continue
+            }
+            set box [$wire getBox]
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$centre_y > $edge_y0 && $centre_y < $edge_y1} {
+                continue
+            }
+            if {$centre_y < $edge_y0 - $corner_reach || $centre_y > $edge_y1 + $corner_reach} {
+                continue
+            }
+            foreach x $edge_x {
+                if {[$box xMin] - $corner_reach < $x && [$box xMax] + $corner_reach > $x} {
+                    odb::dbSBox_destroy $wire
+                    incr corner_vias
+                    break
+                }
+            }
+        }
+    }
+}
+puts "floorplan: $corner_vias supply vias and pieces dropped at the keep-out's corners"
 
 rve_save_stage floorplan
