@@ -35,7 +35,8 @@ LIBS_FAST := $(call corner_libs,FF)
 LIBS_TYPICAL := $(call corner_libs,TT)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(subst VT,,$(VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_GDS := $(foreach vt,$(subst VT,,$(VTS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-SLICE_VIEWS := $(SLICE_DIR)/views/rve_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/views/rve_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE_DIR)/views/rve_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/views/rve_slice_$(corner).lib \
+  $(SLICE_DIR)/views/rve_slice.$(corner).clock)
 
 export PLATFORM_DIR
 export FLOW_THREADS := $(THREADS)

@@ -20,41 +20,81 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
-# Delay each partition's clock pin until its registers, at the pin's arrival plus the view's latency, meet the
-# top's registers on average
-# The tree builder balances the pin against the view's latency, but the top's leaves grow in the repair that
-# follows, and flat timing found the partitions' registers 36 to 41 ps ahead of the top's. Each buffer in front of
-# the pin adds about 15 ps; the loop stops within half a buffer of the top's mean or at four buffers.
-set view [open $::env(SLICE_VIEWS_DIR)/${partition}_slow.lib]
-set text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> partition_latency]} {
-    error "cts: no max_clock_tree_path in the partition's slow view"
-}
-proc top_register_mean {} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-    }
-    return [expr {$total / $count}]
-}
+# Delay each partition's clock pin until its flops meet the top's on average
+# The tree builder balances each pin against the view's latest register, which the partition's flops on average
+# reach about 10 ps sooner, so the means are compared here, as flat timing does. Whole buffers step by about
+# 20 ps, so the last one is then sized to the smallest gap.
+set partition_latency [rve_partition_latency slow]
 set partition_clock_buffer BUFx4_ASAP7_75t_L
-foreach inst [get_cells -filter "ref_name == $partition"] {
-    set pin [get_pins [get_full_name $inst]/core_clk]
-    for {set added 0} {$added < 4} {incr added} {
-        estimate_parasitics -placement
-        set gap [expr {[top_register_mean] - [get_property $pin arrival_max_rise] - $partition_latency}]
-        if {$gap < 8.0} {
-            break
-        }
-        insert_buffer -buffer_cell $partition_clock_buffer -load_pins [list $pin] \
-            -buffer_name [get_full_name $inst]_clock_delay -net_name [get_full_name $inst]_clock_delay
+set partition_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set partition_clock_tolerance 5.0
+proc partition_clock_gap {name latency} {
+    estimate_parasitics -placement
+    return [lindex [dict get [lindex [rve_partition_clock_gaps $latency] 1] $name] 1]
+}
+proc partition_clock_last {name} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/core_clk]] -filter "direction == output"]
+    set last [get_cells -of_objects $driver]
+    if {[llength $last] != 1 || ![string match ${name}_clock_delay_* [get_full_name $last]]} {
+        error "cts: no delay buffer in front of $name"
     }
-    puts [format "cts: %s clock pin delayed by %d buffers, %.1f ps from the top's mean" [get_full_name $inst] $added $gap]
+    return $last
+}
+
+# Size the last buffer in front of a partition to the smallest gap, and give the size and the gap
+proc partition_clock_size {name latency sizes} {
+    set last [partition_clock_last $name]
+    set best {}
+    foreach size $sizes {
+        replace_cell $last $size
+        set gap [partition_clock_gap $name $latency]
+        if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+            set best [list $size $gap]
+        }
+    }
+    replace_cell $last [lindex $best 0]
+    return $best
+}
+
+foreach inst [get_cells -filter "ref_name == $partition"] {
+    set name [get_full_name $inst]
+    set added 0
+    set gap [partition_clock_gap $name $partition_latency]
+    while {$gap < -$partition_clock_tolerance && $added < 4} {
+        set buffer ${name}_clock_delay_$added
+        insert_buffer -buffer_cell $partition_clock_buffer -load_pins [list [get_pins $name/core_clk]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        set gap [partition_clock_gap $name $partition_latency]
+        incr added
+    }
+
+    # Size the last buffer, and try one buffer fewer, sized too, where the last overshoots
+    set size none
+    if {$added > 0} {
+        lassign [partition_clock_size $name $partition_latency $partition_clock_sizes] size gap
+        if {$gap > $partition_clock_tolerance} {
+            remove_buffers [partition_clock_last $name]
+            incr added -1
+            if {$added > 0} {
+                lassign [partition_clock_size $name $partition_latency $partition_clock_sizes] fewer_size fewer_gap
+            } else {
+                set fewer_size none
+                set fewer_gap [partition_clock_gap $name $partition_latency]
+            }
+            if {abs($fewer_gap) < abs($gap)} {
+                set size $fewer_size
+                set gap $fewer_gap
+            } else {
+                insert_buffer -buffer_cell $size -load_pins [list [get_pins $name/core_clk]] \
+                    -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_${added}_net
+                incr added
+                set gap [partition_clock_gap $name $partition_latency]
+            }
+        }
+    }
+    puts [format "cts: %s clock pin delayed by %d buffers, the last %s, flops %+.1f ps after the top's" $name $added \
+        $size $gap]
 }
 
 # Repair slew and load behind the tree, setup at the slow corner and hold at both, then legalize
@@ -67,22 +107,5 @@ rve_save_stage cts
 rve_report_timing cts
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/reports/cts.skew.txt
 
-# Report the clock at each partition's pin, with the partition's own latency from its slow view, against the
-# top's registers
-set late {}
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend late [get_property $pin arrival_max_rise]
-    }
-}
-set channel [open $::env(STAGE_DIR)/reports/cts.partition_clock.txt w]
-puts $channel [format "top registers: late %.1f to %.1f ps" [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
-foreach pin [get_pins -hierarchical */core_clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne $partition} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    puts $channel [format "%s: pin %.1f ps, registers %.1f ps with the view's %.1f ps" [get_full_name $pin] \
-        $arrival [expr {$arrival + $partition_latency}] $partition_latency]
-}
-close $channel
+# Report the partitions' flops against the top's
+rve_report_partition_clock cts

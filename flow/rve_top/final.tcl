@@ -26,3 +26,4 @@ puts "final: [rve_count_violations $reports/final.drc.rpt] routing violations, $
 rve_extract $::env(STAGE_DIR)/final.spef
 rve_report_timing final extracted
 report_clock_skew -digits 1 > $reports/final.skew.txt
+rve_report_partition_clock final

@@ -28,3 +28,4 @@ rve_check_stage
 
 rve_save_stage grt
 rve_report_timing grt global
+rve_report_partition_clock grt
