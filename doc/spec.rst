@@ -402,6 +402,12 @@ and is registered next to the gate. Inside the partition each pipeline stage
 and each bank is gated by its own valid bits. Every gate's test enable is
 scan_en.
 
+The top's tree is balanced so that each partition's flops see the clock, on
+average, together with the top's own flops (the plan allows 30 ps between
+them). Each partition's views record its flops' mean latency from the clock
+pin at every corner, and the top delays each partition's pin by buffers until
+the pin's arrival plus that latency meets the top's mean.
+
 Floorplan
 ---------
 
@@ -420,7 +426,9 @@ channels of 2 um at the die's edge, 6 um beside the spine and 10 um between
 the north and south pairs, so the die follows from the partition's size.
 Descriptor pins sit on the spine's north edge (M3 and M5) and verdict pins on
 its south edge. The monitor's 30 x 30 um keep-out is centred in the spine with
-its south edge 21 um north of the die's centre, and blocks cells and M1 to M7.
+its south edge 21 um north of the die's centre, and blocks cells and signal
+wires on M1 to M7. The power straps on M5 to M7 cross it, so that the rows
+along its edges are fed from above.
 The two retry SRAMs sit at the spine's sides south of the centre. The top
 routes on M2 to M7, and its power grid is described below.
 

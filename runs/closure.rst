@@ -261,3 +261,58 @@ keeps, the five runs together covered about 100 of the partition's 216
 windows and about 560 of the top's 1,100 (two windows whose extents round to
 the same corner count once, so these are lower bounds by a few). The rest of
 each die was not checked by the deck. No marker needed a fix.
+
+Keep-out's north row
+--------------------
+
+In release 1.1 the worst VSS node of both IR analyses was a clock buffer in
+the row along the keep-out's north edge (1.31 % at sign-off, 2.00 % of the
+own map at 1.25 times full load, at 220.37, 174.42 um). The floorplan made
+the keep-out's M1 to M7 obstructions before the grid, and pdngen cuts its
+straps at obstructions, so the M5, M6 and M7 straps stopped at the keep-out.
+North of it the VSS M7 straps only began at 177.54 um and the M5 straps at
+174.94 um, so that row's VSS rail was fed from the keep-out's sides.
+
+The requirements let power straps cross the keep-out. flow/rve_top/floorplan.tcl
+now makes the obstructions after the grid, and marks them as sparing the
+supply nets (EXCEPTPGNET), so they still stop signal wires on M1 to M7 and
+no cell is placed there. With only that change the router's checker found
+one marker: an M5 strap runs along the keep-out's east edge, and the M4
+cover of its via onto the rail on the north edge broke the end-of-line zone
+that the checker keeps round the obstruction's corner, even for supply nets.
+The vias from M2 to M5 (with their M3 and M4 pieces) at the keep-out's
+corners, on rails outside it, are therefore taken out (four shapes). Making
+the M1 to M4 obstructions before the grid instead gave 13 spacing markers
+at the north edge's vias, and dropping the corner vias of the rails inside
+the keep-out cut rails off the grid (PSM-0069), so neither was kept.
+
+The layouts were rebuilt from the top's floorplan, together with the clock
+change of runs/flat_timing.rst (Clock at the partition boundary). The
+router's checker reports no marker at final, and sign-off's routing check
+passes (run so_clk1). Sign-off's power and IR checks ran with ``--only
+power,ir`` with each partition at the 30.76 mW of its own run (run
+so_clk_ir), and the own map with ``make ir-maps`` on the same layout and the
+load of the release run's power.json:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - after
+   * - sign-off, VDD
+     - 1.04 % at u_slice3's node
+     - 1.04 % (7.3 mV) at u_slice3's node
+   * - sign-off, VSS
+     - 1.31 % at a clock buffer north of the keep-out
+     - 1.05 % (7.3 mV) at u_slice2's node
+   * - own map, top's share at 1.25x, VDD
+     - 1.20 % at 202.61, 107.73 um
+     - 1.09 % at 201.50, 113.67 um
+   * - own map, top's share at 1.25x, VSS
+     - 2.00 % at 220.37, 174.42 um
+     - 1.00 % at 200.88, 108.00 um
+
+The row along the keep-out's north edge is no longer the worst at either
+level. The top's worst own-map nodes are now beside the west retry SRAM.
+DRC was not run on this layout alone; the release run covers it.

@@ -375,3 +375,96 @@ on the new grid and its registers gained 45 ps of mean arrival, less than
 the partition pins' branches did. Hold between the levels is +7.8 ps at SS
 and +7.5 ps at FF, down from +24.9 ps and +8.5 ps. The spread was not
 mended in this release.
+
+Clock at the partition boundary
+-------------------------------
+
+The release 1.1 layouts put the partitions' flops 33.7 to 37.4 ps after the
+top's at SS and 22.3 to 26.0 ps after them at FF, over the plan's 30 ps. To
+find where the two part, the mean clock arrival of the top's flops and of
+each partition pin was read after cts (placement estimate), after grt
+(global-route estimate) and at final (the flow's extraction), in one session
+a corner on the layouts of release 1.1. The partition's own mean latency,
+pin to flops, comes from flat timing (about 281 ps at SS and 168 ps at FF,
+the mean of early and late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - top flops
+     - partition pins
+     - partitions after the top's
+   * - cts
+     - 482.1 ps
+     - 223.9 to 227.3 ps
+     - +23 to +26 ps
+   * - grt
+     - 497.4 ps
+     - 230.1 to 243.5 ps
+     - +14 to +27 ps
+   * - final
+     - 458.8 ps
+     - 213.0 to 214.8 ps
+     - +35 to +37 ps
+
+Two causes showed. The delay loop of flow/rve_top/cts.tcl compared the
+top's mean late arrival with the pin's late arrival plus the view's
+max_clock_tree_path (291.1 ps), which is the partition's latest flop and not
+its mean. It therefore judged the partitions 16 ps early and put two buffers
+in front of each pin, and it stopped only once it had gone past the top's
+mean. The placement estimate then reads the top's long branches about 12 ps
+slower against the pins' branches than the extraction does, so the partitions
+end up later still. The global-route estimate was not closer, so the pin
+delay is still judged after cts.
+
+flow/rve_slice/views.tcl now writes each corner's mean early and late flop
+latency beside the timing view (build/flow/rve_slice/views/rve_slice.CORNER.clock),
+and the loop compares the top's mean late arrival with the pin's late arrival
+plus that mean (293.1 ps at SS). It adds BUFx4 until the partition's flops are
+no more than 5 ps early, then sizes the last buffer (BUFx2 to BUFx12) and tries
+one buffer fewer, and keeps the smallest gap. The same comparison is written
+to reports/STAGE.partition_clock.txt after cts, grt and final. At cts the loop
+left u_slice0 and u_slice1 with two buffers (the last a BUFx6f) at +3.3 and
++4.2 ps, and u_slice2 and u_slice3 with one BUFx4 at -8.0 and -5.9 ps. The
+flow's final extraction reads +11.8, +12.0, +1.8 and +2.5 ps (late arrival).
+
+The layouts were rebuilt from the top's floorplan, together with the keep-out
+change of runs/closure.rst (Keep-out's north row), and ``make flat-timing
+FLAT_MODES=func`` timed them (run flat_clk1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - after
+   * - top flops, mean at SS
+     - 460.3 ps
+     - 466.1 ps
+   * - partition flops, mean at SS
+     - 494.0 to 497.7 ps
+     - 476.2 to 480.5 ps
+   * - partitions after the top's, SS
+     - +33.7 to +37.4 ps
+     - +10.1 to +14.4 ps
+   * - partitions after the top's, FF
+     - +22.3 to +26.0 ps
+     - +8.5 to +10.9 ps
+   * - func setup / hold WNS, SS
+     - +64.4 / +7.8 ps
+     - +70.2 / +19.5 ps
+   * - func setup / hold WNS, FF
+     - +243.3 / +7.5 ps
+     - +240.2 / +4.1 ps
+   * - boundary hold, commands / snapshots, FF
+     - +48.5 / +67.6 ps
+     - +56.3 / +59.5 ps
+
+Every partition now lies within half the plan's 30 ps at both corners. The
+worst hold path at FF (+4.1 ps) is inside the top, from
+u_sched.cmd_sweep_valid[9] to the scan input of u_sched.sweep_turn[13], with
+27 ps of clock skew between the two flops; sign-off's slack check gives the
+same +4.1 ps (run so_clk1). Hold repair after global routing saw 15 ps on
+the same layout with a hold margin of 15 ps, and the extraction still read
+1.5 ps, so that margin was not kept. Shift mode was not timed in this run.
