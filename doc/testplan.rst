@@ -47,6 +47,11 @@ its own script needs (a pass or a drop) on top of them.
      - After the first reset, each of the 34 SRAMs is enabled only to write
        or for a read that a probe, an insert, the sweep or a retry refill
        needs (see SRAM enable check below).
+   * - r_ready
+     - r_ready is high at an edge only if every bank of every partition is
+       safe against PROBE_LIMIT by the Safety rule, and low only at a
+       read-back hole, a possible flood hole, or when some bank is unsafe
+       (see r_ready check below).
 
 The model does not know the exact cycle of a rotation. It keeps a window for
 it, narrows the window with every STATUS read, and accepts either live mask
@@ -137,6 +142,78 @@ The planted fault tests/cases/rve_sram_always_enabled.v is an SRAM wrapper
 that enables its macro in every cycle. ``make checks-faults-rtl`` runs
 test=idle on it (fault ``sram_bench``) and must see the check fail.
 
+r_ready check
+~~~~~~~~~~~~~
+
+The Safety rule fixes r_ready exactly. Outside reset and init, r_ready for
+an edge is high if every bank of every partition is safe against
+PROBE_LIMIT with the candidate probe counted, and low otherwise, except at
+a read-back hole and a flood hole. The check in rve_tb (module
+rve_ready_check) follows the rule from what a bench can see: the
+descriptor streams, the verdict beats and the SRAM pins that the SRAM model
+records. For each bank it keeps the scheduler's occupancy OCC with the
+recurrence of the Pending-write model:
+
+* A response accepted at edge n claims its bank at n+4 and reads at SRAM
+  edge n+6, unless a response of the same partition, bank and word was
+  accepted one to four edges earlier, in which case it is bypassed and
+  leaves the slot free. Its decrement lands at n+12 if its verdict passes.
+* A bank read on the SRAM pins that no probe explains is an access claimed
+  two edges earlier, and its write lands two edges after the read.
+* A slot with neither is free.
+
+Each edge is then judged as the rule states it. The walk starts from OCC at
+SRAM edge c-1 and steps through c+8, where c = n-1 for the acceptance edge
+n being judged: slots c+5 to c+7 are taken, the slots of the probes known at
+hash stages 1 and 2 are taken whether bypassed or not, every probe not
+resolved at c-1 passes, and no access is granted after claim c-1. The check
+runs two edges after the edge it judges, when the verdicts and SRAM reads
+that the decision could know have been seen.
+
+The bench cannot see an access that reads its word from the pending writes,
+because the bank then leaves the SRAM off. The check therefore keeps a
+lower and an upper bound of OCC. A slot with no SRAM activity counts as an
+access in the upper bound when an insert on that bank has not yet been seen
+reading its word, or the sweep may run, and the pending writes may be
+nonempty. An insert counts as open until a read of its word, until
+INSERT_BOUND edges have passed with q_ready high, or until a STATUS read
+shows an empty queue. The sweep may run from 8 edges before the earliest
+predicted rotation until every bank has read word 255, for at most 8,192
+edges. The run fails:
+
+* at once, when r_ready is high and the lower bound puts some bank over
+  PROBE_LIMIT (the direction that the rule forbids),
+* when r_ready is low and the upper bound keeps every bank safe, unless a
+  configuration read was accepted three edges earlier or some bank has had a
+  probe read in each of the last 64 claims.
+
+The bench does not know which window entries wait on a bank, so it cannot
+predict a flood hole. It only excuses a low r_ready where a hole is possible,
+and the flood run checks its own holes. Where an access may be hidden, only
+the first direction is judged. Each run closes with a line such as this one
+from test=config in run so_bench_after::
+
+    ready check: 34313 r_ready edges judged, 33301 of them exactly, 0 held by the Safety rule, 6 with a bank at PROBE_LIMIT, 25 low edges excused as holes, 0 errors
+
+In the same run the share of edges judged in both directions was 100 % in
+test=gaps, test=hash and test=idle, 97 % in test=config, 98 % in test=reset,
+86 % in test=epoch, 77 % in the drain and flood run, 52 % in test=bank,
+50 % in test=quarter and 40 % in test=replay, but 26 % in test=bound and
+0.4 % in test=workload, where inserts are open on every bank in every cycle.
+In one timing of test=config on the same machine, the run took 4.14 s with
+the check and 3.93 s without it.
+
+The check fails in both directions on bad RTL. rve_top mutant 1 of the
+default draw, which holds r_ready one edge longer than the rule, fails
+test=bank in the hold patterns (replay below). With the planted fault
+tests/cases/sched_hold_demand_low.patch, which leaves the writes of the
+fourth SRAM edge ahead out of the hold of partition 3, bank 2, test=bank
+fails at its first burst on that bank::
+
+    BENCH FAIL [3793] ready check: r_ready high for acceptance edge 3792, but partition 3 bank 2 can reach 7 pending writes
+
+The check was built and run in Verilator only.
+
 Runs
 ----
 
@@ -181,8 +258,16 @@ document.
        time on each bank of every partition in turn, across a rotation
        (EPOCH_LEN = 8,192), with inserts on the same bank. Every replay must
        drop, so no decrement was lost, and every insert made during the flood
-       must pass.
-     - DR-2, DR-4, CR-1, MB-1; interface, many probes on one bank
+       must pass. Last, seven keys are recorded on each bank, and each bank
+       of every partition in turn gets the pattern PPPPPP_P_DDD__ (P a
+       passing response, D a response that drops, _ an edge without a
+       response, all on distinct words of the bank). The Safety rule's walk
+       then reaches PROBE_LIMIT exactly: five pending writes at the third
+       SRAM edge ahead, a free slot without a write at the fourth, and a
+       demand of two after it. r_ready must stay high there, and the r_ready
+       check must have seen a bank at the limit during each pattern.
+     - DR-2, DR-4, CR-1, MB-1; interface, many probes on one bank;
+       specification, Safety rule
    * - +test=epoch
      - Six rotations at EPOCH_LEN = 6,144, each in an idle window. Checks
        the rotation against EPOCH_LEN, the length of a sweep without traffic,
@@ -244,7 +329,22 @@ document.
        PROBE_LIMIT, and with two inserts waiting the holes go to the older
        one, then to none (the older one's increment still counts), then to
        the younger one. Responses for the inserts' keys that must pass or
-       drop check each grant.
+       drop check each grant. Then each bank of every partition is flooded
+       again with an insert waiting, and one passing response is placed six
+       edges before the hole, at the delay that the dropping flood measured.
+       The probe resolving as the hole's slot is decided then passes, so the
+       flood check without its drop decides. Its decrement and the five
+       unresolved flood probes keep the bank above ACCESS_LIMIT with the
+       insert counted, so the plain access check refuses the slot. No
+       response is sent at the edge after the hole, and the Safety rule's
+       walk then peaks at PROBE_LIMIT, so the slot must go to the insert. A
+       response for its key two edges after the hole must pass. Last, for
+       each issue window position from 0 to 7, that many inserts wait in the
+       window for one bank each of partitions 0 to 2, and one more waits for
+       one bank of partition 3 alone. The flood reads all four banks. One
+       edge without a response restarts every wait count at the same claim,
+       so every waiting bank is overdue at the first hole, which must grant
+       the youngest entry in partition 3.
      - DR-1, DR-4, DR-6, CR-3, FR-1; interface, retry push and refill;
        specification, Flood rules
    * - +test=bound
@@ -275,10 +375,13 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 8.1 seconds of simulation
-in the top's bench check of run so_bench11, and 8.9 seconds in the
-partition's, against a budget of 40 for each. test=config and test=epoch are
-the longest.
+(the default is 1). The twelve runs together took 11.9 seconds of
+simulation in the top's bench check of run so_bench_after2, against 10.1
+seconds for the testbench without the r_ready check and the sequences of
+the hold patterns, the passing floods and the window positions (run
+so_bench_before2, started just before it on the same machine). The
+partition's took 11.1 seconds (run so_slice_bench_after). The budget is 40
+for each. test=config and test=epoch are the longest.
 
 Coverage and mutants
 --------------------
@@ -354,8 +457,10 @@ doc/design_review.rst). With it the drain run's one hole, the bank run's 6
 and 4 of the bound run's 7 are granted, and every branch at the top is
 covered. The flood run has known gaps: it takes any low r_ready 68 edges
 or more after the query for the hole, since a hold and a hole look alike at
-the ports, and it runs no flood of passing responses and no hole during the
-sweep. The plain access check (access_ok) still counts the same two writes.
+the ports, and it has no hole during the sweep. Its flood with a passing
+response places that response at the hole delay that the dropping flood
+measured (71 edges after the insert in run so_bench_after), and fails if the
+hole moves, so it depends on both floods filling the window alike. The plain access check (access_ok) still counts the same two writes.
 That is stricter than the Safety rule and costs inserts only, so it was
 left as it is.
 
@@ -435,46 +540,34 @@ still inside the interface's window of 258 to 270.
 The testbench checks that window, so the mutant survives. It would be caught
 if the interface gave the exact edge.
 
-Survivors not caught
-~~~~~~~~~~~~~~~~~~~~
+Survivors caught after the draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 rve_top 28 (stage 8 of partition 3 ignoring a sweep write of its word) was
 listed here before. The bypassed probes of test=epoch against the third
 rotation's sweep now reach its case on every bank of every partition, and
-the run catches it (run so_top). The survivor below changes the function,
-but no run catches it.
+the run catches it (run so_top).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 50
+rve_top 1 was the last survivor of this draw that changes the function. It
+sets one bit of the probe hold's demand for partition 3, bank 2 (demand of
+at least 2 from SRAM edge T+4 on, in the decision cycle T). In the netlist
+that the sign-off command mutates, the bit reads the demand of the later
+edges alone whenever the edge carries neither one write without a free slot
+nor two writes with one. An access granted against ACCESS_LIMIT leaves at
+most 4 entries at T+3, and the bit decides only with 5, so the mutant can
+only hold r_ready one cycle longer than the Safety rule, with 5 entries at
+T+3, no write and a free slot at T+4, and a later demand of exactly 2. The
+hold patterns at the end of test=bank make that case on every bank of every
+partition, and the r_ready check sees the extra low edge. To replay it, the
+Verilator command of the draw's bench (bench0/build.log.cmd of the top's
+so_bench11 mutant folder) was rerun with this testbench, and the binary run
+as the draw runs it. +signoff_mutant selects a mutant, and 150, which is no
+mutant of the draw, selects none. With +signoff_mutant=1, test=bank fails::
 
-   * - level, number
-     - change
-     - case that would catch it
-   * - rve_top 1
-     - one bit of the probe hold's demand for partition 3, bank 2 (demand
-       of at least 2 from SRAM edge T+4 on, in the decision cycle T)
-     - In the netlist that the sign-off command mutates, the bit reads the
-       demand of the later edges alone whenever the edge carries neither one
-       write without a free slot nor two writes with one. The hold is then
-       one higher when the edge is free and has no write, and one or two
-       lower when it has two writes and no free slot. The lower case needs
-       an access claimed at T. An access granted against ACCESS_LIMIT
-       leaves at most 4 entries at T+3, and the bit decides only with 5. An
-       overdue access needs probe reads of the bank in the claims before
-       it, whose decrements make the later demand at least 2, and the bit
-       then does not decide either. So the mutant can only hold r_ready one
-       cycle longer than the Safety rule, with 5 entries at T+3. The bench
-       does not predict r_ready edge by edge, so it cannot see that.
-       Catching it needs a checker of r_ready built from the Safety rule
-       and a sequence with 5 entries at T+3, no write and a free slot at
-       T+4, and a later demand of exactly 2. Neither is written yet.
-       The bursts of test=bank fill every bank of every partition to the
-       hold limit from empty pending writes. A hand-made variant that lowers
-       every bit of that demand failed test=bank there (a decrement lost,
-       then r_ready held to the watchdog), but the drawn mutant passes it.
-       The monitor named under rve_top 14 saw the drawn bit change no
-       bank's check in the same six runs.
+    BENCH FAIL [11341] ready check: r_ready low for acceptance edge 11340, but every bank of every partition is safe
+
+and with +signoff_mutant=150 it passes. No survivor of the default draw that
+changes the function is left. The draw itself was not run again.
 
 Second draw (seed 2)
 ~~~~~~~~~~~~~~~~~~~~
@@ -489,9 +582,48 @@ than the same numbers above. In the partition's draw every copy of rve_slice
 is built from the mutated netlist, so a partition mutant sits in all four
 partitions.
 
-Apart from the sign-off runs no survivor was simulated. Each reason below
-comes from reading the mutated line against the specification and the
-interface, and is an argument that was not proved.
+Apart from the sign-off runs and the replays below, no survivor was
+simulated. Each reason below comes from reading the mutated line against the
+specification and the interface, and is an argument that was not proved.
+
+Three survivors of this draw are now caught by the flood run. Each was
+replayed as rve_top 1 above, on the draw's bench (so_mut_seed2_rve_top)
+rebuilt with this testbench, in the run ``+test=drain +then=flood``, which
+passes with +signoff_mutant=150:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - level, number
+     - change
+     - caught by
+   * - rve_top 6
+     - Window entry 6 is never issued to partition 3 and does not count as
+       waiting there.
+     - The window position 6: partition 3's bank is never overdue, the first
+       hole comes for the six older entries, and the entry's response two
+       edges after the hole drops (``BENCH FAIL [9050] flood: response
+       accepted at 9039 (tag a5000000198c) dropped; this test needs a
+       pass``).
+   * - rve_top 15
+     - The flood check of partition 3, bank 4 also refuses the hole's slot
+       whenever the demand that it steps back over the later SRAM edges
+       (e5_plain) is 2 or more.
+     - The flood hole with a passing response on bank 4: the insert is not
+       granted in partition 3, and the response for its key drops
+       (``BENCH FAIL [7028] flood: response accepted at 7017 (tag
+       a500000013e6) dropped; this test needs a pass``).
+   * - rve_top 32
+     - The flood check of partition 3, bank 3 always refuses (its flood_ok
+       is held low).
+     - The same sequence on bank 3 (``BENCH FAIL [7966] flood: response
+       accepted at 7955 (tag a5000000166a) dropped; this test needs a
+       pass``).
+
+The dropping flood did not catch rve_top 15 and rve_top 32, because a slot
+whose deciding probe drops is granted by the flood check without that
+probe's decrement (safe_flood_dropped), which neither mutant touches.
 
 The survivors below change the function at the ports, or break a rule of
 the specification, and no run catches them.
@@ -557,34 +689,6 @@ the specification, and no run catches them.
      - A shift run with test_mode high that fails when any SRAM's chip
        enable rises. No bench run drives test_mode, and the scan shift
        simulation checks the chains only.
-   * - rve_top 6
-     - Window entry 6 is never issued to partition 3 and does not count as
-       waiting there. It is issued once an older entry leaves and it moves
-       down. Reordered inserts are free, but the entry can miss the hole
-       that the flood rule owes it.
-     - Seven window entries, the one at position 6 waiting only for a bank
-       of partition 3 that a probe stream reads in every cycle, and the six
-       older ones waiting on banks of partitions 0 to 2 that the same stream
-       reads. At the first hole the entry must be granted, which the flood
-       run's grant check would see.
-   * - rve_top 15
-     - The flood check of partition 3, bank 4 also refuses the hole's slot
-       whenever the demand that it steps back over the later SRAM edges
-       (e5_plain) is 2 or more. A flood of probes on the bank gives that,
-       because each unresolved probe counts as a write. Where only the flood
-       rule would grant the slot, because the pending writes are above the
-       access limit, the waiting insert or sweep gets no hole until the
-       flood ends.
-     - The flood run with passing responses on partition 3, bank 4, which
-       keep the bank above ACCESS_LIMIT, and its grant check. The flood run
-       floods partition 0 with responses that drop, where the plain access
-       check grants the slot anyway.
-   * - rve_top 32
-     - The flood check of partition 3, bank 3 always refuses (its flood_ok
-       is held low). Under the flood rule the hole's slot is then granted
-       there only after a grant on the bank in the claim before, or when the
-       probe resolving in that cycle drops.
-     - The same case as rve_top 15, on partition 3, bank 3.
    * - rve_top 24
      - Partition 3 drops the decrement of group 0, slot 2 in the combined
        case, where an insert write and a decrement of one word fall on the
