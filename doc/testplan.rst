@@ -174,12 +174,15 @@ The bench cannot see an access that reads its word from the pending writes,
 because the bank then leaves the SRAM off. The check therefore keeps a
 lower and an upper bound of OCC. A slot with no SRAM activity counts as an
 access in the upper bound when an insert on that bank has not yet been seen
-reading its word, or the sweep may run, and the pending writes may be
-nonempty. An insert counts as open until a read of its word, until
-INSERT_BOUND edges have passed with q_ready high, or until a STATUS read
-shows an empty queue. The sweep may run from 8 edges before the earliest
-predicted rotation until every bank has read word 255, for at most 8,192
-edges. The run fails:
+reading its word, or the sweep may run, and the lower bound or a write at
+that edge shows pending writes. An insert counts as open until a read of its
+word, until INSERT_BOUND edges have passed with q_ready high, or until a
+STATUS read shows an empty queue. The sweep may run from 8 edges before the
+earliest predicted rotation until every bank has read word 255 or a STATUS
+read shows the new slot and no sweep, for at most 8,192 edges. An access
+that hits only the pending entry of another unseen access is not counted in
+the upper bound, so a correct design could fail the second rule below in
+that case. No run has shown it. The run fails:
 
 * at once, when r_ready is high and the lower bound puts some bank over
   PROBE_LIMIT (the direction that the rule forbids),
@@ -191,15 +194,15 @@ The bench does not know which window entries wait on a bank, so it cannot
 predict a flood hole. It only excuses a low r_ready where a hole is possible,
 and the flood run checks its own holes. Where an access may be hidden, only
 the first direction is judged. Each run closes with a line such as this one
-from test=config in run so_bench_after::
+from test=bank in run so_bench_after3::
 
-    ready check: 34313 r_ready edges judged, 33301 of them exactly, 0 held by the Safety rule, 6 with a bank at PROBE_LIMIT, 25 low edges excused as holes, 0 errors
+    ready check: 11298 r_ready edges judged, 8299 of them exactly, 812 held by the Safety rule, 425 with a bank at PROBE_LIMIT, 1 low edges excused as holes, 0 errors
 
 In the same run the share of edges judged in both directions was 100 % in
-test=gaps, test=hash and test=idle, 97 % in test=config, 98 % in test=reset,
-86 % in test=epoch, 77 % in the drain and flood run, 52 % in test=bank,
-50 % in test=quarter and 40 % in test=replay, but 26 % in test=bound and
-0.4 % in test=workload, where inserts are open on every bank in every cycle.
+test=config, test=gaps, test=hash and test=idle, over 99 % in test=reset,
+98 % in test=epoch, 95 % in the drain and flood run, 73 % in test=bank,
+71 % in test=quarter and 65 % in test=replay, but 31 % in test=bound and
+7 % in test=workload, where inserts are open on every bank in every cycle.
 In one timing of test=config on the same machine, the run took 4.14 s with
 the check and 3.93 s without it.
 
@@ -375,13 +378,13 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 11.9 seconds of
-simulation in the top's bench check of run so_bench_after2, against 10.1
+(the default is 1). The twelve runs together took 11.5 seconds of
+simulation in the top's bench check of run so_bench_after3, against 10.1
 seconds for the testbench without the r_ready check and the sequences of
 the hold patterns, the passing floods and the window positions (run
-so_bench_before2, started just before it on the same machine). The
-partition's took 11.1 seconds (run so_slice_bench_after). The budget is 40
-for each. test=config and test=epoch are the longest.
+so_bench_before2, on the same machine). The partition's took 11.1 seconds
+with an earlier state of the check (run so_slice_bench_after). The budget
+is 40 for each. test=config and test=epoch are the longest.
 
 Coverage and mutants
 --------------------
@@ -459,7 +462,7 @@ covered. The flood run has known gaps: it takes any low r_ready 68 edges
 or more after the query for the hole, since a hold and a hole look alike at
 the ports, and it has no hole during the sweep. Its flood with a passing
 response places that response at the hole delay that the dropping flood
-measured (71 edges after the insert in run so_bench_after), and fails if the
+measured (71 edges after the insert in run so_bench_after3), and fails if the
 hole moves, so it depends on both floods filling the window alike. The plain access check (access_ok) still counts the same two writes.
 That is stricter than the Safety rule and costs inserts only, so it was
 left as it is.
@@ -624,6 +627,12 @@ passes with +signoff_mutant=150:
 The dropping flood did not catch rve_top 15 and rve_top 32, because a slot
 whose deciding probe drops is granted by the flood check without that
 probe's decrement (safe_flood_dropped), which neither mutant touches.
+
+The same replay builds ran all twelve runs on the other survivors of both
+draws (rve_top 14, 17, 93, 95 and 99 of the default draw, rve_top 5, 8, 12,
+14, 19, 24, 26, 96 and 106 of the second). None failed, so the r_ready
+check flags none of the mutants argued equivalent, and rve_top 24 and 26
+remain uncaught.
 
 The survivors below change the function at the ports, or break a rule of
 the specification, and no run catches them.
