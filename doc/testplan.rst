@@ -215,7 +215,10 @@ fails at its first burst on that bank::
 
     BENCH FAIL [3793] ready check: r_ready high for acceptance edge 3792, but partition 3 bank 2 can reach 7 pending writes
 
-The check was built and run in Verilator only.
+Every run passes with the check on the netlists as well (the sign-off
+command's gatesim, run so_gs, 24 of 24 items). test=idle, test=quarter and
+test=workload, the power runs, also passed with it on the RTL in the power
+runs' simulator. The power runs on netlists were not repeated.
 
 Runs
 ----
