@@ -385,8 +385,8 @@ report. You can add ``+seed=N`` to a run to change the bench's random keys
 simulation in the top's bench check of run so_bench_after3, against 10.1
 seconds for the testbench without the r_ready check and the sequences of
 the hold patterns, the passing floods and the window positions (run
-so_bench_before2, on the same machine). The partition's took 11.1 seconds
-with an earlier state of the check (run so_slice_bench_after). The budget
+so_bench_before2, on the same machine). The partition's took 12.4 seconds (run
+so_slice_bench_after2). The budget
 is 40 for each. test=config and test=epoch are the longest.
 
 Coverage and mutants
