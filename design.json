@@ -51,7 +51,7 @@
       "+test=drain +then=flood",
       "+test=bound",
       "+test=hash",
-      "+test=idle"
+      "+test=idle +then=shift"
     ],
     "timescale": "1ns/1ps"
   },
