@@ -46,7 +46,7 @@ its own script needs (a pass or a drop) on top of them.
    * - SRAM enables
      - After the first reset, each of the 34 SRAMs is enabled only to write
        or for a read that a probe, an insert, the sweep or a retry refill
-       needs (see SRAM enable check below).
+       needs, and never in test mode (see SRAM enable check below).
 
 The model does not know the exact cycle of a rotation. It keeps a window for
 it, narrows the window with every STATUS read, and accepts either live mask
@@ -67,13 +67,10 @@ the same number of banks (6 to 8) and both retry SRAMs.
 
 The check hashes every accepted descriptor with its own copy of the model,
 with the seeds written on the query stream. A response is hashed before a
-seed write accepted at the same edge, as the design does. Note that rve_tb's
-own bookkeeping takes the write first: in test=config the response accepted
-with the first seed write (edge 270) gets other partition-0 indices in the
-bench's model than in the design. That run still passes, but the bench's
-verdict check of that response rests on the wrong indices. From the first edge
-after each reset ends, every edge at which an SRAM's chip enable is high must
-fit one of these rules:
+seed write accepted at the same edge, as the interface orders them, and
+rve_tb's own model does the same. From the first edge after each reset ends,
+every edge at which an SRAM's chip enable is high must fit one of these
+rules:
 
 .. list-table::
    :header-rows: 1
@@ -85,57 +82,113 @@ fit one of these rules:
      - always (init, drains of the pending writes, retry pushes)
    * - bank read for a probe
      - a response accepted at edge n reads at edge n+6, at the bank and word
-       of its index in that partition
+       of its index in that partition, unless it is bypassed. It is bypassed
+       when a response accepted at edge n-1 to n-4 has the same bank and
+       word in that partition (specification, Bank model).
    * - bank read for an insert
      - a query accepted at edge n has one read open in each partition, at
        its bank and word, from edge n+6 on, until a read takes it
    * - bank read for the sweep
      - the word lies above the last sweep word read in that bank. A read
-       below it starts a new sweep, at most once in 256 edges per bank.
+       below it, or the first one after a reset, starts a new sweep. Sweep k
+       of a bank may start only once a k-th rotation can have happened:
+       k times the smallest EPOCH_LEN written since the reset, counted from
+       the edge at which the readies rose, with 16 edges of slack.
    * - retry SRAM read
      - it reads back an entry that was written after the last reset and has
        not been read since
 
-Any other enabled edge is a bench error that names the SRAM and the edge::
+A bank read passes only if its word is not in the pending writes. The check
+keeps, for each bank, the words that the buffer certainly holds, from what it
+sees at the ports and pins:
+
+* a passing verdict beat at edge n+11 writes the decrement of the response
+  accepted at edge n into each partition's word at edge n+12,
+* a bank read that is not a probe's is an insert or sweep access, whose
+  result is written back two edges later,
+* an SRAM write of a word is a drain, which frees the word unless a known
+  write of it lands at the same edge.
+
+A read of a word that the buffer holds, or that a known write reaches at the
+same edge, is an error, because the bank must take it from the buffer. A
+write that the check cannot see (an access that read from the buffer) only
+makes the set smaller, so the rule never refuses a read that the design may
+make.
+
+In test mode every SRAM's chip enable must be low at every edge that it
+takes, whatever the reset or traffic (specification, Scan). A macro that is
+enabled there is reported once. A run that sets test_mode also fails if any
+of the 34 SRAMs took no edge in test mode, since the rule was not applied to
+it.
+
+Any other enabled edge is a bench error that names the SRAM, the edge and
+the rule::
 
     BENCH FAIL [1234] sram check: partition 2 bank 4 SRAM enabled at edge 1234 for a read of word 17 that no probe, insert or sweep asked for
+    BENCH FAIL [1378] sram check: partition 0 bank 1 SRAM enabled at edge 1378 for a read of word 234, which the pending writes hold
+    BENCH FAIL [1315] sram check: partition 2 bank 2 SRAM enabled at edge 1315 for a read of word 44, which a bypassed probe takes from the probe word pipeline
 
 It counts into the run's errors, so the run ends with ``BENCH FAIL``. Each
-run closes with a line of counts: inserts and probes seen, bank reads matched
-to probes, inserts and sweep words, refills and writes.
+run closes with a line of counts: inserts and probes seen, bypassed probe
+reads, probe reads that the pending writes must serve, bank reads matched to
+probes, inserts and sweep words, refills and writes. A run with test mode
+adds the SRAMs clocked and enabled there.
 
-A read that fits an open insert is matched to the insert first. If it also
-fits the sweep, the next read of that word that fits nothing else is taken as
-the insert's, because the sweep may read a word while an insert on it still
-waits. A partition's clock is gated at the top, so an SRAM that takes no edge
-in a cycle is not judged in that cycle.
+A read that fits an open insert is matched to the insert first. If a sweep
+could also read that word, the next read of that word that fits nothing else
+is taken as the insert's, because the sweep may read a word while an insert
+on it still waits. A partition's clock is gated at the top, so an SRAM that
+takes no edge in a cycle is not judged in that cycle. The pending-write rule
+is not applied while core_rst_n is low, since the reset reaches the banks a
+few edges after the pin.
 
-The check cannot see the pending writes. A read of a word whose newest value
-sits in the pending writes is accepted, as long as a probe, insert or sweep
-asked for that word. The design never makes such a read, because the bank
-leaves the SRAM off when the buffer holds the word (specification, Bank
-model). ``make check-sram-enables`` covers that case. It binds monitors into
-the RTL outside the sign-off runs, sorts every read by what takes its data at
-the next edge, and fails on a read whose value a pending write replaces or
-that nothing takes. The two checks differ in reach only: the bench check
-runs in every run of both levels, mutants included, and the own script
-looks inside the bank.
+``make check-sram-enables`` binds monitors into the RTL outside the sign-off
+runs, sorts every read by what takes its data at the next edge, and fails on
+a read whose value a pending write replaces or that nothing takes. It sees
+every pending write, where the bench check sees only those above. The bench
+check runs in every run of both levels, mutants and netlists included.
 
 The check has these limits:
 
-* Any read in rising word order passes as a sweep read, and a bank may
-  start a new sweep every 256 edges, so not every stray read is reported.
-  In the planted fault's idle run below, 96 stray reads of the 32 banks
-  passed as sweep words, and 6,872 enabled edges were reported.
+* Within a sweep, any read above the last sweep word passes as a sweep
+  read, because a sweep read of a word that the buffer holds leaves the SRAM
+  off and the check cannot tell such a skip from a stray read.
+* An insert whose read was served by the buffer keeps its read open, so a
+  later stray read of that word passes once.
 * A read that a request asked for, but whose data the bank then drops, is
   not seen here. The verdict and counter checks judge the data.
-* The gate-level runs of the sign-off command were not run with the check.
-  A netlist that renamed the SRAM instances beyond the paths above would
+* A netlist that renamed the SRAM instances beyond the paths above would
   fail every run at the map step (``cannot place the macro``).
 
-The planted fault tests/cases/rve_sram_always_enabled.v is an SRAM wrapper
-that enables its macro in every cycle. ``make checks-faults-rtl`` runs
-test=idle on it (fault ``sram_bench``) and must see the check fail.
+``make checks-faults-rtl`` runs each rule on a planted fault and must see the
+check fail with its own message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - planted fault in tests/cases/
+     - run
+     - result
+   * - rve_sram_always_enabled.v (every macro enabled in every cycle)
+     - test=idle
+     - 6,968 enabled edges reported, none passed as a sweep word (96 did
+       before the rotation bound)
+   * - slice_bypass_reads_sram.patch (every bank reads for a bypassed probe)
+     - test=hash
+     - 16 reads for bypassed probes reported
+   * - bank_reads_pending_word.patch (the bank reads a word that its buffer
+       holds)
+     - test=replay
+     - reads of pending words reported in every partition
+   * - epoch_early_sweep.patch (rotation 64 cycles after init, whatever
+       EPOCH_LEN holds)
+     - test=idle
+     - sweep reads reported before any rotation was allowed
+   * - rve_sram_test_mode_ignored.v (the wrapper passes the chip enable in
+       test mode)
+     - test=shift
+     - 34 of 34 SRAMs enabled in test mode
 
 Runs
 ----
@@ -222,8 +275,14 @@ document.
      - An access on each stream in the first cycle after init, every
        register read, the EPOCH_LEN floor, writes without effect, unused ops
        on both streams, decrements from 2 and from 15, and a probe of every
-       counter of every partition after init (32,768 responses).
-     - DR-5; interface, Descriptors and Configuration registers
+       counter of every partition after init (32,768 responses). Then, for
+       each partition, a key recorded twice is answered at the edge of a
+       write that changes that partition's seed, and must pass with the old
+       seed, and again at the next edge, where it must drop with the new
+       one. The new seed is chosen so that the key's new index holds no
+       count.
+     - DR-5; interface, Descriptors, Configuration registers and
+       configuration write and descriptor
    * - +test=reset
      - A reset with both streams valid in mid-traffic, accesses in the first
        cycle after init, registers and counters back at their reset values,
@@ -262,7 +321,23 @@ document.
      - No traffic after init and no sweep (EPOCH_LEN at its reset value) for
        3,072 cycles. The readies stay high and every verdict output stays 0.
        Gives the idle window for power (FIGURE idle_start_ns, idle_end_ns).
+       The shift run follows (``+then=shift``), because the sign-off command
+       takes twelve runs at most.
      - power at idle
+   * - +test=shift
+     - Shift mode. test_mode rises during a reset and stays high through
+       init, 160 cycles of queries and responses on bank 0 of every
+       partition, which push inserts into the retry SRAMs, 160 idle cycles
+       in which the window refills from them, and four scan loads of 64
+       cycles with scan_en high, random scan_in and random traffic, each
+       followed by a capture cycle. The port checks are off in test mode,
+       because the SRAMs return nothing there. test_mode falls during a
+       second reset, after which the readies must rise on time, a recorded
+       key must pass once and drop once, and an unknown key must drop. The
+       SRAM check fails if any of the 34 SRAMs is enabled in test mode.
+       On netlists the sign-off command holds scan_en at 0, so the loads run
+       as plain traffic there.
+     - specification, Scan; interface, test_mode
 
 Running the tests
 -----------------
@@ -489,12 +564,12 @@ than the same numbers above. In the partition's draw every copy of rve_slice
 is built from the mutated netlist, so a partition mutant sits in all four
 partitions.
 
-Apart from the sign-off runs no survivor was simulated. Each reason below
-comes from reading the mutated line against the specification and the
-interface, and is an argument that was not proved.
+Apart from the sign-off runs and the replays below, no survivor was
+simulated. Each reason below comes from reading the mutated line against the
+specification and the interface, and is an argument that was not proved.
 
-The survivors below change the function at the ports, or break a rule of
-the specification, and no run catches them.
+The survivors below change the function at the ports, and no run catches
+them.
 
 .. list-table::
    :header-rows: 1
@@ -537,26 +612,6 @@ the specification, and no run catches them.
        response five cycles after the first. Beyond INSERT_BOUND a further
        copy must pass and the next one must drop. test=replay sends copies
        five cycles behind, but with no insert between them.
-   * - rve_slice 92
-     - Bank 6 reads its SRAM for a bypassed probe, which breaks the rule
-       that a bypassed probe does not enable the SRAM. The scheduler gives
-       a bypassed probe's slot to an access, and the bank then reads the
-       probe's word for an insert there. The insert's merge writes that
-       word's counts, with the increment, to the insert's own word. The
-       scheduler also counts a drain in that slot that the bank does not
-       make.
-     - A response replayed at line rate on bank 6, and a third record of a
-       key recorded twice on another word of that bank, whose insert takes
-       one of the bypassed slots. Beyond INSERT_BOUND the key must pass
-       three times. The SRAM enable check misses the read itself (see
-       below).
-   * - rve_slice 101
-     - test_mode no longer holds bank 6's SRAM disabled. Func mode is
-       unchanged, but the rule that test_mode holds every SRAM's chip enable
-       low (specification, Scan) is broken in scan mode.
-     - A shift run with test_mode high that fails when any SRAM's chip
-       enable rises. No bench run drives test_mode, and the scan shift
-       simulation checks the chains only.
    * - rve_top 6
      - Window entry 6 is never issued to partition 3 and does not count as
        waiting there. It is issued once an older entry leaves and it moves
@@ -603,28 +658,45 @@ the specification, and no run catches them.
        partition 3 and a word whose bit 6 is clear. An anchored probe must
        then find the counter decremented. test=epoch makes this timing on
        bank 7 of partition 1 only.
+Three survivors of this draw are now caught. The SRAM enable check refuses
+a read for a bypassed probe and a read of a word that the pending writes
+hold, and the shift run holds every SRAM's chip enable low in test mode
+(see SRAM enable check above). Each was replayed on the new testbench with
+the draw's own bench build (the Verilator command of the draw's
+bench0/build.log.cmd with the worktree's model, testbench and SRAM model),
+over all twelve runs with ``+verilator+seed+1 +verilator+rand+reset+1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - level, number
+     - change
+     - runs that fail
+   * - rve_slice 92
+     - Bank 6 reads its SRAM for a bypassed probe. The scheduler gives a
+       bypassed probe's slot to an access, and the bank then reads the
+       probe's word for an insert there.
+     - test=config (2,034 errors), test=epoch, test=bank, test=flood,
+       test=replay, test=bound, test=workload and test=gaps, each first on
+       the SRAM check (``which a bypassed probe takes from the probe word
+       pipeline``)
+   * - rve_slice 101
+     - test_mode no longer holds bank 6's SRAM disabled.
+     - test=shift, with bank 6 of all four partitions enabled in test mode.
+       The partition's bench in designs/rve_slice.json does not hold the
+       shift run yet, so the partition's draw will catch it only once that
+       entry reads ``+test=idle +then=shift`` as in design.json.
    * - rve_top 96
      - Bank 5 of partition 2 enables its SRAM for a read whose word the
-       pending writes hold. The merge takes the buffer's copy, so the ports
-       see no change, but the bank no longer leaves the SRAM off for that
-       read.
-     - Any read of a pending word in that bank. ``make check-sram-enables``
-       sorts such reads as superseded, and so should fail here, but it was
-       not run on this mutant.
+       pending writes hold.
+     - test=epoch, test=workload, test=replay, test=bank, test=flood and
+       test=bound (``which the pending writes hold``)
 
-The testbench's SRAM enable check lets rve_slice 92 and rve_top 96 through
-for two reasons. It accepts any bank read at edge n+6 of a response accepted
-at edge n, at that response's bank and word, and has no model of the bypass
-flag. A bypassed probe's read therefore fits the rule for a probe read. In
-the partition's draw, the test=config run of rve_slice 92 matched 11,290 bank
-reads to probes, against 8,218 in the run without a mutant, and reported
-none of the 3,072 extra reads. Because a probe is never refused, the check could apply the
-scheduler's rule itself and refuse a probe read when a response of the same
-partition, bank and word was accepted one to four edges earlier. The check
-also cannot see the pending writes (see SRAM enable check above), so a read
-that the buffer makes useless passes as long as a probe, insert or sweep
-asked for its word. Neither change was made, since the bench is not tuned
-on this draw.
+With no mutant (``+signoff_mutant=150``) every run passed in both builds.
+The other survivors of this draw (rve_slice 4, 20, 21, 31 and 105, rve_top 5,
+6, 8, 12, 14, 15, 19, 24, 26, 32 and 106) were replayed the same way and
+still pass every run.
 
 The survivors below are argued equivalent at the ports of rve_top in func
 mode:
