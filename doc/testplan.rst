@@ -160,8 +160,9 @@ The check has these limits:
 * A netlist that renamed the SRAM instances beyond the paths above would
   fail every run at the map step (``cannot place the macro``).
 
-``make checks-faults-rtl`` runs each rule on a planted fault and must see the
-check fail with its own message:
+``make checks-faults-rtl`` runs each rule, and the seed-write edge of
+test=config, on a planted fault, and must see the run fail with the rule's
+own message:
 
 .. list-table::
    :header-rows: 1
@@ -176,19 +177,25 @@ check fail with its own message:
        before the rotation bound)
    * - slice_bypass_reads_sram.patch (every bank reads for a bypassed probe)
      - test=hash
-     - 16 reads for bypassed probes reported
+     - all 16 bypassed probe reads of the run reported
    * - bank_reads_pending_word.patch (the bank reads a word that its buffer
        holds)
      - test=replay
-     - reads of pending words reported in every partition
+     - 61 reads of pending words reported, in every partition
    * - epoch_early_sweep.patch (rotation 64 cycles after init, whatever
        EPOCH_LEN holds)
      - test=idle
-     - sweep reads reported before any rotation was allowed
+     - all 48,320 sweep reads reported, since EPOCH_LEN allows no rotation
+       in the run
    * - rve_sram_test_mode_ignored.v (the wrapper passes the chip enable in
        test mode)
      - test=shift
      - 34 of 34 SRAMs enabled in test mode
+   * - tb_seed_write_first.patch (the bench model takes a seed write before
+       a response of the same edge)
+     - test=config
+     - the four responses at the seed writes' edges pass where the bench
+       model has no counter for them
 
 Runs
 ----

@@ -114,6 +114,7 @@ endef
 
 # Faults that need only the sources
 # The testbench's SRAM check runs on the short idle test, in which every cycle of an always-enabled SRAM is a stray read.
+# Each rule of the check then fails on its own planted fault, in the shortest run that reaches it.
 checks-faults-rtl:
 	@mkdir -p $(FAULT_DIR)
 	@$(expect_fail_function); \
@@ -124,6 +125,24 @@ checks-faults-rtl:
 	expect_fail sram_bench "that no probe, insert or sweep asked for" \
 	  $(CHECK_PYTHON) scripts/bench_run.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_always_enabled.v \
 	  $(BENCH_SOURCES) --library $(SEQ_MODEL) --tests idle --threads $(THREADS) --work $(FAULT_DIR)/sram_bench; \
+	expect_fail sram_bench_test_mode "in test mode" \
+	  $(CHECK_PYTHON) scripts/bench_run.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_test_mode_ignored.v \
+	  $(BENCH_SOURCES) --library $(SEQ_MODEL) --tests shift --threads $(THREADS) --work $(FAULT_DIR)/sram_bench_test_mode; \
+	for case in slice_bypass_reads_sram:hash:"which a bypassed probe takes" bank_reads_pending_word:replay:"which the pending writes hold" \
+	  epoch_early_sweep:idle:"no rotation allows sweep"; do \
+	  name=$${case%%:*}; test=$${case#*:}; words=$${test#*:}; test=$${test%%:*}; \
+	  rm -rf $(FAULT_DIR)/$$name; mkdir -p $(FAULT_DIR)/$$name; cp -r rtl $(FAULT_DIR)/$$name/; \
+	  patch -s -p1 -d $(FAULT_DIR)/$$name < tests/cases/$$name.patch || exit 1; \
+	  expect_fail $$name "$$words" \
+	    $(CHECK_PYTHON) scripts/bench_run.py --sources $(addprefix $(FAULT_DIR)/$$name/,$(RTL_FILES)) $(BENCH_SOURCES) \
+	    --library $(SEQ_MODEL) --tests $$test --threads $(THREADS) --work $(FAULT_DIR)/$$name/bench; \
+	done; \
+	rm -rf $(FAULT_DIR)/tb_seed_write_first; mkdir -p $(FAULT_DIR)/tb_seed_write_first; cp -r tb $(FAULT_DIR)/tb_seed_write_first/; \
+	patch -s -p1 -d $(FAULT_DIR)/tb_seed_write_first < tests/cases/tb_seed_write_first.patch || exit 1; \
+	expect_fail tb_seed_write_first "passed, but the model has no live counter" \
+	  $(CHECK_PYTHON) scripts/bench_run.py --sources $(RTL_FILES) $(filter-out tb/rve_tb.sv,$(BENCH_SOURCES)) \
+	  $(FAULT_DIR)/tb_seed_write_first/tb/rve_tb.sv --library $(SEQ_MODEL) --tests config --threads $(THREADS) \
+	  --work $(FAULT_DIR)/tb_seed_write_first/bench; \
 	rm -rf $(FAULT_DIR)/reset_x; mkdir -p $(FAULT_DIR)/reset_x; cp -r rtl $(FAULT_DIR)/reset_x/; \
 	patch -s -p1 -d $(FAULT_DIR)/reset_x < tests/cases/reset_x_verdict_unreset.patch || exit 1; \
 	expect_fail reset_x "unknown control outputs" \
