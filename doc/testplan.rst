@@ -357,10 +357,14 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 8.1 seconds of simulation
-in the top's bench check of run so_bench11, and 8.9 seconds in the
-partition's, against a budget of 40 for each. test=config and test=epoch are
-the longest.
+(the default is 1). The twelve runs together took 11.2 seconds of
+simulation (rtl_simulation_s) in the top's bench check of run
+so_bench_after2, against 11.4 seconds in run so_bench_before without the
+shift run and the new SRAM check rules, and 12.4 seconds in the partition's
+run so_bench_slice_after. The budget is 40 seconds for each. The machine
+carried other work during these runs, so the figures vary by about a second
+from run to run. test=config and test=epoch are the longest, and the shift
+run adds about 0.1 seconds to test=idle.
 
 Coverage and mutants
 --------------------
