@@ -168,7 +168,8 @@ document.
      - Replays one cycle behind the first copy and 2 to 9 cycles behind it,
        keys recorded twice, and one response replayed at line rate across a
        rotation with inserts flowing. The inserts made during the flood pass
-       afterwards.
+       afterwards. Then inserts in the slots of bypassed probes on every bank
+       (see Bank pipeline cases).
      - DR-4; interface, probe and probe on one counter and on one bank slot
    * - +test=bank
      - Bursts of 14 passing responses sent back to back on one bank of one
@@ -215,7 +216,10 @@ document.
        passing response for a key recorded in epochs 0 and 2. The second
        probe is bypassed, so the sweep reads the word in its SRAM slot and
        writes it as that probe's copy enters stage 8. After the fourth
-       rotation the key's counter must be 0 in every partition.
+       rotation the key's counter must be 0 in every partition. The run
+       also holds the sweep, combined and pending-write cases of Bank
+       pipeline cases below, and ends past edge 40,000, so its watchdog is
+       46,000 cycles.
      - CR-5, DR-6; specification, Bank model, Snapshot and the resolver's
        adjustment, and Epochs and the sweep
    * - +test=config
@@ -264,6 +268,89 @@ document.
        Gives the idle window for power (FIGURE idle_start_ns, idle_end_ns).
      - power at idle
 
+Bank pipeline cases
+~~~~~~~~~~~~~~~~~~~
+
+Four sequences aim at the places where the probe word pipeline, the pending
+writes and the insert merge meet one word. Each uses keys whose index is the
+same in all four partitions, so one response tests a bank of every partition
+at once, and each key's counters are kept out of the other probes of its run.
+While a sequence runs, the testbench reads the pins of every bank SRAM from
+the SRAM model (as the SRAM enable check does) to see which case it reached.
+A sequence fails when it does not reach its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - sequence
+     - what it does and checks
+     - what it does not reach
+   * - sweep against the probe word pipeline (test=epoch)
+     - Keys on about 50 words of every bank are recorded in epochs 0, 1 and
+       2. During the idle sweeps of the third and fourth rotations, one
+       passing response at a time is timed from the newest sweep reads of
+       its bank, so that the sweep reads its word e edges after the
+       response was accepted. The sweep then writes the word as stage
+       e + 2 loads it (e = 5 to 9 for stages 7 to 11), or meets the
+       decrement as it is written (10) or as the sweep's merge register
+       loads (11). At e = 6 the response follows a miss of its word and is
+       bypassed. The achieved offset is read from the SRAM pins, and the
+       learned timing moves on to the next offset, again in each quarter of
+       the bank's words. Right after each sweep every tried counter must be
+       0 in each partition (the decrement was kept), and again after the
+       next rotation, when the swept slot is current (the sweep write was
+       kept). Offsets 7, 8, 9 and 11 must each be met on some bank.
+     - Offsets 4 to 6 and 10 are seldom met. A quiet bank sweeps at its
+       pending-write limit, and a probe's decrement, counted from hash
+       stage 1, holds the sweep back past the probe's own read. At 10 the
+       sweep write and the decrement would land at one edge, which the
+       access check refuses. Not every bank meets every offset (run
+       so_bench_pipe: 22 of the 40 cases of bank and offset 7 to 11).
+       Stage 8 on every bank is reached by the bypassed probes of the third
+       rotation.
+   * - combined insert and decrement (test=epoch)
+     - For each group g and slot e, a key on its own word of bank
+       (4g + e) mod 8, recorded twice in epoch e. Its response at edge n,
+       an insert of it at n + 4, which is claimed at once so that its write
+       meets the decrement at n + 12, and a copy at n + 5, whose stage 7
+       loads the word at that edge. Slots 0 to 2 run in epoch 2, slot 3 in
+       epoch 3. The insert's SRAM read at n + 10 must be seen. Beyond
+       INSERT_BOUND one more copy must pass and every partition's counter
+       must then be 0.
+     - The decrement always lands in the slot of the key's records, and the
+       insert is of the same key, so the insert's own increment meets the
+       decrement in one counter only when e is the current slot.
+   * - reads from the pending writes (test=epoch)
+     - The four groups of one word on every bank hold counts of 15, 12, 9
+       and 4 in slots 1 to 3 (rotated with the bank). In epoch 3, four
+       banks at a time, the four keys are answered in turn, six or seven
+       cycles apart, until each drops, so that each probe reads the word
+       from the decrement that the one before wrote into the pending
+       writes. Every decrement writes the whole word back, so a bit read
+       wrongly from the pending writes changes a count that a later probe
+       uses up. At least half of the probes of each bank of each partition
+       must leave the SRAM off at their read edge. Every counter must then
+       be 0 in each partition.
+     - Slot 0 is the retired slot in epoch 3, so its 16 counter bits are
+       read only as 0.
+   * - inserts in bypassed slots (test=replay)
+     - On every bank a key recorded twice, then four copies of a response
+       on another word of the bank at line rate, and a third record of the
+       key accepted with the second copy, whose claim is bypassed. The
+       insert's SRAM read of its own word at that claim's read edge must be
+       seen. Beyond INSERT_BOUND the key must pass three times and then
+       drop.
+     - A longer replay holds the insert back, because the scheduler counts
+       every unresolved probe as a write, so only the second copy's slot is
+       used.
+
+rve_slice 92 makes the bypassed-slot check fail on bank 6. No planted fault
+has yet shown the reach checks of the other three sequences failing (the
+sweep offsets met, the insert's read in a combined case, the share of
+probes that read from the pending writes). The count checks behind them are
+seen to fail on the mutants listed under Second draw.
+
 Running the tests
 -----------------
 
@@ -277,8 +364,10 @@ Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
 (the default is 1). The twelve runs together took 8.1 seconds of simulation
 in the top's bench check of run so_bench11, and 8.9 seconds in the
-partition's, against a budget of 40 for each. test=config and test=epoch are
-the longest.
+partition's, against a budget of 40 for each. With the bank pipeline cases
+the top's figure is 9.9 seconds (run so_bench_pipe), against 8.4 for the
+same check without them on the same machine (run so_bench_base).
+test=config and test=epoch are the longest.
 
 Coverage and mutants
 --------------------
@@ -489,9 +578,58 @@ than the same numbers above. In the partition's draw every copy of rve_slice
 is built from the mutated netlist, so a partition mutant sits in all four
 partitions.
 
-Apart from the sign-off runs no survivor was simulated. Each reason below
-comes from reading the mutated line against the specification and the
-interface, and is an argument that was not proved.
+Apart from the sign-off runs and the replays below, no survivor was
+simulated. Each reason below comes from reading the mutated line against the
+specification and the interface, and is an argument that was not proved.
+
+The sequences of Bank pipeline cases catch five survivors of this draw. Each
+was replayed with the testbench of this branch on the mutant benches of runs
+so_mut_seed2_rve_slice and so_mut_seed2_rve_top (the sign-off command's
+Verilator build of those runs, pointed at this testbench, run as in its
+``runs/N.log.cmd`` with ``+signoff_mutant=N``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level, number
+     - run
+     - first failure
+   * - rve_slice 4
+     - test=epoch
+     - an anchored probe of a counter tried against the third rotation's
+       sweep passes after the fourth rotation, where the swept slot must
+       be 0
+   * - rve_slice 20
+     - test=epoch
+     - a key answered from the pending writes drops before its count is
+       used up
+   * - rve_slice 21
+     - test=epoch
+     - an anchored probe finds a count left by a combined case in slot 2
+   * - rve_slice 92
+     - test=replay
+     - the insert on bank 6 does not read its word in the bypassed slot,
+       and the key then drops before its third pass
+   * - rve_top 24
+     - test=epoch
+     - an anchored probe finds partition 3's count of a combined case in
+       group 0, slot 2
+   * - rve_top 26
+     - test=epoch
+     - right after the third rotation's sweep, an anchored probe finds a
+       count that a decrement meeting the sweep's merge register on bank 2
+       should have removed
+
+The mutant bench of the partition's draw fails test=epoch with no mutant
+(``+signoff_mutant=0``), at a response of answer-by-bank that passes once
+more than its key was recorded (edges 16,683 and 26,891 with ``+seed=1``,
+21,251 with ``+seed=2``). The same runs pass on the RTL, on the top's draw
+with no mutant, and in gatesim of both levels on their synthesized and final
+netlists (runs so_gs and so_gs_slice). The partition's mutant check needs
+every run to pass with no mutant, so with this testbench it would fail on
+that draw until the cause is found. The mutants above fail elsewhere in the
+run, at the sequence named.
 
 The survivors below change the function at the ports, or break a rule of
 the specification, and no run catches them.
@@ -503,53 +641,6 @@ the specification, and no run catches them.
    * - level, number
      - change
      - case that would catch it
-   * - rve_slice 4
-     - Stage 10 of the probe word pipeline ignores a sweep write of its word
-       in banks 0 to 5 (banks 6 and 7 are still seen). A passing probe whose
-       word the sweep writes as it enters stage 10 keeps the retired slot's
-       old counts, and its decrement writes them back. They reappear when
-       that slot becomes current.
-     - A passing probe on a bank from 0 to 5 whose own word the sweep writes
-       as it enters stage 10, with a count left in the retired slot of that
-       word. After the next rotation an anchored probe of that counter must
-       drop. test=epoch times such writes at stage 8 on every bank, but at
-       stage 10 only for the word with bit 5 inverted, on bank 6 of
-       partition 0.
-   * - rve_slice 20
-     - Bit 62 of bank 2's read data (group 3, slot 3, counter bit 2) reads 0
-       when the word comes from the pending writes. A count of 4 to 7 or 12
-       to 15 in that counter then loses 4.
-     - With slot 3 current, a key recorded four times on group 3 of a word
-       in bank 2, and its response sent beyond INSERT_BOUND just behind an
-       insert of another key on the same word, so that the probe reads the
-       word from the pending writes. It must pass. test=epoch makes such a
-       read only on bank 1 with a slot-2 count.
-   * - rve_slice 21
-     - Stage 7 takes a decrement of its word even when the insert write of
-       the same edge already holds it (the combined case), and so loads the
-       OR of the insert's result and the plain decrement. This happens to a
-       probe claimed five cycles after a passing probe of the same word, with
-       an insert of that word claimed four cycles after the first. Its
-       decrement then writes the wrong count back, for example 2 where 1 is
-       due.
-     - A key recorded twice, its response, a third record of the key whose
-       insert is claimed four cycles after that response, and a copy of the
-       response five cycles after the first. Beyond INSERT_BOUND a further
-       copy must pass and the next one must drop. test=replay sends copies
-       five cycles behind, but with no insert between them.
-   * - rve_slice 92
-     - Bank 6 reads its SRAM for a bypassed probe, which breaks the rule
-       that a bypassed probe does not enable the SRAM. The scheduler gives
-       a bypassed probe's slot to an access, and the bank then reads the
-       probe's word for an insert there. The insert's merge writes that
-       word's counts, with the increment, to the insert's own word. The
-       scheduler also counts a drain in that slot that the bank does not
-       make.
-     - A response replayed at line rate on bank 6, and a third record of a
-       key recorded twice on another word of that bank, whose insert takes
-       one of the bypassed slots. Beyond INSERT_BOUND the key must pass
-       three times. The SRAM enable check misses the read itself (see
-       below).
    * - rve_slice 101
      - test_mode no longer holds bank 6's SRAM disabled. Func mode is
        unchanged, but the rule that test_mode holds every SRAM's chip enable
@@ -585,24 +676,6 @@ the specification, and no run catches them.
        there only after a grant on the bank in the claim before, or when the
        probe resolving in that cycle drops.
      - The same case as rve_top 15, on partition 3, bank 3.
-   * - rve_top 24
-     - Partition 3 drops the decrement of group 0, slot 2 in the combined
-       case, where an insert write and a decrement of one word fall on the
-       same edge.
-     - A passing response whose partition-3 counter is group 0 with its
-       count in slot 2, and an insert on the same word of partition 3
-       claimed four cycles later. An anchored probe must then find the count
-       that the insert and the decrement leave. The replay drops anyway,
-       because the other three partitions decrement.
-   * - rve_top 26
-     - The sweep merge of partition 3, bank 2 compares a decrement's word
-       with its swept word with bit 6 forced high. For a swept word with bit
-       6 clear, a decrement landing on it as the sweep loads it is lost, and
-       a decrement of the word 64 above at that edge is copied into it.
-     - A decrement landing as the sweep loads the same word, on bank 2 of
-       partition 3 and a word whose bit 6 is clear. An anchored probe must
-       then find the counter decremented. test=epoch makes this timing on
-       bank 7 of partition 1 only.
    * - rve_top 96
      - Bank 5 of partition 2 enables its SRAM for a read whose word the
        pending writes hold. The merge takes the buffer's copy, so the ports
