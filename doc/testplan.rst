@@ -550,13 +550,15 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took BENCH_TOP seconds of
-simulation in the top's bench check of run so_bench_merge2, and BENCH_SLICE
+(the default is 1). The twelve runs together took 14.1 seconds of
+simulation in the top's bench check of run so_bench_merge2, and 13.1
 seconds in the partition's (run so_bench_merge2_slice), against a budget of
-40 for each. Before the tests of release 1.2 the top's figure was 8.4 to 11.4
-seconds on the same machine, which carried other work at times, so the
-figures vary by about a second from run to run. test=config and test=epoch
-are the longest, and the shift run adds about 0.1 seconds to test=idle.
+40 for each. Gate-level simulations ran beside those two checks. On a quiet
+machine the top's figure was 8.4 seconds before the tests of release 1.2
+(run so_bench_base) and 9.9 seconds with the bank pipeline cases alone (run
+so_bench_pipe), so the figures move by several seconds with the machine's
+load. test=config and test=epoch are the longest, and the shift run adds
+about 0.1 seconds to test=idle.
 
 Coverage and mutants
 --------------------
