@@ -162,6 +162,30 @@ output folder under build/.
        scripts failed on the scan shift build and ir-maps-fault, mended in
        d9fd0c0 and 0e494cc and run again there (signoff_rve_slice.txt,
        signoff_rve_top.txt)
+   * - so_clk1
+     - 15f0e96 (top rebuilt from its floorplan)
+     - rve_top, final, slack, clocks, electrical and routing
+     - PASS: setup +81.4 ps, hold +4.1 ps; 0 router markers round the
+       keep-out (flat_timing.rst, closure.rst)
+   * - flat_clk1 (make flat-timing, func)
+     - 15f0e96
+     - flat timing, SS and FF
+     - PASS: setup +70.2 / +240.2 ps, hold +19.5 / +4.1 ps; partitions
+       10.1 to 14.4 ps after the top's flops at SS, 8.5 to 10.9 ps at FF
+   * - so_clk_ir
+     - 15f0e96
+     - rve_top, final, power and ir
+     - PASS: ir 1.04 % VDD and 1.05 % VSS (was 1.31 % north of the
+       keep-out), power 145.06 mW (closure.rst)
+   * - so_clk_drc
+     - 15f0e96
+     - rve_top, final, drc and lvs
+     - PASS, 0 judged markers; 20 of the 220 windows touch the keep-out or
+       its edges
+   * - so_bench_merge2, so_bench_merge2_slice, so_gs_merge, so_gs_merge_slice
+     - ecb611c
+     - both levels, design and bench; gatesim
+     - PASS: 14.1 s and 13.1 s of simulation; gatesim 24 of 24 at each level
 
 Layout runs
 -----------
@@ -264,6 +288,15 @@ standard-cell area without fill (scripts/area_growth.py).
      - 9 tracks
      - 0
      - 4,583.5 um2 (sign-off)
+   * - 15f0e96
+     - rve_top
+     - final
+     - +69.1 ps
+     - 0
+     - +1.8 ps
+     - 46 tracks
+     - 0
+     - not recorded
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
