@@ -326,7 +326,7 @@ document.
        (EPOCH_LEN = 8,192), with inserts on the same bank. Every replay must
        drop, so no decrement was lost, and every insert made during the flood
        must pass. Last, seven keys are recorded on each bank, and each bank
-       of every partition in turn gets the pattern PPPPPP_P_DDD__ (P a
+       of every partition in turn gets the pattern ``PPPPPP_P_DDD__`` (P a
        passing response, D a response that drops, _ an edge without a
        response, all on distinct words of the bank). The Safety rule's walk
        then reaches PROBE_LIMIT exactly: five pending writes at the third
@@ -931,3 +931,250 @@ mode:
   one cycle earlier after activity. In the last active cycle no probe, claim
   or access is in flight and the stepped occupancy is at most 1, so the
   safety registers already hold 1, the value that the extra edge would load.
+
+The second draw was run again on the testbench of release 1.2 (runs
+so_mut12_seed2_rve_slice and so_mut12_seed2_rve_top, commit 83bd798). The
+partition caught 29 of 30 and 19 of 20, with survivors rve_slice 31 and 105.
+The top caught 25 of 30 and 19 of 20, one short of the 85 % bar, and its
+survivors are rve_top 5, 8, 12, 14, 19 and 106, each argued equivalent above.
+No test was written for them, since none changes what the ports show.
+
+Third draw (seed 3)
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command drew the mutants of both levels a third time with
+``--seed 3`` (runs so_mut12_seed3_rve_top and so_mut12_seed3_rve_slice), on
+the RTL and testbench of commit 83bd798. The partition caught 29 of 30 and 19 of 20, and
+passes both bars. The top caught 22 of 30 (73 %, bar 85 %) and 18 of 20, so
+its draw fails the bar for all mutants. Numbers below are those of this draw's
+mutants.csv. In the partition's draw every copy of rve_slice is built from the
+mutated netlist, so a partition mutant sits in all four partitions. The
+testbench was not changed for this draw and was not run against it, so the
+draw stays a record on which the bench was not tuned.
+
+No survivor of this draw was simulated outside the sign-off runs. Each class
+below comes from reading the mutated cell in the draw's netlist (mutated.v and
+rtl.json of the run) against the RTL, the specification and the interface. It
+is an argument, not a proof. The edges of each sequence count from the first
+descriptor named in it, and the partition and bank named are those of the
+mutated copy.
+
+Nine survivors of the top change what the ports show in func mode. Six of
+them change a verdict. The other three (rve_top 28, 31 and 103) change only
+the cycle at which an insert or a sweep read is issued. The verdicts stay the
+same there, and the ports show the change only in the retry queue count of a
+STATUS read, but each of the three breaks a rule of Insert issue and the
+retry queue. No survivor is equivalent at the ports while breaking a stated
+rule. Two gaps of the testbench let the last three through. The SRAM enable
+check accepts an insert's read at any edge from edge 6 on, and every write to
+a retry SRAM. The read-back check looks at the init done and epoch slot bits
+of STATUS only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - level, number
+     - change
+     - case that would catch it
+   * - rve_top 14
+     - Partition 1, bank 0. An insert or sweep write never joins pending entry
+       3, so the write takes a free entry and the word is held twice. The
+       older copy drains last and undoes the write.
+
+       Queries X, Y, Z, W and W again at edges 0 to 4, on distinct words of
+       that bank, and a response that drops on a sixth word of the bank at
+       edge 5. The five inserts are claimed at edges 4 to 8. The first four
+       writes land at 8 to 11 in entries 0 to 3 while the reads of the later inserts and
+       the dropping probe (at 11) keep every slot busy. At edge 12 the slot
+       is free, so entry 0 drains, and W's second write takes entry 0 in
+       place of joining entry 3. After INSERT_BOUND, W's second response
+       drops where the interface requires a pass.
+     - For every bank of every partition and each entry j from 1 to 3, j keys
+       and then one key twice, recorded at line rate on distinct words of the
+       bank, with a dropping response that reads the bank at the edge of the
+       key's first write. After INSERT_BOUND the key must pass twice and then
+       drop.
+
+       Closest: test=bank records one key 20 times in a row, so inserts join
+       a pending entry. No other word is pending there, so the joined entry is
+       always entry 0.
+   * - rve_top 25
+     - Partition 1, bank 6. The same fault on entry 1.
+
+       Queries X, W and W again at edges 0 to 2 on distinct words of that
+       bank, and a dropping response on the bank at edge 3, whose read at
+       edge 9 keeps entry 0 from draining as W's first write takes entry 1.
+       At edge 10 entry 0 drains and W's second write takes it. W's second
+       response drops where it must pass.
+     - The case of rve_top 14 with j = 1.
+
+       Closest: as for rve_top 14.
+   * - rve_top 24
+     - Partition 1, bank 1. Reset does not clear the pending-write entries.
+       The partition's reset lasts four edges, and each of them drains one
+       entry, so a bank that holds more than four at the reset keeps the rest
+       through init. They drain over the cleared words after init.
+
+       Keys K0 and K1 on that bank recorded twice, ten more keys on other
+       words of it recorded once. After INSERT_BOUND, their 12 responses pass
+       at edges 0 to 11, K0 first, and core_rst_n is low at edge 15 only.
+       The decrements of edges 0 to 5 land at 12 to 17 in entries 5 down to 0
+       while the later reads keep every slot busy. The reset edges 18 to 21
+       drain entries 0 to 3, so K0's and K1's words, each with a count of 1,
+       stay pending. After init, record a key whose indices equal K0's in
+       partitions 0, 2 and 3 only. After INSERT_BOUND, K0's next response
+       passes, where the
+       interface (Reset) requires every counter to be 0.
+     - For every bank of every partition, a one-cycle reset pulse at the end
+       of a burst of passing responses, while the bank holds six pending
+       writes. After init, each burst key is probed with a key that matches
+       it in the other three partitions and was recorded after the reset. The
+       probe must drop.
+
+       Closest: test=reset resets in mid-traffic, where a bank holds few
+       pending writes and the four reset edges drain them, and sends its
+       one-cycle pulse in an idle window.
+   * - rve_top 18
+     - Partition 0. When stage 11 of the probe word pipeline takes an insert
+       write of its word, bit 57 (group 3, slot 2, bit 1) is inverted, and
+       the decrement writes the word back with it.
+
+       Key A on word W of partition 0 recorded in epoch 0, where slot 2 is
+       live. After INSERT_BOUND, A's response at edge 0 and, at edge 3, a
+       query of another key on W in partition 0. Its insert is claimed at 7
+       and writes W at 11 as A's word enters stage 11, and A's decrement at 12
+       leaves group 3's slot-2 counter of W at 2. A probe of that counter,
+       with the other three partitions matched by a recorded key, passes
+       where it must drop.
+     - For every bank of every partition and e = 7 to 11, a passing response
+       at edge 0 and an insert on the same word that lands at edge e (its
+       query accepted at e - 8). Then anchored probes check every group and
+       live slot of the word.
+
+       Closest: the combined case of test=epoch lands the insert at edge 12,
+       where it meets the decrement and stage 7 of a copy. No insert lands as
+       stages 8 to 11 load.
+   * - rve_top 26
+     - Partition 0. When stage 8 takes a sweep write of its word, bit 35
+       (group 2, slot 0, bit 3) is cleared. This matters only for a count of
+       8 or more in a slot that the sweep keeps.
+
+       In epoch 0, key H on group 2 of word W in partition 0 recorded 8 times
+       and key A on another group of W once. In the idle sweep after the
+       first rotation, which clears slot 2, a response that drops on W and
+       then A's response one edge later, timed so that the sweep reads W in
+       A's bypassed slot at A's edge 6 and writes it at edge 8 as A's word
+       enters stage 8. A's decrement at 12 writes W back with H's count at 0,
+       and H's first response after the sweep drops where it must pass.
+     - The sweep cases of test=epoch, on words whose other counters hold 8 or
+       more in every slot that stays live, in sweeps whose retired slot is
+       not 0 too. Every such count is checked after the sweep.
+
+       Closest: the probe pairs of test=epoch's third rotation reach stage 8
+       on every bank, but that sweep clears slot 0 itself, and no chased
+       word holds a count above 2.
+   * - rve_top 104
+     - Partition 0. Stage 8's live bit is held at 1. A bypassed probe can
+       then take an old image of its word from stage 8, which is loaded only
+       when a probe passes through it, ahead of the younger copy in stage 9.
+
+       Key K recorded once, and a key that matches K in partitions 1 to 3
+       only recorded once, so K's count is 1 in partition 0 and 2 elsewhere.
+       After INSERT_BOUND, K's response at edges 0, 3 and 6 with no response
+       between. The first passes and the second drops. Stage 8 keeps the
+       second's word as loaded at edge 11, before the first's decrement
+       lands at 12, and the third copy takes it from there and passes where
+       it must drop.
+     - For every bank of every partition, three copies of a response at
+       spacings of one to four edges, with the key's count in one partition
+       one below the others. Each copy must pass or drop as that count
+       allows.
+
+       Closest: test=replay sends copies 1 to 9 cycles behind the first, but
+       with two copies the old image in stage 8 equals the copy in stage 9,
+       since no decrement lands between them.
+   * - rve_top 28
+     - Partition 1, bank 1. After an access granted on the bank in the claim
+       before, an access is refused whenever the walk holds four entries at
+       the fourth SRAM edge ahead, even with no demand after it.
+
+       Six queries on distinct words of that bank at edges 0 to 5, with no
+       responses. The sixth insert keeps the bank at ACCESS_LIMIT exactly, so
+       the rule issues it at edge 9. The mutant pushes it into the retry
+       queue and issues it from the window a few claims later, and a STATUS
+       read that samples the queue in between shows one entry where the rule
+       leaves none.
+     - For every bank of every partition, up to six records on one bank at
+       line rate from an empty queue, with and without responses on other
+       banks. Each insert must read its word at its edge 6 on the SRAM pins
+       while the walk of the r_ready check stays within ACCESS_LIMIT, and a
+       STATUS read during the sequence must show no queue entry.
+
+       Closest: test=bank records one key 20 times in a row on one random
+       bank, which makes this walk, but no check sees a late insert.
+   * - rve_top 31
+     - Partition 1, bank 4. After an access granted on the bank in the claim
+       before, an access is refused whenever any demand remains from the
+       fourth SRAM edge ahead, whatever the occupancy.
+
+       Queries on two distinct words of that bank at edges 0 and 1, while
+       responses arrive at every edge on banks that the queries do not use
+       in any partition. The second insert is
+       refused at its claim and pushed, and a STATUS read shows one entry
+       where the rule leaves none.
+     - The case of rve_top 28, with responses on the other banks.
+
+       Closest: test=workload issues back-to-back inserts on one bank with
+       responses flowing all the time, but checks only the verdicts, which
+       stay the same.
+   * - rve_top 103
+     - The retry window never takes a push directly, so every pushed insert
+       is written into a retry SRAM and read back, two cycles later than the
+       rule's direct path, even with the SRAM part empty and room in the
+       window.
+
+       A query and a response at edge 0 whose indices share a bank in
+       partition 0 only. The insert is pushed for partition 0 and goes through
+       a retry SRAM, and a STATUS read that samples the queue in the
+       two cycles after the push shows one entry where the rule leaves none.
+     - The SRAM enable check refuses a retry SRAM write made while the SRAM
+       part is empty (as many reads as writes on the retry SRAM pins, and no
+       read at the edge before) unless nine or more inserts are open, the
+       window's eight and the push. The check already counts open inserts.
+       One that it keeps open too long only makes the rule looser, but one
+       closed early by a sweep read of its word would make it too strict.
+
+       Closest: test=shift fills the retry SRAMs on purpose, and most runs
+       push single inserts, but the check accepts every retry write and
+       every read of a written entry.
+
+The survivors below are argued equivalent at the ports of rve_top in func
+mode. Two of them rest on one bound. An insert or sweep write leaves at most
+ACCESS_LIMIT = 4 valid entries in its bank after its edge. A plain grant is
+checked against that limit. A grant in a flood hole is checked against
+PROBE_LIMIT = 6, but its bank had a probe read in each of the 64 claims
+before the hole's slot. The decrements of the last two of those probes land
+two and three SRAM edges after the access, in slots that the walk counts as
+taken, so the walk allows at most 4 after the access there too.
+
+* rve_top 13, partition 2, bank 2. An entry that drains at an edge no longer
+  counts as free at that edge, for entry 1 only. Entry 1 drains only with
+  entry 0 empty. An insert or sweep write takes the lowest free entry, which
+  is entry 0 either way. A decrement takes the highest free entry, and it
+  gets entry 0 in place of entry 1 only when entries 2 to 5 are held. That
+  puts the same word and value in another entry, which drains first in both
+  cases. The two writes collide in entry 0 only when both need a new entry
+  at that edge, which leaves six entries valid after an access write, above
+  the bound.
+* rve_slice 0, bank 0 of every partition. The lowest free entry is also
+  marked at entry 5 when entries 1 and 5 are the only free ones, so an
+  insert or sweep write would take both. That needs entries 0, 2, 3 and 4
+  held after the edge as well as the new word, five entries after an access
+  write, above the bound. Decrements take the highest free entry and are not
+  affected.
+* rve_slice 97, busy held high in every partition. busy is read only by the
+  partition's gate enable and by the reset's init start marks. The gate then
+  stays open, which costs only clock power. In reset and init, busy is high
+  anyway, because the gate is forced open from the start of the reset, so
+  the start marks rise at the same edge.

@@ -145,3 +145,94 @@ a draw on which the testbench must not be tuned. ``make
 check-sram-enables``, which looks inside the banks, was not run on rve_slice
 92 or rve_top 96. The equivalence arguments were not handed to the
 equivalence checker. The rve_top mutant check of this draw stays failed.
+
+Draws of release 1.2
+--------------------
+
+The testbench of release 1.2 adds the r_ready check, the hold patterns,
+the floods with a passing response, the issue-window positions, the bank
+pipeline cases, the SRAM enable check's new rules and the shift run
+(doc/testplan.rst). On it both levels were drawn three times. The default
+draw ran inside the release run (``make signoff`` on a clean checkout of
+commit 83bd798, build/signoff/rve_slice and rve_top). The draws with
+``--seed 2`` and ``--seed 3`` ran on the same files in runs
+so_mut12_seed2_LEVEL and so_mut12_seed3_LEVEL::
+
+    signoff run signoff/rve_slice.toml --only mutants --seed 3 -j 2 --out build/so_mut12_seed3_rve_slice
+    signoff run signoff/rve_top.toml --only mutants --seed 3 -j 2 --out build/so_mut12_seed3_rve_top
+
+The testbench was written against the survivors of the default and
+second draws. It was not changed after the third draw, which is the only
+one of the three that it had not seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - all logic (bar 85 %)
+     - control logic (bar 70 %)
+     - survivors, all
+     - survivors, control
+     - mutant check
+     - release 1.1
+   * - rve_slice
+     - default
+     - 27 of 30 (90 %), 1 proved equivalent
+     - 16 of 20 (80 %)
+     - 11, 16, 26
+     - 92, 93, 100, 103
+     - pass
+     - 27 and 16
+   * - rve_slice
+     - 2
+     - 29 of 30 (96.7 %), 1 proved equivalent, 1 set aside
+     - 19 of 20 (95 %), 1 proved equivalent
+     - 31
+     - 105
+     - pass
+     - 26 and 17
+   * - rve_slice
+     - 3
+     - 29 of 30 (96.7 %), 1 proved equivalent
+     - 19 of 20 (95 %), 1 proved equivalent
+     - 0
+     - 97
+     - pass
+     - not drawn
+   * - rve_top
+     - default
+     - 28 of 30 (93.3 %)
+     - 17 of 20 (85 %), 1 proved equivalent
+     - 14, 17
+     - 93, 95, 99
+     - pass
+     - 27 and 17
+   * - rve_top
+     - 2
+     - 25 of 30 (83.3 %), 3 proved equivalent
+     - 19 of 20 (95 %)
+     - 5, 8, 12, 14, 19
+     - 106
+     - FAIL
+     - 20 and 18
+   * - rve_top
+     - 3
+     - 22 of 30 (73.3 %), 2 proved equivalent
+     - 18 of 20 (90 %)
+     - 13, 14, 18, 24, 25, 26, 28, 31
+     - 103, 104
+     - FAIL
+     - not drawn
+
+Every function-changing and rule-breaking survivor of the second draw is
+now caught, and so is rve_top 1 of the default draw. The partition passes
+both bars in all three draws. The top passes in the default draw only. In
+its second draw every survivor left is one that doc/testplan.rst argues
+equivalent at the ports (rve_top 5, 8, 12, 14 and 19 change a clock gate's
+enable, a reset mark, a saturating count or an SRAM write in reset), so the
+draw stays one mutant short of the bar with no port behaviour left to test.
+The third draw, on which the testbench was not tuned, misses the bar by
+four mutants. doc/testplan.rst (Third draw) lists its survivors with the
+case that would catch each. The top's mutant check of the second and third
+draws stays failed; the draws were not changed and no mutant was removed.
