@@ -86,8 +86,8 @@ M7; power straps cross it.
 The supplies enter at bumps on a 50 um grid, VDD and VSS 25 um apart, each
 pin a 16 um length of an M9 strap: 45 VDD and 45 VSS pins. The grid of M7,
 M8 and M9 is given in doc/spec.rst (Power grid). Sign-off gives 1.04 % (VDD)
-and 1.31 % (VSS) of static drop at full load, and the own IR map 1.50 % and
-2.30 % for both levels together at 1.25 times full load (runs/ir_maps.rst).
+and 1.05 % (VSS) of static drop at full load, and the own IR map 1.41 % and
+1.32 % for both levels together at 1.25 times full load (runs/ir_maps.rst).
 
 Scan and test
 -------------
@@ -118,21 +118,22 @@ Standard-cell power from the testbench's activity on the routed netlists
      - standard cells
      - SRAMs, by the specification's 2.0 / 0.05 mW
    * - full
-     - 53.2 mW
+     - 53.6 mW
      - 66.9 mW
    * - quarter
-     - 20.1 mW (37.7 %)
+     - 20.4 mW (38.1 %)
      - 9.4 mW
    * - idle
-     - 3.4 mW (6.4 %)
+     - 3.5 mW (6.5 %)
      - 1.7 mW
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS, and every own script passes. The partitions'
-registers see the clock 33.7 to 37.4 ps after the top's at SS, over the
-plan's 30 ps, though every flat path meets setup and hold
-(runs/flat_timing.rst). The testbench's open points, among them the top's
-second mutant draw at 20 of 30, are listed in doc/testplan.rst and
-runs/mutants.rst.
+Both levels give SIGNOFF PASS, and every own script passes (runs/README.rst
+names the runs). The partitions' flops see the clock 10.1 to 14.4 ps after
+the top's at SS and 8.5 to 10.9 ps at FF, inside the plan's 30 ps
+(runs/flat_timing.rst). The top's hold margin is +4.1 ps, on a scan path
+inside the scheduler. The testbench's open points, among them the top's
+mutant draws with seeds 2 and 3 below the 85 % bar, are listed in
+doc/testplan.rst and runs/mutants.rst.

@@ -205,6 +205,13 @@ own message:
 r_ready check
 ~~~~~~~~~~~~~
 
+The check judges func mode only. While test_mode is high every SRAM stays
+off, so the bench cannot follow the pending writes. In the four-state
+simulation of the shift run the check once reported 568 low edges in test
+mode, which the two-state runs of the sign-off command did not show. The
+check now forgets its records and disarms while test_mode is high, as it
+does in reset.
+
 The Safety rule fixes r_ready exactly. Outside reset and init, r_ready for
 an edge is high if every bank of every partition is safe against
 PROBE_LIMIT with the candidate probe counted, and low otherwise, except at

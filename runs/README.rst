@@ -182,6 +182,27 @@ output folder under build/.
      - rve_top, final, drc and lvs
      - PASS, 0 judged markers; 20 of the 220 windows touch the keep-out or
        its edges
+   * - so_mut12_seed2_LEVEL, so_mut12_seed3_LEVEL
+     - 83bd798
+     - both levels, mutants alone, seeds 2 and 3
+     - rve_slice PASS in both (29 of 30, 19 of 20); rve_top FAIL in both
+       (25 of 30 and 22 of 30 against the 85 % bar; 19 and 18 of 20)
+       (mutants.rst)
+   * - release run 1.2 (make signoff, clean checkout)
+     - 83bd798
+     - both levels, whole runs, views and own scripts
+     - rve_slice SIGNOFF PASS (setup +58.6 ps, hold +8.5 ps); rve_top
+       SIGNOFF PASS (setup +81.4 ps, hold +4.1 ps, ir 1.04 / 1.05 %);
+       mutants 27/16 and 28/17; own scripts pass but power and power-fault,
+       which failed on the simulator's warning summary after BENCH PASS
+       (mended in 55a4496; signoff_rve_slice.txt, signoff_rve_top.txt)
+   * - so_fix12_top, so_fix12_slice; make power, power-fault, ir-maps,
+       ir-maps-fault and checks-faults-rtl
+     - 55a4496, layouts of the release run
+     - both levels, design, bench and gatesim; the own scripts that the
+       release run failed or that read the testbench
+     - PASS: power full 53.570 mW, quarter 38.1 %, idle 6.5 %, no net time at
+       X; IR maps top 1.10 / 1.01 % (power.rst, ir_maps.rst)
    * - so_bench_merge2, so_bench_merge2_slice, so_gs_merge, so_gs_merge_slice
      - ecb611c
      - both levels, design and bench; gatesim

@@ -468,3 +468,15 @@ u_sched.cmd_sweep_valid[9] to the scan input of u_sched.sweep_turn[13], with
 same +4.1 ps (run so_clk1). Hold repair after global routing saw 15 ps on
 the same layout with a hold margin of 15 ps, and the extraction still read
 1.5 ps, so that margin was not kept. Shift mode was not timed in this run.
+
+Run of release 1.2
+------------------
+
+``make flat-timing`` in the release run (clean checkout of commit 83bd798)
+passes in both modes at both corners, with the same figures as run
+flat_clk1 above, since the layouts are the same: func setup +70.2 ps and
+hold +19.5 ps at SS, +240.2 ps and +4.1 ps at FF; boundary paths at least
++213.0 / +56.3 ps through the commands and +468.1 / +59.5 ps through the
+snapshots. Shift mode has at least 5.5 ns of setup margin and the hold
+figures of func mode. ``make flat-timing-fault`` catches its four planted
+faults.

@@ -176,3 +176,26 @@ grid, fed from every fourth bump, failed on VSS only (2.69 %) and passed VDD
 (2.17 %), so ``make ir-maps-fault`` failed. It now feeds the top from every
 eighth bump, and fails on both rails at 4.27 % and 4.97 % (run on commit
 0e494cc). The maps in runs/ are of the release run.
+
+Run of release 1.2
+------------------
+
+In the release run (commit 83bd798) ``make power`` failed, so ``make
+ir-maps`` took the estimated load (activity 0.1) and passed at 0.76 % and
+0.70 % for the top. Once ``make power`` passed on commit 55a4496 (runs/power.rst,
+Run of release 1.2), ``make ir-maps`` ran again on the same layouts with the
+bench's load, and passes::
+
+    rail  level       worst mV  worst %     x um     y um  limit %  share at 1x %  result
+    VDD   rve_top         7.73    1.104   201.50   113.67    2.375           1.90  PASS
+    VDD   rve_slice       2.11    0.301   122.42    61.83    0.625           0.50  PASS
+    VDD   sum             9.84    1.405                      3.000           2.40  PASS
+    VSS   rve_top         7.08    1.012   200.88   108.00    2.375           1.90  PASS
+    VSS   rve_slice       2.13    0.305    19.82    55.62    0.625           0.50  PASS
+    VSS   sum             9.21    1.316                      3.000           2.40  PASS
+
+The top's VSS share fell from 2.00 % to 1.01 % because the power straps now
+cross the keep-out (runs/closure.rst, Keep-out's north row), and its worst
+nodes of both rails now sit beside the west retry SRAM. ``make
+ir-maps-fault`` fails on its weak grid at both runs. The maps in runs/ are of
+this run.

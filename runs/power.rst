@@ -318,3 +318,41 @@ start at X leaves it, and fails the new limit::
 
 Sign-off's own power check and the IR maps were not rerun on the new
 figures.
+
+Run of release 1.2
+------------------
+
+In the release run (``make signoff`` on a clean checkout of commit 83bd798)
+``make power`` and ``make power-fault`` failed before any power figure was
+computed. Every simulation ended with ``BENCH PASS``, but the simulator then
+printed a summary of warnings about the testbench's new loops over one row
+of a two-level array, and the script takes a run as passed only when its
+last line is ``BENCH PASS``::
+
+    FAIL power: build/power/sim/workload.log: the run did not end with BENCH PASS (last line: poppy: warning: 2 more like [row 505])
+
+Commit 55a4496 writes those loops as plain for loops, and the simulator
+gives no warning. Both targets then ran on the same layouts (the DEFs of the
+release run and of this build are identical), and pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - layouts of release 1.1 (58c99b4)
+     - layouts of release 1.2 (55a4496)
+   * - full load
+     - 53.247 mW
+     - 53.570 mW
+   * - quarter load
+     - 20.270 mW (38.1 %)
+     - 20.393 mW (38.1 %)
+   * - idle
+     - 3.453 mW (6.5 %)
+     - 3.463 mW (6.5 %)
+   * - net time at X (full, quarter, idle)
+     - 0, 0, 0
+     - 0, 0, 0
+
+``make power-fault`` fails both planted cases as it must (idle at 124.4 %,
+and 14.64 % of net time at X).
