@@ -233,6 +233,10 @@ equivalent at the ports (rve_top 5, 8, 12, 14 and 19 change a clock gate's
 enable, a reset mark, a saturating count or an SRAM write in reset), so the
 draw stays one mutant short of the bar with no port behaviour left to test.
 The third draw, on which the testbench was not tuned, misses the bar by
-four mutants. doc/testplan.rst (Third draw) lists its survivors with the
+four mutants. After the draws, commit 55a4496 rewrote four loops of the
+testbench and stopped its r_ready check in test mode. CI's default draws on
+that commit gave the same figures as the release run (27 and 16, 28 and
+17), with the same survivors; the second and third draws were not run
+again there. doc/testplan.rst (Third draw) lists its survivors with the
 case that would catch each. The top's mutant check of the second and third
 draws stays failed; the draws were not changed and no mutant was removed.
