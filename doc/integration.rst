@@ -127,6 +127,28 @@ Standard-cell power from the testbench's activity on the routed netlists
      - 3.5 mW (6.5 %)
      - 1.7 mW
 
+Equivalence
+-----------
+
+Sign-off proves each level's routed netlist equal to its synthesized netlist
+(equiv), and to the RTL (rtl), register by register in func mode with
+scan_en at 0. Both proofs close on rve_slice. On rve_top the equiv proof
+closes, and the rtl proof leaves 94 of its 14,314 compare points undecided.
+The sign-off command then runs 64 random simulations of 20,000 cycles each on
+them, which found no difference, and the check passes with a note that it is
+not a full proof.
+
+The 94 points are the stage-1 index registers of the eight hash units, the
+insert and probe unit of each partition (hash[0].u_insert.s1_index to
+hash[3].u_probe.s1_index, 11 to 13 of the 13 bits of each). Each index bit is
+the parity of the partition's row mask applied to the 64-bit fold of the key,
+with the seed added, so it is an XOR of about 190 key and seed bits.
+Synthesis shares partial XORs between the 13 bits of a unit in another way
+than the RTL states them, and the SAT sweep of the check stops at 3,000
+conflicts a point, which such wide parities exceed. The other 14,220 points,
+the later index stages among them, are proved. The list comes from
+points.txt of the rtl check of the release run.
+
 Open items
 ----------
 

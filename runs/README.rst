@@ -207,6 +207,19 @@ output folder under build/.
      - ecb611c
      - both levels, design and bench; gatesim
      - PASS: 14.1 s and 13.1 s of simulation; gatesim 24 of 24 at each level
+   * - release run 1.2, again (make signoff, clean checkout)
+     - 25f5534
+     - both levels, whole runs, views and every own script
+     - PASS signoff: rve_slice SIGNOFF PASS (setup +58.6 ps, hold +8.5 ps);
+       rve_top SIGNOFF PASS (setup +81.4 ps, hold +4.1 ps, ir 1.04 / 1.05 %);
+       mutants 27/16 and 28/17; every own script passes; same figures,
+       pictures and signoff.csv as 83bd798 (signoff_rve_slice.txt,
+       signoff_rve_top.txt); 130 min
+   * - so_mut12b_seed2_rve_top, so_mut12b_seed3_rve_top
+     - 25f5534
+     - rve_top, mutants with --seed 2 and --seed 3
+     - FAIL as on 83bd798: 25 of 30 and 19 of 20; 22 of 30 and 18 of 20,
+       same survivors (mutants.rst)
 
 Layout runs
 -----------

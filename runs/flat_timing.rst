@@ -480,3 +480,8 @@ hold +19.5 ps at SS, +240.2 ps and +4.1 ps at FF; boundary paths at least
 snapshots. Shift mode has at least 5.5 ns of setup margin and the hold
 figures of func mode. ``make flat-timing-fault`` catches its four planted
 faults.
+
+The release run of commit 25f5534 gave the same figures in both modes at
+both corners (func setup +70.2 ps and hold +19.5 ps at SS, +240.2 ps and
++4.1 ps at FF; shift setup at least 5.5 ns), and ``make flat-timing-fault``
+caught its four planted faults.

@@ -199,3 +199,9 @@ cross the keep-out (runs/closure.rst, Keep-out's north row), and its worst
 nodes of both rails now sit beside the west retry SRAM. ``make
 ir-maps-fault`` fails on its weak grid at both runs. The maps in runs/ are of
 this run.
+
+The release run of commit 25f5534 ran ``make ir-maps`` on the bench's load
+of its own ``make power`` and gave the figures above to the hundredth of a
+millivolt, and ``make ir-maps-fault`` failed its weak grid at 4.28 % (VDD)
+and 4.98 % (VSS) of the top's share. The maps that it wrote are identical to
+those in runs/.

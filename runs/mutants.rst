@@ -236,7 +236,12 @@ The third draw, on which the testbench was not tuned, misses the bar by
 four mutants. After the draws, commit 55a4496 rewrote four loops of the
 testbench and stopped its r_ready check in test mode. CI's default draws on
 that commit gave the same figures as the release run (27 and 16, 28 and
-17), with the same survivors; the second and third draws were not run
-again there. doc/testplan.rst (Third draw) lists its survivors with the
+17), with the same survivors. The release run of commit 25f5534 drew the
+default draws again inside make signoff, with the same figures and
+survivors. The top's second and third draws were run again on commit 25f5534
+(runs so_mut12b_seed2_rve_top and so_mut12b_seed3_rve_top, made with
+``-j 3 --out build/seed2_top`` and ``build/seed3_top``) and gave
+the same counts and survivors as on 83bd798 (25 of 30 and 19 of 20; 22 of 30
+and 18 of 20). The partition's were not run again. doc/testplan.rst (Third draw) lists its survivors with the
 case that would catch each. The top's mutant check of the second and third
 draws stays failed; the draws were not changed and no mutant was removed.

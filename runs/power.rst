@@ -356,3 +356,8 @@ release run and of this build are identical), and pass:
 
 ``make power-fault`` fails both planted cases as it must (idle at 124.4 %,
 and 14.64 % of net time at X).
+
+The release run of commit 25f5534 (``make signoff`` on a clean checkout)
+ran both targets again on the same layouts and gave the same figures: full
+load 53.570 mW, quarter 20.393 mW (38.1 %), idle 3.463 mW (6.5 %), no net
+time at X, and both planted cases fail as they must.
