@@ -25,8 +25,9 @@ TOP_DIR := $(BUILD_DIR)/rve_top
 # Stage whose layout is signed off and handed on (final, or eco after an ECO round), and sign-off's parasitics
 # for the ECO
 SLICE_STAGE ?= eco
-TOP_STAGE ?= final
+TOP_STAGE ?= eco
 ECO_PARASITICS ?= build/signoff_slice_layout/parasitics
+TOP_ECO_PARASITICS ?= build/signoff_top_layout/parasitics
 
 # Platform files
 corner_libs = $(foreach vt,$(VTS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -48,7 +49,7 @@ export FLOW_LIBS_FAST := $(LIBS_FAST)
 export FLOW_LIBS_TYPICAL := $(LIBS_TYPICAL)
 
 .PHONY: synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top place-top check-floorplan
-.PHONY: cts-top grt-top route-top final-top gds-top picture-top cts-slice grt-slice route-slice final-slice eco-slice gds-slice picture-slice check-floorplan-slice check-floorplan-top check-floorplan-faults FORCE
+.PHONY: cts-top grt-top route-top final-top eco-top gds-top picture-top cts-slice grt-slice route-slice final-slice eco-slice gds-slice picture-slice check-floorplan-slice check-floorplan-top check-floorplan-faults FORCE
 .DELETE_ON_ERROR:
 
 synth-slice: $(SLICE_DIR)/synth/rve_slice.v
@@ -69,6 +70,7 @@ cts-top: $(TOP_DIR)/cts.odb
 grt-top: $(TOP_DIR)/grt.odb
 route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_DIR)/final.def
+eco-top: $(TOP_DIR)/eco.def
 gds-top: $(TOP_DIR)/$(TOP_STAGE).gds
 picture-top: runs/rve_top_routed.png
 
@@ -150,15 +152,15 @@ $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef &: $(SLICE
 # The round stops unless that sign-off run read this very layout, since a stale file matches most net names and
 # misleads the repair.
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef constraints/rve_slice.func.sdc \
-  $(SLICE_FLOW) flow/rve_slice/eco.tcl FORCE
+  $(SLICE_FLOW) flow/eco.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
 
 $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco.def $(SLICE_DIR)/eco.spef &: $(SLICE_DIR)/eco.stamp
 	@echo "ECO of rve_slice"
 	@grep -q "$$(sha256sum < $(SLICE_DIR)/final.def | cut -d ' ' -f 1)" $(ECO_PARASITICS)/../report.json \
 	  || { echo "eco: $(ECO_PARASITICS) was not extracted from $(SLICE_DIR)/final.def"; exit 1; }
-	@SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) ECO_PARASITICS=$(ECO_PARASITICS) \
-	  $(call pnr_run,flow/rve_slice/eco.tcl,$(SLICE_DIR)/eco.log)
+	@ECO_BLOCK=rve_slice SDC=constraints/rve_slice.func.sdc STAGE_DIR=$(SLICE_DIR) ECO_PARASITICS=$(ECO_PARASITICS) \
+	  $(call pnr_run,flow/eco.tcl,$(SLICE_DIR)/eco.log)
 	@grep -h "^eco:\|^timing of" $(SLICE_DIR)/eco.log
 
 # Sign-off's own extraction of the final layout, which the ECO times on
@@ -262,16 +264,37 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef &: $(TOP_DIR)/fi
 	  $(call pnr_run,flow/rve_top/final.tcl,$(TOP_DIR)/final.log)
 	@grep -h "^final:\|^timing of" $(TOP_DIR)/final.log
 
-# The top's GDS takes in the partition's
-$(TOP_DIR)/gds.stamp: $(TOP_DIR)/$(TOP_STAGE).def $(SLICE_DIR)/$(SLICE_STAGE).gds flow/merge_gds.py FORCE
+# ECO round on the top's final database, timed on sign-off's parasitics, as for the partition
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(SLICE_VIEWS) \
+  constraints/rve_top.func.sdc $(TOP_FLOW) flow/eco.tcl FORCE
+	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
+
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.spef &: $(TOP_DIR)/eco.stamp
+	@echo "ECO of rve_top"
+	@grep -q "$$(sha256sum < $(TOP_DIR)/final.def | cut -d ' ' -f 1)" $(TOP_ECO_PARASITICS)/../report.json \
+	  || { echo "eco: $(TOP_ECO_PARASITICS) was not extracted from $(TOP_DIR)/final.def"; exit 1; }
+	@ECO_BLOCK=rve_top SDC=constraints/rve_top.func.sdc STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(call pnr_run,flow/eco.tcl,$(TOP_DIR)/eco.log)
+	@grep -h "^eco:\|^timing of" $(TOP_DIR)/eco.log
+
+$(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	@echo "sign-off extraction of rve_top final"
+	@$(SIGNOFF) run signoff/rve_top.toml -D flow=$(BUILD_DIR) -D top_stage=final -D slice_stage=$(SLICE_STAGE) --only parasitics \
+	  -j $(THREADS) --out $(dir $(TOP_ECO_PARASITICS)) > $(TOP_DIR)/eco_parasitics.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_parasitics.log; exit 1; }
+
+# The top's GDS of a stage takes in the partition's
+$(TOP_DIR)/%.gds.stamp: $(TOP_DIR)/%.def $(SLICE_DIR)/$(SLICE_STAGE).gds flow/merge_gds.py FORCE
 	$(call stamp,$(LEFS) $(CELL_GDS))
 
-$(TOP_DIR)/$(TOP_STAGE).gds: $(TOP_DIR)/gds.stamp
-	@echo "GDS of rve_top from $(TOP_STAGE)"
-	@$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_DIR)/$(TOP_STAGE).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(TOP_DIR)/%.gds: $(TOP_DIR)/%.gds.stamp
+	@echo "GDS of rve_top from $*"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_DIR)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(LEFS) $(SLICE_DIR)/views/rve_slice.lef --gds $(CELL_GDS) $(SLICE_DIR)/$(SLICE_STAGE).gds \
-	  --allow-empty 'fakeram_.*' --out $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
-	@grep -h "^merge: wrote" $(TOP_DIR)/gds.log
+	  --allow-empty 'fakeram_.*' --out $@ > $(TOP_DIR)/$*.gds.log 2>&1 || { tail -20 $(TOP_DIR)/$*.gds.log; exit 1; }
+	@grep -h "^merge: wrote" $(TOP_DIR)/$*.gds.log
+
+.PRECIOUS: $(TOP_DIR)/%.gds.stamp $(TOP_DIR)/%.gds
 
 runs/rve_top_routed.png: $(TOP_DIR)/$(TOP_STAGE).def flow/picture.tcl
 	@echo "picture of rve_top"

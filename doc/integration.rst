@@ -24,7 +24,7 @@ folder holds a MANIFEST with the commit and each file's SHA-256.
      - written by
    * - GDS
      - LEVEL.gds
-     - the GDS merge of the handed-on stage (rve_top final, partitions merged
+     - the GDS merge of the handed-on stage (rve_top eco, partitions merged
        in; rve_slice eco)
    * - LEF abstract
      - LEVEL.lef

@@ -31,7 +31,7 @@ $(FLAT_SLICE_PX)/SS.spef $(FLAT_SLICE_PX)/FF.spef &: $(SLICE_DIR)/$(SLICE_STAGE)
 $(FLAT_TOP_PX)/SS.spef $(FLAT_TOP_PX)/FF.spef &: $(TOP_DIR)/$(TOP_STAGE).def
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing: sign-off extraction of rve_top $(TOP_STAGE)"
-	@$(SIGNOFF) run signoff/rve_top.toml -D flow=$(BUILD_DIR) -D slice_stage=$(SLICE_STAGE) --only parasitics -j $(FLAT_THREADS) --out $(FLAT_DIR)/px_top \
+	@$(SIGNOFF) run signoff/rve_top.toml -D flow=$(BUILD_DIR) -D top_stage=$(TOP_STAGE) -D slice_stage=$(SLICE_STAGE) --only parasitics -j $(FLAT_THREADS) --out $(FLAT_DIR)/px_top \
 	  > $(FLAT_DIR)/px_top.log 2>&1 || { tail -20 $(FLAT_DIR)/px_top.log; exit 1; }
 
 # flat_session: mode, corner, reports folder, log; FLAT_SDC and FLAT_SLICE_SPEF, where set, replace the usual files

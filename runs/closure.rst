@@ -316,3 +316,81 @@ load of the release run's power.json:
 The row along the keep-out's north edge is no longer the worst at either
 level. The top's worst own-map nodes are now beside the west retry SRAM.
 DRC was not run on this layout alone; the release run covers it.
+
+Top hold on scan hops
+---------------------
+
+In the release run of release 1.2 the top held at +4.1 ps at FF, on the scan
+hop from u_sched.cmd_sweep_valid[9] to the scan input of
+u_sched.sweep_turn[13]. The two flops stand 0.8 um apart. The launching flop
+hangs on an ungated leaf (clkbuf_leaf_41), and the capturing one sits behind
+the clock gate u_sched.u_wait_gate, which lies 13 um away. Their clock paths
+part at the fifth of the tree's 13 levels (clkbuf_4_1__f_core_clk, 145 ps
+from the port at FF), and each then runs about 130 ps on its own. Read from
+final.odb and the flow's own extraction at FF alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - launch clock, early / late
+     - capture clock, early / late
+     - hold slack
+   * - cts (placement estimate)
+     - 271.5 / 307.3 ps
+     - 270.2 / 307.3 ps
+     - +8.1 ps
+   * - grt (global routes, both corners loaded)
+     - 307.1 ps (early)
+     - 320.5 ps (late)
+     - +20.8 ps
+   * - final (extracted)
+     - 262.9 / 297.6 ps
+     - 257.0 / 292.1 ps
+     - +1.8 ps (sign-off +4.1 ps)
+
+Nominally the capture clock comes about 6 ps before the launch clock, which
+helps hold. The 29 ps between the launch's early and the capture's late
+arrival are the 5 % derates on the two unshared branches, and pessimism
+removal gives back only the 18.9 ps of the shared part. The data path is the
+flop's clock-to-output (27 ps) and 0.1 ps of wire, so the hop has no delay to
+spare. This skew is the one that the tree gives any hop between a gated and
+an ungated flop, and was left as it is. The hop was not repaired because
+hold repair runs at global route, where the estimate read the launch branch
+44 ps and the capture branch 28 ps slower than the routed wires, so the hop
+looked like +20.8 ps against a margin of 10 ps. Nets of the tree's upper
+levels carry the double-spacing rule, which the routed wires keep and the
+estimate does not see alike on every branch.
+
+The top now has the partition's ECO stage (flow/eco.tcl, one script for both
+levels): hold repair on sign-off's own extraction of the final layout, with
+a margin of 10 ps at the top (eco_hold_margin in flow/rve_top/setup.tcl) and
+5 ps in the partition. It added seven BUFx2 cells, on the seven hops below
+10 ps, rerouted 14 nets with no marker of the router's checker, and the top
+is signed off at its eco stage. Run so_eco_slack (``--only
+slack,electrical,routing,placement`` on the eco layout, worktree build of
+this change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final (release run of release 1.2)
+     - eco
+   * - func hold, FF
+     - +4.1 ps, cmd_sweep_valid[9] to sweep_turn[13]
+     - +10.5 ps, u_resolve.stage6_index[33] to stage5_index[35]
+   * - func setup, SS
+     - +81.4 ps
+     - +81.4 ps
+   * - cell area
+     - 4,525.4 um2
+     - 4,525.9 um2
+   * - routing, electrical, placement
+     - pass
+     - pass
+
+The eco stage's own count of rerouted nets read 0 on its first run, because
+the repair had already taken the wires off the nets it changed and the count
+skipped nets without wires. The count now takes every changed net. DRC, LVS,
+IR and the rest of sign-off were not run on this layout alone.

@@ -2,15 +2,17 @@ include = "signoff/rve_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# Build folder of the flow, and the partition's stage that is handed on
+# Build folder of the flow, and the stages of the top and the partition that are signed off: final, or eco after
+# an ECO round
 [vars]
 flow = "build/flow"
+top_stage = "eco"
 slice_stage = "eco"
 
 [files]
 synth = "$flow/rve_top/synth/rve_top.v"
-def = "$flow/rve_top/final.def"
-gds = "$flow/rve_top/final.gds"
+def = "$flow/rve_top/$top_stage.def"
+gds = "$flow/rve_top/$top_stage.gds"
 
 [[mode]]
 name = "func"

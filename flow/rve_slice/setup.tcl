@@ -24,6 +24,9 @@ set pin_layer M4
 set supply_pin_layer M6
 set routing_top M6
 
+# The ECO's hold margin covers flat timing at the top, which reads hold inside a partition a few ps worse than alone
+set eco_hold_margin 5
+
 set tap_cell TAPCELL_ASAP7_75t_R
 set scan_chains 4
 set scan_first 0

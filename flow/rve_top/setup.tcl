@@ -30,6 +30,11 @@ set south_ports {v_* scan_en test_mode scan_in* scan_out*}
 set supply_pin_layer M9
 set routing_top M7
 
+# Hold margin of the ECO on sign-off's extraction
+# Global routing reads the tree's upper branches up to 40 ps slower than the routed wires, and not alike on both
+# sides of a short scan hop, so the repair there passes hops that the extraction finds near 0.
+set eco_hold_margin 10
+
 set tap_cell TAPCELL_ASAP7_75t_R
 set scan_chains 4
 set scan_first 0

@@ -1,6 +1,6 @@
-# rve_slice ECO
+# ECO round on a routed level
 
-source flow/rve_slice/setup.tcl
+source flow/$::env(ECO_BLOCK)/setup.tcl
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 rve_read_libraries {slow fast}
 read_db $::env(STAGE_DIR)/final.odb
@@ -45,13 +45,11 @@ dict for {name cell} $cells_before {
     }
 }
 
-# Repair slew, setup and hold on the extracted wires, and pad only the ends that miss the hold margin
-# The margin covers flat timing at the top, which reads hold inside a partition a few ps worse than alone.
-set hold_margin 5
+# Repair slew, setup and hold on the extracted wires, and pad only the ends that miss the level's hold margin
 global_route -start_incremental
 rve_repair_design
 repair_timing -setup -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 
 # Mend the hold ends that repair left, with a buffer in front of each failing pin
 set mended 0
@@ -85,9 +83,10 @@ foreach inst [$block getInsts] {
         dict set changed_cells $name 1
     }
 }
+# The repair may already have taken the wires off the nets that it changed, so every changed net is counted.
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
@@ -101,7 +100,9 @@ foreach net [$block getNets] {
         }
     }
     if {$touched} {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         incr rerouted
     }
 }
@@ -124,3 +125,6 @@ rve_save_stage eco
 puts "eco: [rve_count_violations $reports/eco.drc.rpt] routing violations"
 rve_extract $::env(STAGE_DIR)/eco.spef
 rve_report_timing eco extracted
+if {[info procs rve_report_partition_clock] ne ""} {
+    rve_report_partition_clock eco
+}
