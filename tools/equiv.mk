@@ -6,7 +6,8 @@ EQUIV_BUDGET ?= 900
 # equiv_run: top, sources, black boxes, ports the netlist lacks, inputs held as NAME=VALUE, clocks, netlist,
 # synthesis stages, work folder, Liberty files
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the work folder's real
-# path with its inputs in in/. Only exit 0 with an EQUIVALENT verdict passes: exit 2 (no answer) is a failure.
+# path with its inputs in in/. Only exit 0 with an EQUIVALENT verdict passes. Exit 1 with NOT-EQUIVALENT is a
+# difference, and anything else (exit 2 is no answer) fails as no answer.
 define equiv_run
 set -o pipefail; mkdir -p $(9); work=$$(realpath $(9)); rm -rf $$work/in $$work/report.json $$work/equiv.out; mkdir -p $$work/in; \
 echo "equivalence of $(1): reference from the sources"; \
@@ -22,8 +23,10 @@ status=0; (cd $$work && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1) || sta
 grep -h "Verdict:" $$work/equiv.out | sed 's/.*Verdict:/verdict:/' || tail -20 $$work/equiv.out; \
 if [ $$status -eq 0 ] && grep -q '"verdict": *"EQUIVALENT"' $$work/report.json; then \
   echo "equivalence of $(1): proved"; \
+elif [ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $$work/report.json; then \
+  echo "equivalence of $(1): not proved, the designs differ (log in $$work)"; exit 1; \
 else \
-  echo "equivalence of $(1): not proved (exit $$status, log in $$work)"; exit 1; \
+  echo "equivalence of $(1): not proved, no answer (exit $$status, log in $$work)"; exit 1; \
 fi
 endef
 
