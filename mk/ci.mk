@@ -6,8 +6,9 @@ CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lock function-slice function-top place-slice placed-slice equiv-slice early-slice floorplan-slice \
-  place-top placed-top early-top floorplan-top
+  place-top placed-top equiv-top early-top floorplan-top
 CI_SLICE_NETLIST := $(CI_DIR)/equiv/rve_slice/rve_slice.v
+CI_TOP_NETLIST := $(CI_DIR)/equiv/rve_top/rve_top.v
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci-faults $(addprefix ci-,$(CI_STEPS))
@@ -75,6 +76,19 @@ ci_slice_equiv = $(call equiv_run,rve_slice,$(RTL_FILES),fakeram_256x64,scan_out
 ci-equiv-slice: $(CI_SLICE_NETLIST)
 	@$(call ci_slice_equiv,$<,$(CI_DIR)/equiv/rve_slice/work)
 
+# Prove the placed top's netlist equal to its RTL, with the partitions and SRAMs as black boxes
+$(CI_TOP_NETLIST): $(TOP_DIR)/place.odb $(SLICE_VIEWS) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist of the placed rve_top"
+	@NETLIST_BLOCK=rve_top NETLIST_LAYOUT=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS='scan_out*' SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/write_netlist.tcl,$(@D)/netlist.log)
+
+# ci_top_equiv: netlist, work folder
+ci_top_equiv = $(call equiv_run,rve_top,$(RTL_FILES),fakeram_256x64 rve_slice,scan_out,scan_en=0,core_clk,$(1),$(TOP_DIR)/synth/stages,$(2),$(LIBS_SLOW))
+
+ci-equiv-top: $(CI_TOP_NETLIST)
+	@$(call ci_top_equiv,$<,$(CI_DIR)/equiv/rve_top/work)
+
 # Hold the partition's constraints and taps to its limits, and its placement to the floorplan and scan targets
 ci-early-slice: $(SLICE_DIR)/place.odb
 	$(SIGNOFF) run signoff/rve_slice.toml --early $(SLICE_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice.early
@@ -94,18 +108,19 @@ ci-early-top: $(TOP_DIR)/synth/rve_top.v
 ci-floorplan-top: check-floorplan-top
 
 # Each fault must make its check fail
-# A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault
-# edits a copy of the placed database before its netlist is written. The budget case gives the clean netlist
-# one second, so that the proof ends with no answer, which must not pass.
+# A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault is
+# LEVEL:NAME and edits a copy of the level's placed database before its netlist is written. It must end the
+# proof with a difference. The budget case gives the clean netlist one second, so that the proof ends with no
+# answer, which must not pass either.
 CI_SDC_FAULTS := sdc_unmatched:constraints_match sdc_unconstrained:constrained
 CI_PLACED_FAULTS := macro_overlap:macros macro_unfixed:macros supply_open:supplies
-CI_NETLIST_FAULTS := gate_swap sram_address
+CI_NETLIST_FAULTS := rve_slice:gate_swap rve_slice:sram_address rve_slice:budget rve_top:hash_index
 CI_FAULT_DIR := $(CI_DIR)/faults
 
-ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
+ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST) $(TOP_DIR)/place.odb $(CI_TOP_NETLIST)
 	@mkdir -p $(CI_FAULT_DIR)
 	@echo "clean inputs first"
-	@$(CI_MAKE) ci-placed-slice ci-equiv-slice
+	@$(CI_MAKE) ci-placed-slice ci-equiv-slice ci-equiv-top
 	@passed=0; failed=0; \
 	for item in $(CI_SDC_FAULTS) $(CI_PLACED_FAULTS); do \
 	  fault=$${item%%:*}; expected=$${item#*:}; \
@@ -126,26 +141,28 @@ ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
 	    echo "missed $$fault: the check failed, but not at $$expected"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	for fault in $(CI_NETLIST_FAULTS) budget; do \
-	  echo "fault $$fault"; \
-	  netlist=$(CI_SLICE_NETLIST); budget=$(EQUIV_BUDGET); \
+	export SLICE_VIEWS_DIR=$(SLICE_DIR)/views; \
+	for item in $(CI_NETLIST_FAULTS); do \
+	  level=$${item%%:*}; fault=$${item#*:}; \
+	  echo "fault $$fault in $$level"; \
+	  netlist=$(CI_DIR)/equiv/$$level/$$level.v; budget=$(EQUIV_BUDGET); expected="the designs differ"; \
 	  if [ $$fault = budget ]; then \
-	    budget=1; \
+	    budget=1; expected="no answer"; \
 	  else \
-	    export FAULT=$$fault FAULT_LAYOUT=$< FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
+	    export FAULT=$$fault FAULT_LAYOUT=$(BUILD_DIR)/$$level/place.odb FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
 	    $(call pnr_run,tests/cases/netlist_faults.tcl,$(CI_FAULT_DIR)/$$fault.log) || exit 1; \
 	    netlist=$(CI_FAULT_DIR)/$$fault.v; \
-	    export NETLIST_BLOCK=rve_slice NETLIST_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb NETLIST_OUT=$$netlist NETLIST_DROP_PORTS='scan_out*'; \
+	    export NETLIST_BLOCK=$$level NETLIST_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb NETLIST_OUT=$$netlist NETLIST_DROP_PORTS='scan_out*'; \
 	    $(call pnr_run,flow/write_netlist.tcl,$(CI_FAULT_DIR)/$$fault.netlist.log) || exit 1; \
 	  fi; \
-	  if $(CI_MAKE) ci-equiv-fault FAULT_NETLIST=$$netlist FAULT_NAME=$$fault EQUIV_BUDGET=$$budget \
+	  if $(CI_MAKE) ci-equiv-fault FAULT_LEVEL=$$level FAULT_NETLIST=$$netlist FAULT_NAME=$$fault EQUIV_BUDGET=$$budget \
 	      > $(CI_FAULT_DIR)/$$fault.equiv.log 2>&1; then \
 	    echo "missed $$fault: the proof passed"; failed=$$((failed + 1)); \
-	  elif grep "not proved" $(CI_FAULT_DIR)/$$fault.equiv.log; then \
+	  elif grep "not proved, $$expected" $(CI_FAULT_DIR)/$$fault.equiv.log; then \
 	    echo "caught $$fault"; passed=$$((passed + 1)); \
 	  else \
 	    tail -5 $(CI_FAULT_DIR)/$$fault.equiv.log; \
-	    echo "missed $$fault: the check stopped before its verdict"; failed=$$((failed + 1)); \
+	    echo "missed $$fault: the proof did not end with $$expected"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "faults: $$passed passed, $$failed failed"; \
@@ -153,4 +170,4 @@ ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
 
 .PHONY: ci-equiv-fault
 ci-equiv-fault:
-	@$(call ci_slice_equiv,$(FAULT_NETLIST),$(CI_FAULT_DIR)/$(FAULT_NAME))
+	@$(call $(if $(filter rve_top,$(FAULT_LEVEL)),ci_top_equiv,ci_slice_equiv),$(FAULT_NETLIST),$(CI_FAULT_DIR)/$(FAULT_NAME))

@@ -39,6 +39,38 @@ switch $fault {
         $high connect $low_net
         puts "fault: [$inst getName] has addr_in\[0\] and addr_in\[1\] crossed"
     }
+    hash_index {
+        # Complement the gate that drives the first insert hash index bit
+        set flops {}
+        foreach inst [$block getInsts] {
+            if {[string match {*u_insert.s1_index*} [$inst getName]]} {
+                lappend flops [$inst getName]
+            }
+        }
+        if {![llength $flops]} {
+            error "fault: no insert hash index flop"
+        }
+        set flop [$block findInst [lindex [lsort -dictionary $flops] 0]]
+        set driver {}
+        foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            error "fault: nothing drives D of [$flop getName]"
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match XNOR2* $master]} {
+            set twin [string map {XNOR2 XOR2} $master]
+        } elseif {[string match XOR2* $master]} {
+            set twin [string map {XOR2 XNOR2} $master]
+        } else {
+            error "fault: D of [$flop getName] comes from $master, not an XOR or XNOR gate"
+        }
+        $driver swapMaster [[ord::get_db] findMaster $twin]
+        puts "fault: [$driver getName] before [$flop getName] is now $twin"
+    }
     default {
         error "fault: unknown fault $fault"
     }
