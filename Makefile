@@ -74,10 +74,11 @@ picture-top: runs/rve_top_routed.png
 
 # A stage runs again only when the content of its inputs or settings changes: its stamp holds their digest and is
 # rewritten only when that differs.
+# Each make writes the digest to a file of its own, because CI's parallel steps check the same stamps at once.
 define stamp
-@mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "$(@D): inputs of $(basename $(@F)) changed"; fi
+@mkdir -p $(@D); next=$$(mktemp $@.XXXXXX); \
+{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$next; \
+if cmp -s $$next $@; then rm -f $$next; else mv $$next $@; echo "$(@D): inputs of $(basename $(@F)) changed"; fi
 endef
 
 SLICE_FLOW := flow/common.tcl flow/scan.tcl flow/rve_slice/setup.tcl
