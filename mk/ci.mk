@@ -13,39 +13,64 @@ CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci-faults $(addprefix ci-,$(CI_STEPS))
 
-# Run every step in order and stop at the first that fails
-# Each step is a target of its own, so that one can be run again alone. The steps that passed are written
-# to passed.txt with their times.
+# Run the steps side by side, each as soon as the steps that it reads have passed
+# Each step is a target of its own, so that one can be run again alone, and its output is shown when it ends.
+# A step that fails stops CI once the running ones end. passed.txt lists each step that passed with its own
+# time, and then the wall time of the whole run.
+CI_JOBS ?= 4
+CI_TIMED := $(addprefix ci-timed-,$(CI_STEPS))
+
 ci:
-	@mkdir -p $(CI_DIR)
+	@mkdir -p $(CI_DIR)/logs
 	@: > $(CI_DIR)/passed.txt
 	@for command in $(SIGNOFF) $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
 	done
 	@test -d $(PLATFORM_DIR) || { echo "ci: no platform in $(PLATFORM_DIR)"; exit 1; }
-	@for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if ! $(CI_MAKE) ci-$$step; then \
-	    echo "ci: $$step failed after $$(($$(date +%s) - start)) s"; \
-	    exit 1; \
-	  fi; \
-	  seconds=$$(($$(date +%s) - start)); \
-	  echo "$$step $$seconds" >> $(CI_DIR)/passed.txt; \
-	  echo "ci: $$step passed in $$seconds s"; \
-	done
-	@echo "ci: $$(wc -l < $(CI_DIR)/passed.txt) steps passed in $$(awk '{total += $$2} END {print total}' $(CI_DIR)/passed.txt) s"
+	@start=$$(date +%s); \
+	if ! $(CI_MAKE) -j $(CI_JOBS) $(CI_TIMED); then \
+	  echo "ci: failed after $$(($$(date +%s) - start)) s, $$(wc -l < $(CI_DIR)/passed.txt) steps passed"; \
+	  exit 1; \
+	fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	steps=$$(wc -l < $(CI_DIR)/passed.txt); \
+	total=$$(awk '{total += $$2} END {print total}' $(CI_DIR)/passed.txt); \
+	echo "wall $$seconds" >> $(CI_DIR)/passed.txt; \
+	echo "ci: $$steps steps passed in $$seconds s, $$total s of steps"
+
+# Steps that read what others build
+ci-timed-function-slice ci-timed-function-top ci-timed-place-slice: ci-timed-lock
+ci-timed-placed-slice ci-timed-equiv-slice ci-timed-early-slice ci-timed-floorplan-slice ci-timed-place-top: ci-timed-place-slice
+ci-timed-placed-top ci-timed-equiv-top ci-timed-early-top ci-timed-floorplan-top: ci-timed-place-top
+
+.PHONY: $(CI_TIMED)
+$(CI_TIMED): ci-timed-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); status=0; \
+	$(CI_MAKE) ci-$* > $(CI_DIR)/logs/$*.log 2>&1 || status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	cat $(CI_DIR)/logs/$*.log; \
+	if [ $$status -ne 0 ]; then \
+	  echo "ci: $* failed after $$seconds s"; \
+	  exit 1; \
+	fi; \
+	echo "$* $$seconds" >> $(CI_DIR)/passed.txt; \
+	echo "ci: $* passed in $$seconds s"
 
 # Compare the project with the locked files
 ci-lock:
 	$(SIGNOFF) lock
 
 # Check the design description and run the testbench on the RTL of each level
+# The top's checks are the longest step, so they take more threads. The layout flow keeps THREADS, which fixes
+# its result.
+CI_TOP_FUNCTION_THREADS ?= 8
+
 ci-function-slice:
 	$(SIGNOFF) run signoff/rve_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice
 
 ci-function-top:
-	$(SIGNOFF) run signoff/rve_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_top
+	$(SIGNOFF) run signoff/rve_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_TOP_FUNCTION_THREADS) --out $(CI_DIR)/signoff/rve_top
 
 # Synthesize, floorplan and place the partition
 ci-place-slice: $(SLICE_DIR)/place.odb
