@@ -98,6 +98,48 @@ TAP sets test_mode for scan mode, which holds every SRAM's chip enable low,
 and drives scan_en for shift at up to 100 MHz. In func mode both must be 0.
 The shift run of ``make checks`` flushes every chain of the routed netlists.
 
+Equivalence
+-----------
+
+Both levels' netlists are proven equal to the RTL by the equivalence checker
+in func mode, with scan_en held at 0 and the scan outputs left out, because
+scan is added in layout. The SRAMs are black boxes at both levels and the
+four partitions at the top, so the top's proof and the partition's own
+together cover the placed block. CI proves both placed netlists at every
+landing (``make ci-equiv-slice`` and ``make ci-equiv-top``), with each level's
+synthesis stages as hints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - black boxes
+     - compare points
+     - proof time
+   * - rve_slice
+     - placed, in CI
+     - 8 SRAMs
+     - 909
+     - 7 s
+   * - rve_top
+     - placed, in CI
+     - 4 partitions, 2 SRAMs
+     - 612
+     - 10 s
+   * - rve_top
+     - final, once (runs/equivalence.rst)
+     - 4 partitions, 2 SRAMs
+     - 612
+     - 9 s
+
+In the release run, sign-off's rtl check of the top passed with the note
+that 94 of its 14,314 compare points rest on random cycles. These are the
+index registers of the hash units, each bit a parity of 143 to 236 key and
+seed bits. The top's proof closes them. The note stays in sign-off's report,
+because its check does not read the synthesis stages. You can see the proof
+fail on a planted fault in a hash unit with ``make ci-faults``.
+
 Reset
 -----
 

@@ -207,6 +207,28 @@ output folder under build/.
      - ecb611c
      - both levels, design and bench; gatesim
      - PASS: 14.1 s and 13.1 s of simulation; gatesim 24 of 24 at each level
+   * - CI before (fresh clone, .ci/run)
+     - 25f5534
+     - every CI step, one after another
+     - PASS, 12 steps in 1,423 s under load (ci_time.rst)
+   * - CI after, two runs (fresh clone, .ci/run)
+     - f145c19
+     - every CI step, side by side, with equiv-top
+     - PASS, 13 steps in 1,056 s and 771 s of wall time under load
+       (ci_time.rst)
+   * - ci/equiv/rve_top, hash_proof/final_ci
+     - f145c19
+     - rve_top, placed and final netlists against the RTL
+     - proved, 612 of 612 compare points in 10.4 s and 9.0 s, the hash
+       units' index registers among them (equivalence.rst)
+   * - hash_proof/nohints, hash_proof/paired
+     - 8f3a77f
+     - rve_top, placed netlist without hints; with registers paired
+     - no answer in both (equivalence.rst)
+   * - make ci-faults
+     - f145c19
+     - planted faults of the placed checks and proofs, hash_index added
+     - PASS, 9 of 9 caught (equivalence.rst)
 
 Layout runs
 -----------
@@ -321,4 +343,5 @@ standard-cell area without fill (scripts/area_growth.py).
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
-flat_timing.rst, power.rst, ir_maps.rst and mutants.rst.
+flat_timing.rst, power.rst, ir_maps.rst, mutants.rst, equivalence.rst and
+ci_time.rst.
