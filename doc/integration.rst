@@ -98,6 +98,65 @@ TAP sets test_mode for scan mode, which holds every SRAM's chip enable low,
 and drives scan_en for shift at up to 100 MHz. In func mode both must be 0.
 The shift run of ``make checks`` flushes every chain of the routed netlists.
 
+Equivalence
+-----------
+
+Sign-off proves each level's routed netlist equal to its synthesized netlist
+(equiv), and to the RTL (rtl), register by register in func mode with
+scan_en at 0. Both proofs close on rve_slice. On rve_top the equiv proof
+closes, and the rtl proof leaves 94 of its 14,314 compare points undecided.
+The sign-off command then runs 64 random simulations of 20,000 cycles each on
+them, which found no difference, and the check passes with a note that it is
+not a full proof. The list comes from points.txt of the rtl check of the
+release run.
+
+The 94 points are the stage-1 index registers of the eight hash units, the
+insert and probe unit of each partition (hash[0].u_insert.s1_index to
+hash[3].u_probe.s1_index, 11 to 13 of the 13 bits of each). Each index bit is
+the parity of the partition's row mask applied to the 64-bit fold of the key,
+with the seed added, so it is an XOR of 143 to 236 key and seed bits.
+Synthesis shares partial XORs between the 13 bits of a unit in another way
+than the RTL states them, and the SAT sweep of the check stops at 3,000
+conflicts a point, which such wide parities exceed. The other 14,220 points,
+the later index stages among them, are proved.
+
+The project's own proof closes them. The equivalence checker proves both
+levels' netlists equal to the RTL in func mode, with scan_en held at 0 and
+the scan outputs left out, because scan is added in layout. The SRAMs are
+black boxes at both levels and the four partitions at the top, so the top's
+proof and the partition's own together cover the placed block. CI proves
+both placed netlists at every landing (``make ci-equiv-slice`` and ``make
+ci-equiv-top``), with each level's synthesis stages as hints, without which
+the top's proof gives no answer (runs/equivalence.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - black boxes
+     - compare points
+     - proof time
+   * - rve_slice
+     - placed, in CI
+     - 8 SRAMs
+     - 909
+     - 7 s
+   * - rve_top
+     - placed, in CI
+     - 4 partitions, 2 SRAMs
+     - 612
+     - 10 s
+   * - rve_top
+     - final, once (runs/equivalence.rst)
+     - 4 partitions, 2 SRAMs
+     - 612
+     - 9 s
+
+The note stays in sign-off's report, because its check does not read the
+synthesis stages. You can see the top's proof fail on a planted fault in a
+hash unit with ``make ci-faults``.
+
 Reset
 -----
 
@@ -126,28 +185,6 @@ Standard-cell power from the testbench's activity on the routed netlists
    * - idle
      - 3.5 mW (6.5 %)
      - 1.7 mW
-
-Equivalence
------------
-
-Sign-off proves each level's routed netlist equal to its synthesized netlist
-(equiv), and to the RTL (rtl), register by register in func mode with
-scan_en at 0. Both proofs close on rve_slice. On rve_top the equiv proof
-closes, and the rtl proof leaves 94 of its 14,314 compare points undecided.
-The sign-off command then runs 64 random simulations of 20,000 cycles each on
-them, which found no difference, and the check passes with a note that it is
-not a full proof.
-
-The 94 points are the stage-1 index registers of the eight hash units, the
-insert and probe unit of each partition (hash[0].u_insert.s1_index to
-hash[3].u_probe.s1_index, 11 to 13 of the 13 bits of each). Each index bit is
-the parity of the partition's row mask applied to the 64-bit fold of the key,
-with the seed added, so it is an XOR of about 190 key and seed bits.
-Synthesis shares partial XORs between the 13 bits of a unit in another way
-than the RTL states them, and the SAT sweep of the check stops at 3,000
-conflicts a point, which such wide parities exceed. The other 14,220 points,
-the later index stages among them, are proved. The list comes from
-points.txt of the rtl check of the release run.
 
 Open items
 ----------

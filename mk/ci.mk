@@ -6,45 +6,71 @@ CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lock function-slice function-top place-slice placed-slice equiv-slice early-slice floorplan-slice \
-  place-top placed-top early-top floorplan-top
+  place-top placed-top equiv-top early-top floorplan-top
 CI_SLICE_NETLIST := $(CI_DIR)/equiv/rve_slice/rve_slice.v
+CI_TOP_NETLIST := $(CI_DIR)/equiv/rve_top/rve_top.v
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci-faults $(addprefix ci-,$(CI_STEPS))
 
-# Run every step in order and stop at the first that fails
-# Each step is a target of its own, so that one can be run again alone. The steps that passed are written
-# to passed.txt with their times.
+# Run the steps side by side, each as soon as the steps that it reads have passed
+# Each step is a target of its own, so that one can be run again alone, and its output is shown when it ends.
+# A step that fails stops CI once the running ones end. passed.txt lists each step that passed with its own
+# time, and then the wall time of the whole run.
+CI_JOBS ?= 4
+CI_TIMED := $(addprefix ci-timed-,$(CI_STEPS))
+
 ci:
-	@mkdir -p $(CI_DIR)
+	@mkdir -p $(CI_DIR)/logs
 	@: > $(CI_DIR)/passed.txt
 	@for command in $(SIGNOFF) $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
 	done
 	@test -d $(PLATFORM_DIR) || { echo "ci: no platform in $(PLATFORM_DIR)"; exit 1; }
-	@for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if ! $(CI_MAKE) ci-$$step; then \
-	    echo "ci: $$step failed after $$(($$(date +%s) - start)) s"; \
-	    exit 1; \
-	  fi; \
-	  seconds=$$(($$(date +%s) - start)); \
-	  echo "$$step $$seconds" >> $(CI_DIR)/passed.txt; \
-	  echo "ci: $$step passed in $$seconds s"; \
-	done
-	@echo "ci: $$(wc -l < $(CI_DIR)/passed.txt) steps passed in $$(awk '{total += $$2} END {print total}' $(CI_DIR)/passed.txt) s"
+	@start=$$(date +%s); \
+	if ! $(CI_MAKE) -j $(CI_JOBS) $(CI_TIMED); then \
+	  echo "ci: failed after $$(($$(date +%s) - start)) s, $$(wc -l < $(CI_DIR)/passed.txt) steps passed"; \
+	  exit 1; \
+	fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	steps=$$(wc -l < $(CI_DIR)/passed.txt); \
+	total=$$(awk '{total += $$2} END {print total}' $(CI_DIR)/passed.txt); \
+	echo "wall $$seconds" >> $(CI_DIR)/passed.txt; \
+	echo "ci: $$steps steps passed in $$seconds s, $$total s of steps"
+
+# Steps that read what others build
+ci-timed-function-slice ci-timed-function-top ci-timed-place-slice: ci-timed-lock
+ci-timed-placed-slice ci-timed-equiv-slice ci-timed-early-slice ci-timed-floorplan-slice ci-timed-place-top: ci-timed-place-slice
+ci-timed-placed-top ci-timed-equiv-top ci-timed-early-top ci-timed-floorplan-top: ci-timed-place-top
+
+.PHONY: $(CI_TIMED)
+$(CI_TIMED): ci-timed-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); status=0; \
+	$(CI_MAKE) ci-$* > $(CI_DIR)/logs/$*.log 2>&1 || status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	cat $(CI_DIR)/logs/$*.log; \
+	if [ $$status -ne 0 ]; then \
+	  echo "ci: $* failed after $$seconds s"; \
+	  exit 1; \
+	fi; \
+	echo "$* $$seconds" >> $(CI_DIR)/passed.txt; \
+	echo "ci: $* passed in $$seconds s"
 
 # Compare the project with the locked files
 ci-lock:
 	$(SIGNOFF) lock
 
 # Check the design description and run the testbench on the RTL of each level
+# The top's checks are the longest step, so they take more threads. The layout flow keeps THREADS, which fixes
+# its result.
+CI_TOP_FUNCTION_THREADS ?= 8
+
 ci-function-slice:
 	$(SIGNOFF) run signoff/rve_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice
 
 ci-function-top:
-	$(SIGNOFF) run signoff/rve_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_top
+	$(SIGNOFF) run signoff/rve_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_TOP_FUNCTION_THREADS) --out $(CI_DIR)/signoff/rve_top
 
 # Synthesize, floorplan and place the partition
 ci-place-slice: $(SLICE_DIR)/place.odb
@@ -75,6 +101,19 @@ ci_slice_equiv = $(call equiv_run,rve_slice,$(RTL_FILES),fakeram_256x64,scan_out
 ci-equiv-slice: $(CI_SLICE_NETLIST)
 	@$(call ci_slice_equiv,$<,$(CI_DIR)/equiv/rve_slice/work)
 
+# Prove the placed top's netlist equal to its RTL, with the partitions and SRAMs as black boxes
+$(CI_TOP_NETLIST): $(TOP_DIR)/place.odb $(SLICE_VIEWS) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist of the placed rve_top"
+	@NETLIST_BLOCK=rve_top NETLIST_LAYOUT=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS='scan_out*' SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+	  $(call pnr_run,flow/write_netlist.tcl,$(@D)/netlist.log)
+
+# ci_top_equiv: netlist, work folder
+ci_top_equiv = $(call equiv_run,rve_top,$(RTL_FILES),fakeram_256x64 rve_slice,scan_out,scan_en=0,core_clk,$(1),$(TOP_DIR)/synth/stages,$(2),$(LIBS_SLOW))
+
+ci-equiv-top: $(CI_TOP_NETLIST)
+	@$(call ci_top_equiv,$<,$(CI_DIR)/equiv/rve_top/work)
+
 # Hold the partition's constraints and taps to its limits, and its placement to the floorplan and scan targets
 ci-early-slice: $(SLICE_DIR)/place.odb
 	$(SIGNOFF) run signoff/rve_slice.toml --early $(SLICE_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice.early
@@ -94,18 +133,19 @@ ci-early-top: $(TOP_DIR)/synth/rve_top.v
 ci-floorplan-top: check-floorplan-top
 
 # Each fault must make its check fail
-# A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault
-# edits a copy of the placed database before its netlist is written. The budget case gives the clean netlist
-# one second, so that the proof ends with no answer, which must not pass.
+# A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault is
+# LEVEL:NAME and edits a copy of the level's placed database before its netlist is written. It must end the
+# proof with a difference. The budget case gives the clean netlist one second, so that the proof ends with no
+# answer, which must not pass either.
 CI_SDC_FAULTS := sdc_unmatched:constraints_match sdc_unconstrained:constrained
 CI_PLACED_FAULTS := macro_overlap:macros macro_unfixed:macros supply_open:supplies
-CI_NETLIST_FAULTS := gate_swap sram_address
+CI_NETLIST_FAULTS := rve_slice:gate_swap rve_slice:sram_address rve_slice:budget rve_top:hash_index
 CI_FAULT_DIR := $(CI_DIR)/faults
 
-ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
+ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST) $(TOP_DIR)/place.odb $(CI_TOP_NETLIST)
 	@mkdir -p $(CI_FAULT_DIR)
 	@echo "clean inputs first"
-	@$(CI_MAKE) ci-placed-slice ci-equiv-slice
+	@$(CI_MAKE) ci-placed-slice ci-equiv-slice ci-equiv-top
 	@passed=0; failed=0; \
 	for item in $(CI_SDC_FAULTS) $(CI_PLACED_FAULTS); do \
 	  fault=$${item%%:*}; expected=$${item#*:}; \
@@ -126,26 +166,28 @@ ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
 	    echo "missed $$fault: the check failed, but not at $$expected"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	for fault in $(CI_NETLIST_FAULTS) budget; do \
-	  echo "fault $$fault"; \
-	  netlist=$(CI_SLICE_NETLIST); budget=$(EQUIV_BUDGET); \
+	export SLICE_VIEWS_DIR=$(SLICE_DIR)/views; \
+	for item in $(CI_NETLIST_FAULTS); do \
+	  level=$${item%%:*}; fault=$${item#*:}; \
+	  echo "fault $$fault in $$level"; \
+	  netlist=$(CI_DIR)/equiv/$$level/$$level.v; budget=$(EQUIV_BUDGET); expected="the designs differ"; \
 	  if [ $$fault = budget ]; then \
-	    budget=1; \
+	    budget=1; expected="no answer"; \
 	  else \
-	    export FAULT=$$fault FAULT_LAYOUT=$< FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
+	    export FAULT=$$fault FAULT_LAYOUT=$(BUILD_DIR)/$$level/place.odb FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
 	    $(call pnr_run,tests/cases/netlist_faults.tcl,$(CI_FAULT_DIR)/$$fault.log) || exit 1; \
 	    netlist=$(CI_FAULT_DIR)/$$fault.v; \
-	    export NETLIST_BLOCK=rve_slice NETLIST_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb NETLIST_OUT=$$netlist NETLIST_DROP_PORTS='scan_out*'; \
+	    export NETLIST_BLOCK=$$level NETLIST_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb NETLIST_OUT=$$netlist NETLIST_DROP_PORTS='scan_out*'; \
 	    $(call pnr_run,flow/write_netlist.tcl,$(CI_FAULT_DIR)/$$fault.netlist.log) || exit 1; \
 	  fi; \
-	  if $(CI_MAKE) ci-equiv-fault FAULT_NETLIST=$$netlist FAULT_NAME=$$fault EQUIV_BUDGET=$$budget \
+	  if $(CI_MAKE) ci-equiv-fault FAULT_LEVEL=$$level FAULT_NETLIST=$$netlist FAULT_NAME=$$fault EQUIV_BUDGET=$$budget \
 	      > $(CI_FAULT_DIR)/$$fault.equiv.log 2>&1; then \
 	    echo "missed $$fault: the proof passed"; failed=$$((failed + 1)); \
-	  elif grep "not proved" $(CI_FAULT_DIR)/$$fault.equiv.log; then \
+	  elif grep "not proved, $$expected" $(CI_FAULT_DIR)/$$fault.equiv.log; then \
 	    echo "caught $$fault"; passed=$$((passed + 1)); \
 	  else \
 	    tail -5 $(CI_FAULT_DIR)/$$fault.equiv.log; \
-	    echo "missed $$fault: the check stopped before its verdict"; failed=$$((failed + 1)); \
+	    echo "missed $$fault: the proof did not end with $$expected"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "faults: $$passed passed, $$failed failed"; \
@@ -153,4 +195,4 @@ ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST)
 
 .PHONY: ci-equiv-fault
 ci-equiv-fault:
-	@$(call ci_slice_equiv,$(FAULT_NETLIST),$(CI_FAULT_DIR)/$(FAULT_NAME))
+	@$(call $(if $(filter rve_top,$(FAULT_LEVEL)),ci_top_equiv,ci_slice_equiv),$(FAULT_NETLIST),$(CI_FAULT_DIR)/$(FAULT_NAME))
