@@ -318,7 +318,10 @@ document.
      - Replays one cycle behind the first copy and 2 to 9 cycles behind it,
        keys recorded twice, and one response replayed at line rate across a
        rotation with inserts flowing. The inserts made during the flood pass
-       afterwards. Then inserts in the slots of bypassed probes on every bank
+       afterwards. Before the replays, inserts write a probe's word as each
+       of stages 7 to 11 loads it. After the flood come three copies of a
+       response at spacings of 1 to 4 edges with one partition a count
+       short, and inserts in the slots of bypassed probes, all on every bank
        (see Bank pipeline cases).
      - DR-4; interface, probe and probe on one counter and on one bank slot
    * - +test=bank
@@ -339,7 +342,9 @@ document.
        then reaches PROBE_LIMIT exactly: five pending writes at the third
        SRAM edge ahead, a free slot without a write at the fourth, and a
        demand of two after it. r_ready must stay high there, and the r_ready
-       check must have seen a bank at the limit during each pattern.
+       check must have seen a bank at the limit during each pattern. Then a
+       second write of one word joins each of the six pending entries on
+       every bank (see Bank pipeline cases).
      - DR-2, DR-4, CR-1, MB-1; interface, many probes on one bank;
        specification, Safety rule
    * - +test=epoch
@@ -375,9 +380,9 @@ document.
        probe is bypassed, so the sweep reads the word in its SRAM slot and
        writes it as that probe's copy enters stage 8. After the fourth
        rotation the key's counter must be 0 in every partition. The run
-       also holds the sweep, combined and pending-write cases of Bank
-       pipeline cases below, and ends past edge 40,000, so its watchdog is
-       46,000 cycles.
+       also holds the sweep, combined, pending-write and heavy-word cases of
+       Bank pipeline cases below, and ends near edge 38,200, so its watchdog
+       is 52,000 cycles.
      - CR-5, DR-6; specification, Bank model, Snapshot and the resolver's
        adjustment, and Epochs and the sweep
    * - +test=config
@@ -395,7 +400,9 @@ document.
    * - +test=reset
      - A reset with both streams valid in mid-traffic, accesses in the first
        cycle after init, registers and counters back at their reset values,
-       and a one-cycle reset pulse in an idle window.
+       and a one-cycle reset pulse in an idle window. Then, on each bank in
+       turn, a one-cycle reset at the end of a burst of passing responses
+       while the bank holds six pending writes (see Bank pipeline cases).
      - DR-7, CR-4; interface, Reset
    * - +test=gaps
      - A response alone in an idle window and its replay after 1 to 300
@@ -466,10 +473,13 @@ document.
 Bank pipeline cases
 ~~~~~~~~~~~~~~~~~~~
 
-Four sequences aim at the places where the probe word pipeline, the pending
+Nine sequences aim at the places where the probe word pipeline, the pending
 writes and the insert merge meet one word. Each uses keys whose index is the
 same in all four partitions, so one response tests a bank of every partition
 at once, and each key's counters are kept out of the other probes of its run.
+The last five take words whose counters the model holds at 0 and that no
+other case uses, and check the counts with probes that match a recorded
+anchor key in the other three partitions.
 While a sequence runs, the testbench reads the pins of every bank SRAM from
 the SRAM model (as the SRAM enable check does) to see which case it reached.
 A sequence fails when it does not reach its case.
@@ -539,12 +549,115 @@ A sequence fails when it does not reach its case.
      - A longer replay holds the insert back, because the scheduler counts
        every unresolved probe as a write, so only the second copy's slot is
        used.
+   * - pending entry joins (test=bank)
+     - For each entry j of the pending writes on every bank, a second write
+       of one word joins entry j. For j = 0 to 3, j keys and then key W twice
+       are recorded at line rate on distinct words, and a response that
+       drops reads the bank at the edge of W's first write, so that no entry
+       drains before W's second write. Decrements take the highest free
+       entry. For j = 5 one passing response, for a key recorded twice,
+       places its word in entry 5, and for j = 4 two such responses fill
+       entries 5 and 4. An insert of the last key then joins its entry while
+       the insert's own read and two dropping responses keep the slots read. A case is met when every read
+       is seen on the SRAM pins at its edge and the bank writes its SRAM at
+       no edge from the first buffer write to the joining write. Every key
+       must then pass exactly as often as it was recorded.
+     - An access leaves at most ACCESS_LIMIT = 4 entries, so an insert
+       reaches entries 4 and 5 only where a decrement placed its word. A
+       decrement that joins an entry is not aimed at.
+   * - resets with full pending writes (test=reset)
+     - On each bank in turn, 14 keys recorded twice are answered back to
+       back from empty pending writes. The hold rule admits 12 of them,
+       whose first six decrements fill the six entries while the later reads
+       keep every slot taken, and core_rst_n is low at edge 18 of the burst
+       alone. The pin is registered at the top and again at the partition,
+       so the reset reaches the bank two edges later at the earliest. The
+       decrements written until then, less the drains seen on the SRAM pins,
+       must be five or more, which is more than the four reset edges could
+       drain. After init an anchor key is recorded, and each burst counter,
+       probed in each partition alone, must drop. A key taken in the first
+       cycle after init must pass once and then drop.
+     - The pin falls after the last admitted response's read, because the
+       SRAM enable check forgets the probes accepted before the pin and
+       reports their reads one and two edges after it (seen when the pin
+       fell at edge 15). A reset that cuts off probe reads still to come is
+       therefore not made. The bench sees only the specification's lower
+       bound of the reset's edge in the partition, not the edge itself.
+   * - inserts at stages 7 to 11 (test=replay)
+     - For stage e = 7 to 11 on every bank, key K is answered at edge 0 and
+       an insert of key J, on another group of K's word, is accepted at
+       e - 8, so that it reads at e - 2 and writes the word at e as stage e
+       loads it. At e = 8 that read takes K's own slot, so K follows a miss
+       of its word by one edge and is bypassed. The cases run in epoch 0. A
+       case is met when the SRAM pins show the reads of K (or of the miss)
+       and of J at their edges in every partition. J must then pass once,
+       and anchored probes of all four groups of the word must drop in each
+       partition.
+     - Slot 1 is retired in epoch 0, so its 16 bits of the word are not
+       checked. The insert at stage 12 is the combined case above.
+   * - heavy words against the sweep (test=epoch)
+     - On one word of every bank the four groups hold a count of 8 in each
+       of the two older live slots of the sweeps of the fifth and sixth
+       rotations, which retire slots 2 and 3 (one set of words for each,
+       recorded in epochs 3 and 4, and in epochs 4 and 5). Two copies of one
+       group's key, one edge apart and timed as the third rotation's pairs,
+       make the sweep read the word in the second copy's bypassed slot and
+       write it as that copy enters stage 8. A case is met when the sweep's
+       read of the word is seen at the second copy's read edge in every
+       partition. After the sweep each group's key must pass exactly as
+       often as the model counts it, and every counter of the word must then
+       be 0 in each partition.
+     - Only stage 8 is aimed at on heavy words. Stages 7 and 9 to 11 meet
+       the sweep on words with small counts only (first row). The new
+       current slot is empty when the sweep passes.
+   * - three copies, one partition short (test=replay)
+     - For every bank, every partition p and every pair of spacings s1 and
+       s2 from 1 to 4 (512 cases), key K and a key that matches K outside p
+       are recorded once, so that K counts 1 in p and 2 elsewhere. Copies of
+       K's response are accepted at edges 0, s1 and s1 + s2. The first must
+       pass and the other two drop. EPOCH_LEN is raised first, so that no
+       sweep read takes a free slot. A case is met when the copies come at
+       their edges and the later two leave the SRAM off in every partition.
+       The partner key must then pass once and drop.
+     - The copies are of one key, so a bypass between probes of different
+       keys on one word is not in this sequence.
 
 rve_slice 92 makes the bypassed-slot check fail on bank 6. No planted fault
 has yet shown the reach checks of the other three sequences failing (the
 sweep offsets met, the insert's read in a combined case, the share of
 probes that read from the pending writes). The count checks behind them are
 seen to fail on the mutants listed under Second draw.
+
+The last five sequences met every case in each run of the top and the
+partition (runs so_bench_top and so_bench_slice), and with bench seeds 2 to
+4 as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - sequence
+     - cases met
+     - closing line of the run
+   * - pending entry joins
+     - 48 of 48
+     - ``pending entry joins met in 48 of 48 cases of bank and entry``
+   * - resets with full pending writes
+     - 8 of 8, with 6 pending writes each
+     - ``resets with five or more pending writes met on 8 of 8 banks``
+   * - inserts at stages 7 to 11
+     - 40 of 40
+     - ``inserts met stages 7 to 11 in 40 of 40 cases``
+   * - heavy words against the sweep
+     - 8 of 8 in each of the two sweeps
+     - ``stage 8 met the sweep on a heavy word on 8 of 8 banks``
+   * - three copies, one partition short
+     - 512 of 512
+     - ``three bypassed copies at their spacings in 512 of 512 cases``
+
+The reach check of the pending entry joins fails on rve_top 31 of the third
+draw, which refuses the second insert at its first claim. No planted fault
+has shown the other four reach checks failing.
 
 Running the tests
 -----------------
@@ -557,15 +670,123 @@ plusargs entry. Run it from the repository's root::
 
 Each run's log and a ``.cmd`` file that repeats it are written beside the
 report. You can add ``+seed=N`` to a run to change the bench's random keys
-(the default is 1). The twelve runs together took 14.1 seconds of
-simulation in the top's bench check of run so_bench_merge2, and 13.1
-seconds in the partition's (run so_bench_merge2_slice), against a budget of
-40 for each. Gate-level simulations ran beside those two checks. On a quiet
-machine the top's figure was 8.4 seconds before the tests of release 1.2
-(run so_bench_base) and 9.9 seconds with the bank pipeline cases alone (run
-so_bench_pipe), so the figures move by several seconds with the machine's
-load. test=config and test=epoch are the longest, and the shift run adds
-about 0.1 seconds to test=idle.
+(the default is 1).
+
+The table gives each run's simulation time from its log (the simulator's
+wall time) in the bench checks before the cases for the third draw (runs
+so_bench_top_before and so_bench_slice_before, the testbench of commit
+25f5534) and with them (runs so_bench_top and so_bench_slice), against the
+sign-off command's budget of 40 seconds for the twelve runs together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - top before (s)
+     - top after (s)
+     - partition before (s)
+     - partition after (s)
+   * - test=workload
+     - 5,755
+     - 5,755
+     - 0.73
+     - 0.59
+     - 0.51
+     - 0.68
+   * - test=quarter
+     - 5,612
+     - 5,612
+     - 0.58
+     - 0.39
+     - 0.34
+     - 0.73
+   * - test=replay
+     - 8,508
+     - 12,567
+     - 0.58
+     - 1.21
+     - 0.68
+     - 1.11
+   * - test=bank
+     - 11,570
+     - 13,934
+     - 1.37
+     - 0.87
+     - 0.80
+     - 1.65
+   * - test=epoch
+     - 37,416
+     - 38,183
+     - 2.70
+     - 2.53
+     - 2.60
+     - 2.97
+   * - test=config
+     - 34,681
+     - 34,681
+     - 4.31
+     - 2.85
+     - 2.78
+     - 3.69
+   * - test=reset
+     - 5,233
+     - 9,593
+     - 0.34
+     - 0.64
+     - 0.20
+     - 0.65
+   * - test=gaps
+     - 6,273
+     - 6,273
+     - 0.57
+     - 0.22
+     - 0.22
+     - 0.22
+   * - test=drain +then=flood
+     - 9,254
+     - 9,254
+     - 1.34
+     - 0.93
+     - 1.08
+     - 0.87
+   * - test=bound
+     - 7,358
+     - 7,358
+     - 0.96
+     - 0.55
+     - 0.74
+     - 0.88
+   * - test=hash
+     - 2,408
+     - 2,408
+     - 0.22
+     - 0.23
+     - 0.17
+     - 0.10
+   * - test=idle +then=shift
+     - 4,531
+     - 4,531
+     - 0.62
+     - 0.44
+     - 0.51
+     - 0.59
+   * - all twelve
+     - 138,599
+     - 150,149
+     - 14.3
+     - 11.4
+     - 10.6
+     - 14.1
+
+The machine was shared with other runs, and its load moved the times by
+more than the new cases did. Run back to back twice on the same machine,
+the top's twelve runs took 10.1 and 11.6 seconds with the binary of
+so_bench_top_before and 11.3 and 12.8 seconds with that of so_bench_top, so
+the cases add about 1.2 seconds, or 8 % more cycles. test=config and
+test=epoch are the longest, and the shift run adds about 0.1 seconds to
+test=idle.
 
 Coverage and mutants
 --------------------
@@ -956,13 +1177,18 @@ passes both bars. The top caught 22 of 30 (73 %, bar 85 %) and 18 of 20, so
 its draw fails the bar for all mutants. Numbers below are those of this draw's
 mutants.csv. In the partition's draw every copy of rve_slice is built from the
 mutated netlist, so a partition mutant sits in all four partitions. The
-testbench was not changed for this draw and was not run against it, so the
-draw stays a record on which the bench was not tuned.
+top's draw was made again on commit 25f5534 and gave the same 22 of 30, 18
+of 20 and survivors.
 
-No survivor of this draw was simulated outside the sign-off runs. Each class
-below comes from reading the mutated cell in the draw's netlist (mutated.v and
-rtl.json of the run) against the RTL, the specification and the interface. It
-is an argument, not a proof. The edges of each sequence count from the first
+The last five sequences of Bank pipeline cases were written as the general
+cases of the third column below, without running the testbench against
+this draw. The survivors were then replayed once on the repeated draw's
+mutant bench, rebuilt with the new testbench (run so_tb13_replay), to
+confirm them. No other seed was drawn.
+
+Each class below comes from reading the mutated cell in the draw's netlist
+(mutated.v and rtl.json of the run) against the RTL, the specification and
+the interface. It is an argument, not a proof. The edges of each sequence count from the first
 descriptor named in it, and the partition and bank named are those of the
 mutated copy.
 
@@ -1006,6 +1232,10 @@ of STATUS only.
        Closest: test=bank records one key 20 times in a row, so inserts join
        a pending entry. No other word is pending there, so the joined entry is
        always entry 0.
+
+       Caught on replay: the pending entry joins of test=bank. W's second
+       response on bank 0 drops where its query was recorded beyond
+       INSERT_BOUND (``BENCH FAIL [13674]``).
    * - rve_top 25
      - Partition 1, bank 6. The same fault on entry 1.
 
@@ -1017,6 +1247,9 @@ of STATUS only.
      - The case of rve_top 14 with j = 1.
 
        Closest: as for rve_top 14.
+
+       Caught on replay: the pending entry joins of test=bank, as for
+       rve_top 14 (``BENCH FAIL [13855]``).
    * - rve_top 24
      - Partition 1, bank 1. Reset does not clear the pending-write entries.
        The partition's reset lasts four edges, and each of them drains one
@@ -1042,6 +1275,10 @@ of STATUS only.
        Closest: test=reset resets in mid-traffic, where a bank holds few
        pending writes and the four reset edges drain them, and sends its
        one-cycle pulse in an idle window.
+
+       Caught on replay: the resets with full pending writes of test=reset.
+       After the reset on bank 1, a burst counter probed alone passes where
+       the model holds 0 (``BENCH FAIL [6234]``).
    * - rve_top 18
      - Partition 0. When stage 11 of the probe word pipeline takes an insert
        write of its word, bit 57 (group 3, slot 2, bit 1) is inverted, and
@@ -1062,6 +1299,10 @@ of STATUS only.
        Closest: the combined case of test=epoch lands the insert at edge 12,
        where it meets the decrement and stage 7 of a copy. No insert lands as
        stages 8 to 11 load.
+
+       Caught on replay: the inserts at stages 7 to 11 of test=replay. An
+       anchored probe of the word passes where the model holds 0
+       (``BENCH FAIL [1245]``).
    * - rve_top 26
      - Partition 0. When stage 8 takes a sweep write of its word, bit 35
        (group 2, slot 0, bit 3) is cleared. This matters only for a count of
@@ -1081,6 +1322,10 @@ of STATUS only.
        Closest: the probe pairs of test=epoch's third rotation reach stage 8
        on every bank, but that sweep clears slot 0 itself, and no chased
        word holds a count above 2.
+
+       Caught on replay: the heavy words against the fifth rotation's sweep
+       in test=epoch. Group keys drop before their counts are used up
+       (``BENCH FAIL [31452]``, 296 errors).
    * - rve_top 104
      - Partition 0. Stage 8's live bit is held at 1. A bypassed probe can
        then take an old image of its word from stage 8, which is loaded only
@@ -1101,6 +1346,10 @@ of STATUS only.
        Closest: test=replay sends copies 1 to 9 cycles behind the first, but
        with two copies the old image in stage 8 equals the copy in stage 9,
        since no decrement lands between them.
+
+       Caught on replay: the three copies with one partition short in
+       test=replay. Third copies pass where the model has no count left
+       (``BENCH FAIL [10004]``, 24 errors).
    * - rve_top 28
      - Partition 1, bank 1. After an access granted on the bank in the claim
        before, an access is refused whenever the walk holds four entries at
@@ -1135,6 +1384,12 @@ of STATUS only.
        Closest: test=workload issues back-to-back inserts on one bank with
        responses flowing all the time, but checks only the verdicts, which
        stay the same.
+
+       Caught on replay by the reach check of the pending entry joins in
+       test=bank: the second record on bank 4 is not issued at its first
+       claim for entries 0 to 3 (``BENCH FAIL [12660] bank: pending entry 0
+       of bank 4: the case was not met``). The sequence was not written for
+       this mutant, and its message names the unmet case, not the rule.
    * - rve_top 103
      - The retry window never takes a push directly, so every pushed insert
        is written into a retry SRAM and read back, two cycles later than the
@@ -1155,6 +1410,52 @@ of STATUS only.
        Closest: test=shift fills the retry SRAMs on purpose, and most runs
        push single inserts, but the check accepts every retry write and
        every read of a written entry.
+
+The replay rebuilt the repeated draw's bench with the Verilator command of
+its bench0/build.log.cmd, with this repository's model, testbench and SRAM
+model, and ran all twelve runs as the draw runs them (``+verilator+seed+1
++verilator+rand+reset+1 +period_ns=0.889``), once with each survivor's
+``+signoff_mutant=N`` and once with 150, which selects no mutant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - mutant
+     - runs that fail
+     - sequence that catches it
+   * - none (150)
+     - none
+     -
+   * - rve_top 14, rve_top 25
+     - test=bank
+     - pending entry joins
+   * - rve_top 24
+     - test=reset
+     - resets with full pending writes
+   * - rve_top 18
+     - test=replay
+     - inserts at stages 7 to 11
+   * - rve_top 26
+     - test=epoch
+     - heavy words against the sweep
+   * - rve_top 104
+     - test=replay
+     - three copies, one partition short
+   * - rve_top 31
+     - test=bank
+     - reach check of the pending entry joins
+   * - rve_top 13, 28, 103
+     - none
+     -
+
+Counted from these replays, the top's draw would catch 28 of 30 (rve_top 13
+and 28 survive) and 19 of 20 (rve_top 103 survives), which passes both
+bars. The draw itself was not run again with this testbench, so this is not
+a draw's result. rve_top 13 is argued equivalent below. rve_top 28 and 103
+need the insert-issue read timing and the retry SRAM write rule of the SRAM
+enable check and the whole-word STATUS check, which this testbench does not
+hold.
 
 The survivors below are argued equivalent at the ports of rve_top in func
 mode. Two of them rest on one bound. An insert or sweep write leaves at most
