@@ -207,6 +207,20 @@ output folder under build/.
      - ecb611c
      - both levels, design and bench; gatesim
      - PASS: 14.1 s and 13.1 s of simulation; gatesim 24 of 24 at each level
+   * - so_bench_top_before, so_bench_slice_before
+     - 25f5534
+     - both levels, bench
+     - PASS: 14.3 s and 10.6 s of simulation, 138,599 cycles
+   * - so_bench_top, so_bench_slice
+     - bf0cc43
+     - both levels, bench
+     - PASS: 11.4 s and 14.1 s of simulation, 150,149 cycles; every case of
+       the new bank pipeline sequences met
+   * - so_tb13_replay
+     - bf0cc43, on the top's seed-3 mutant bench of 25f5534
+     - rve_top, twelve runs on each survivor of the third draw
+     - rve_top 14, 18, 24, 25, 26, 31 and 104 caught; 13, 28 and 103 and no
+       mutant (150) pass every run (testplan.rst, Third draw)
 
 Layout runs
 -----------
