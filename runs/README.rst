@@ -220,7 +220,7 @@ output folder under build/.
      - bf0cc43, on the top's seed-3 mutant bench of 25f5534
      - rve_top, twelve runs on each survivor of the third draw
      - rve_top 14, 18, 24, 25, 26, 31 and 104 caught; 13, 28 and 103 and no
-       mutant (150) pass every run (testplan.rst, Third draw)
+       mutant (150) pass every run (Test plan, Third draw)
 
 Layout runs
 -----------
