@@ -242,6 +242,20 @@ output folder under build/.
      - f145c19
      - planted faults of the placed checks and proofs, hash_index added
      - PASS, 9 of 9 caught (equivalence.rst)
+   * - so_bench_top_before, so_bench_slice_before
+     - 25f5534
+     - both levels, bench
+     - PASS: 14.3 s and 10.6 s of simulation, 138,599 cycles
+   * - so_bench_top, so_bench_slice
+     - bf0cc43
+     - both levels, bench
+     - PASS: 11.4 s and 14.1 s of simulation, 150,149 cycles; every case of
+       the new bank pipeline sequences met
+   * - so_tb13_replay
+     - bf0cc43, on the top's seed-3 mutant bench of 25f5534
+     - rve_top, twelve runs on each survivor of the third draw
+     - rve_top 14, 18, 24, 25, 26, 31 and 104 caught; 13, 28 and 103 and no
+       mutant (150) pass every run (Test plan, Third draw)
 
 Layout runs
 -----------
