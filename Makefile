@@ -317,3 +317,4 @@ include mk/ir.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/views.mk
+include mk/mutants.mk
