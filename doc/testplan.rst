@@ -653,7 +653,10 @@ Mutants argued equivalent
 
 The mutants below survive every run, and each is equivalent at the ports of
 rve_top in func mode (scan_en and test_mode low) for the reason given.
-Numbers are those of the sign-off command's mutants.csv for the level.
+Numbers are those of the sign-off command's mutants.csv for the level. These
+reasons are arguments. None of these mutants was put through the
+equivalence proofs below, which so far cover the top's second draw (see
+Proofs of the second draw).
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +755,46 @@ mutant of the draw, selects none. With +signoff_mutant=1, test=bank fails::
 
 and with +signoff_mutant=150 it passes. No survivor of the default draw that
 changes the function is left. The draw itself was not run again.
+
+Equivalence proofs of survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A survivor of a draw of the top can be proved equivalent to the design with
+the equivalence checker. ``make mutant-proofs`` reads the draw's mutated
+netlist (mutants/mutated.v in the draw's folder), which holds the flattened
+top with rve_slice inside. scripts/mutant_fixed.py writes one copy with the
+mutant's selection tied on and one with every selection tied off, the
+design. Both are written as a reference and mapped to gates in the same way,
+so that their registers keep the names of the draw's netlist. The checker
+then compares them at the ports of rve_top in func mode:
+
+* scan_en and test_mode are held at 0, and the scan outputs, which the RTL
+  ties low, are left out,
+* the 34 SRAMs are compared at their pins,
+* no reset is named. The mutant may power up in any state, and the proof
+  has to find a power-up of the design from which every input sequence gives
+  the same outputs. A pass therefore holds from any start, with or without a
+  reset.
+
+Only a verdict of equivalence with exit status 0 counts as proved, and
+only a verdict of difference with status 1 as a difference. Every other
+end, exit status 2 among them, is recorded as no answer. The target fails
+unless every mutant in MUTANT_PROOFS is proved. Run it from the
+repository's root on the folder of a draw::
+
+    signoff run signoff/rve_top.toml --only mutants --seed 2 --out build/seed2_top
+    make mutant-proofs MUTANT_DRAW=build/seed2_top/mutants MUTANT_PROOFS="14"
+
+Each mutant's run is build/mutant_proofs/so_mutN_proof, with the job, the
+checker's log and verdict.txt. A mutant that needs hints has them in
+tools/mutant_hints/. They name nets of the seed-2 draw's netlist, so a new
+draw or a change of the RTL needs them written again.
+
+``make mutant-proofs-faults`` proves the mutants in
+tests/cases/mutant_proof_faults.txt under the hints of a proved one, and
+passes only if the checker finds a difference for each. It holds rve_top 1
+of the seed-2 draw, which test=hash catches, under the hints of rve_top 14.
+The checker found r_ready different after 81 seconds (run so_mut1_fault).
 
 Second draw (seed 2)
 ~~~~~~~~~~~~~~~~~~~~
@@ -905,7 +948,8 @@ testbench without the bank pipeline cases and the scheduler tests, and
 passed every run.
 
 The survivors below are argued equivalent at the ports of rve_top in func
-mode:
+mode. rve_top 14 of this draw, which was listed here, is now proved (see
+Proofs of the second draw below), and the proofs of the others are open.
 
 * rve_slice 31, bank 3's pending flag held high. busy then stays high, which
   keeps the partition's gate at the top open. busy is read only by that
@@ -926,14 +970,11 @@ mode:
   alike.
 * rve_top 12, partition 2's gate enable held high. The enable is built from
   every command source and busy, so the gate only saves power.
-* rve_top 14, WAIT_LIMIT read as 72 in one bank's wait count. The count
-  saturates at 72 instead of 64, and only its bit 6 (overdue) is read, which
-  is set alike from 64 to 72.
-* rve_top 19, partition 0's init_write not masked by its reset. During reset
-  every bank of the partition writes 0 to word 0, because init_active is set
-  and init_word is 0 from the first reset edge. Init clears every word
-  afterwards, and nothing is read meanwhile. These enables are writes, which
-  the enable rule allows.
+* rve_top 19, init_write of partition 0, bank 0 not masked by the
+  partition's reset. During reset the bank writes 0 to word 0, because
+  init_active is set and init_word is 0 from the first reset edge. Init
+  clears every word afterwards, and nothing is read meanwhile. These enables
+  are writes, which the enable rule allows.
 * rve_top 106, active_last held at 0, so the scheduler's safety gate closes
   one cycle earlier after activity. In the last active cycle no probe, claim
   or access is in flight and the stepped occupancy is at most 1, so the
@@ -943,8 +984,99 @@ The second draw was run again on the testbench of release 1.2 (runs
 so_mut12_seed2_rve_slice and so_mut12_seed2_rve_top, commit 83bd798). The
 partition caught 29 of 30 and 19 of 20, with survivors rve_slice 31 and 105.
 The top caught 25 of 30 and 19 of 20, one short of the 85 % bar, and its
-survivors are rve_top 5, 8, 12, 14, 19 and 106, each argued equivalent above.
-No test was written for them, since none changes what the ports show.
+survivors are rve_top 5, 8, 12, 14, 19 and 106. No test was written for
+them, since none changes what the ports show. The draw of release 1.3 (run
+seed2_top, on main) has the same survivors, and 3 further mutants that the
+sign-off command proved equivalent (rve_top 0, 16 and 25).
+
+Proofs of the second draw
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each survivor of the top's draw in run seed2_top was put through the
+equivalence checker with ``make mutant-proofs`` (see Equivalence proofs of
+survivors above). A run ends as proved, as a difference, or without an
+answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - level, number
+     - run
+     - result
+   * - rve_top 14
+     - so_mut14_proof
+     - proved in 5 seconds, with the hints of tools/mutant_hints/rve_top_14.lec
+   * - rve_top 19
+     - so_mut19_proof
+     - differs at the pins of the SRAM of partition 0, bank 0 (first at its
+       write enable, in a trace of 8 edges), after 21 seconds
+   * - rve_top 5
+     - so_mut5_proof
+     - no answer after 74 seconds
+   * - rve_top 8
+     - so_mut8_proof
+     - no answer after 78 seconds
+   * - rve_top 12
+     - so_mut12_proof
+     - no answer after 42 seconds
+   * - rve_top 106
+     - so_mut106_proof
+     - no answer after 85 seconds
+
+The runs without an answer stopped on their own, well inside the budget of
+600 seconds, because the checker found neither a relation between the
+registers of the two designs nor a run that parts them at the ports. Every
+figure is wall time on 4 threads.
+
+rve_top 14 is equivalent at the ports. The mutant's wait count of partition 0,
+bank 3 runs on from 64 to 72 and stays there, where the design's stops at 64.
+The hint gives the design's count as 64 wherever the mutant's lies from 64 to
+72, and as the mutant's otherwise, and every other register pairs by name.
+Since no reset is named, the proof holds from every power-up of the mutant,
+reset or not, against a power-up of the design that the checker chooses.
+
+The other five stay argued. The checker's listing of the goals that stay open
+when registers pair by name (runs so_mutN_open, on the jobs of the runs above)
+shows where each proof stops:
+
+* rve_top 12: 148,600 of 148,601 goals hold, and the one left is partition
+  2's gate enable register, which the mutant holds at 1 after reset. With
+  design and mutant swapped and that register taken from the partition reset
+  copy (run so_mut12_swapped, whose hints were not kept), the goals at the
+  clock pins of partition 2's eight SRAMs fail, because that gate drives
+  them directly. The mutant clocks them in cycles in which the design's gate
+  is closed. A proof at the ports would need a model of these SRAMs and an
+  invariant that their chip enables are low in those cycles.
+* rve_top 106: 148,604 of 148,605 goals hold, and the one left is the
+  scheduler's safety clock gate, whose enable lacks active_last in the
+  mutant. A proof needs an invariant that the safety registers already hold
+  the value of the design's extra edge in the first idle cycle. That reaches
+  back over the occupancy pipeline, and no hint for it was written.
+* rve_top 5 and rve_top 8: the designs part at the first reset edge, in
+  stage-1 valid of partition 3's insert hash and in init start mark 0. After
+  a reset the mutant of rve_top 5 loads the stage-2 and stage-3 index
+  registers of that hash, which can then hold other values than the
+  design's until the next insert. The mutant of rve_top 8 keeps mark 0 set
+  where the design clears it. By the argument above it matches the design
+  because the four partitions' busy outputs rise together after each reset,
+  which is a property of the partitions' own registers. In both, the
+  design's registers are not a function of the mutant's, which is the form
+  that a hint of this proof takes, so no proof was found.
+* rve_top 19: the checker compares the SRAMs at their pins, so it stops at
+  the write that the argument describes. This is no difference at the ports.
+  A testbench case cannot separate it, since the enable rule allows every
+  write and init clears the word before any read. A proof at the ports would
+  need a model of that SRAM and a relation in which words not yet cleared by
+  init may differ, which the hints used here cannot state either.
+
+Proofs from reset were tried on rve_top 14 and 106 (runs so_mut14_reset and
+so_mut106_reset), with the pin held low for 1 or 6 edges. The reset then sets
+7 or 2,919 of the 24,635 register bits, and longer resets set no more. Each
+ended without an answer after 11 to 15 minutes, since the checker could not
+show that the reset leads both designs into the relation, whether the bits
+that no reset sets power up apart or alike. For rve_top 14 the proof from
+any power-up holds, and it covers every reset.
 
 Third draw (seed 3)
 ~~~~~~~~~~~~~~~~~~~
