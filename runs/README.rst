@@ -207,6 +207,14 @@ output folder under build/.
      - ecb611c
      - both levels, design and bench; gatesim
      - PASS: 14.1 s and 13.1 s of simulation; gatesim 24 of 24 at each level
+   * - seed2_top; so_mut14_proof, so_mut5_proof, so_mut8_proof,
+       so_mut12_proof, so_mut19_proof, so_mut106_proof, so_mut1_fault
+     - main of release 1.3; cae8343 for the proofs
+     - rve_top, mutants alone, seed 2; make mutant-proofs and
+       mutant-proofs-faults on that draw
+     - FAIL, 25 of 30 and 19 of 20; rve_top 14 proved equivalent, 19 differs
+       at an SRAM's pins only, 5, 8, 12 and 106 no answer; the planted
+       rve_top 1 differs (mutants.rst)
 
 Layout runs
 -----------

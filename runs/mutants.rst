@@ -240,3 +240,61 @@ that commit gave the same figures as the release run (27 and 16, 28 and
 again there. doc/testplan.rst (Third draw) lists its survivors with the
 case that would catch each. The top's mutant check of the second and third
 draws stays failed; the draws were not changed and no mutant was removed.
+
+Proofs of the second draw's survivors
+-------------------------------------
+
+The top's second draw was made again for release 1.3 on main (run
+seed2_top), with the same survivors: rve_top 5, 8, 12, 14 and 19 in all
+logic and 106 in control logic, at 25 of 30 and 19 of 20. Each survivor was
+then put through the equivalence checker on that draw's netlist with ``make
+mutant-proofs`` (commit cae8343, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - verdict
+     - time
+   * - rve_top 14
+     - so_mut14_proof
+     - proved, from any power-up
+     - 5 s
+   * - rve_top 19
+     - so_mut19_proof
+     - differs at the pins of partition 0, bank 0's SRAM (a write in reset)
+     - 21 s
+   * - rve_top 5
+     - so_mut5_proof
+     - no answer
+     - 74 s
+   * - rve_top 8
+     - so_mut8_proof
+     - no answer
+     - 78 s
+   * - rve_top 12
+     - so_mut12_proof
+     - no answer
+     - 42 s
+   * - rve_top 106
+     - so_mut106_proof
+     - no answer
+     - 85 s
+   * - rve_top 1 (planted, caught by test=hash)
+     - so_mut1_fault
+     - differs at r_ready, as it must
+     - 81 s
+
+Each gate netlist (the design once, then one for each mutant) takes about
+17 seconds to build. The test plan (Proofs of the second draw) gives the goal
+at which each open proof stops, and the reason why rve_top 19's difference
+at the SRAM pins is no difference at the ports. Proofs from reset on rve_top 14 and 106 (runs
+so_mut14_reset and so_mut106_reset) gave no answer after 11 to 15 minutes
+each.
+
+The sign-off command counts only the mutants that its own runs catch or its
+own proofs settle, so the draw's figures and its failed mutant check stay as
+they are. rve_top 5, 8, 12, 19 and 106 remain argued equivalent, and no
+testbench case was written for them, since none of the runs showed a
+difference at the ports.
