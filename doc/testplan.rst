@@ -794,7 +794,8 @@ draw or a change of the RTL needs them written again.
 tests/cases/mutant_proof_faults.txt under the hints of a proved one, and
 passes only if the checker finds a difference for each. It holds rve_top 1
 of the seed-2 draw, which test=hash catches, under the hints of rve_top 14.
-The checker found r_ready different after 81 seconds (run so_mut1_fault).
+The checker found r_ready different after 76 seconds (run so_mut1_fault;
+an earlier run of the same target took 81).
 
 Second draw (seed 2)
 ~~~~~~~~~~~~~~~~~~~~
@@ -1006,7 +1007,8 @@ answer:
      - result
    * - rve_top 14
      - so_mut14_proof
-     - proved in 5 seconds, with the hints of tools/mutant_hints/rve_top_14.lec
+     - proved in 7 seconds (5 in an earlier run), with the hints of
+       tools/mutant_hints/rve_top_14.lec
    * - rve_top 19
      - so_mut19_proof
      - differs at the pins of the SRAM of partition 0, bank 0 (first at its

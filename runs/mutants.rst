@@ -260,7 +260,7 @@ mutant-proofs`` (commit cae8343, 4 threads):
    * - rve_top 14
      - so_mut14_proof
      - proved, from any power-up
-     - 5 s
+     - 7 s (5 s in an earlier run)
    * - rve_top 19
      - so_mut19_proof
      - differs at the pins of partition 0, bank 0's SRAM (a write in reset)
@@ -284,7 +284,7 @@ mutant-proofs`` (commit cae8343, 4 threads):
    * - rve_top 1 (planted, caught by test=hash)
      - so_mut1_fault
      - differs at r_ready, as it must
-     - 81 s
+     - 76 s (81 s in an earlier run)
 
 Each gate netlist (the design once, then one for each mutant) takes about
 17 seconds to build. The test plan (Proofs of the second draw) gives the goal
