@@ -341,3 +341,4 @@ include mk/ir.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/views.mk
+include mk/mutants.mk
