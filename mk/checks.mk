@@ -114,7 +114,8 @@ endef
 
 # Faults that need only the sources
 # The testbench's SRAM check runs on the short idle test, in which every cycle of an always-enabled SRAM is a stray read.
-# Each rule of the check then fails on its own planted fault, in the shortest run that reaches it.
+# Each rule of the check then fails on its own planted fault, in the shortest run that reaches it. The insert
+# issue, retry push and STATUS count rules take test=gaps, whose six-record bursts reach them on every bank.
 checks-faults-rtl:
 	@mkdir -p $(FAULT_DIR)
 	@$(expect_fail_function); \
@@ -129,7 +130,8 @@ checks-faults-rtl:
 	  $(CHECK_PYTHON) scripts/bench_run.py --sources $(filter-out rtl/rve_sram.v,$(RTL_FILES)) tests/cases/rve_sram_test_mode_ignored.v \
 	  $(BENCH_SOURCES) --library $(SEQ_MODEL) --tests shift --threads $(THREADS) --work $(FAULT_DIR)/sram_bench_test_mode; \
 	for case in slice_bypass_reads_sram:hash:"which a bypassed probe takes" bank_reads_pending_word:replay:"which the pending writes hold" \
-	  epoch_early_sweep:idle:"no rotation allows sweep"; do \
+	  epoch_early_sweep:idle:"no rotation allows sweep" sched_fresh_refused:gaps:"which must be issued fresh" \
+	  retry_push_stored:gaps:"so the push goes straight into the window" status_queue_high:gaps:"where the issue rule leaves at most"; do \
 	  name=$${case%%:*}; test=$${case#*:}; words=$${test#*:}; test=$${test%%:*}; \
 	  rm -rf $(FAULT_DIR)/$$name; mkdir -p $(FAULT_DIR)/$$name; cp -r rtl $(FAULT_DIR)/$$name/; \
 	  patch -s -p1 -d $(FAULT_DIR)/$$name < tests/cases/$$name.patch || exit 1; \
