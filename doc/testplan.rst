@@ -36,8 +36,11 @@ its own script needs (a pass or a drop) on top of them.
    * - read-back
      - A configuration read accepted at edge n gives its beat at edge n+14,
        with the address and the register's value. r_ready is low at edge n+3
-       and q_ready is low until the beat. STATUS is checked for init done and
-       the epoch slot that the model expects.
+       and q_ready is low until the beat. Every bit of STATUS is checked:
+       init done set, the epoch slot that the model expects, no sweep before a
+       rotation can have happened, the retry queue count within the bounds
+       of the SRAM enable check (see Retry queue count below), and bits 31:14
+       zero.
    * - idle outputs
      - Every verdict output is 0 in a cycle without a beat.
    * - readies in reset
@@ -46,7 +49,10 @@ its own script needs (a pass or a drop) on top of them.
    * - SRAM enables
      - After the first reset, each of the 34 SRAMs is enabled only to write
        or for a read that a probe, an insert, the sweep or a retry refill
-       needs, and never in test mode (see SRAM enable check below).
+       needs, and never in test mode. Where the issue rule decides the claim
+       of an insert, its read must come at that claim's SRAM edge, and a
+       retry SRAM is written only for a push that cannot go straight into the
+       window (see SRAM enable check below).
    * - r_ready
      - r_ready is high at an edge only if every bank of every partition is
        safe against PROBE_LIMIT by the Safety rule, and low only at a
@@ -83,8 +89,12 @@ rules:
 
    * - access
      - accepted when
-   * - any write
-     - always (init, drains of the pending writes, retry pushes)
+   * - bank write
+     - always (init, drains of the pending writes)
+   * - retry SRAM write
+     - the push of the query accepted five edges earlier, while the SRAM part
+       holds an entry, a refill read the edge before, or the window may hold
+       eight entries (see Insert issue below)
    * - bank read for a probe
      - a response accepted at edge n reads at edge n+6, at the bank and word
        of its index in that partition, unless it is bypassed. It is bypassed
@@ -92,7 +102,9 @@ rules:
        word in that partition (specification, Bank model).
    * - bank read for an insert
      - a query accepted at edge n has one read open in each partition, at
-       its bank and word, from edge n+6 on, until a read takes it
+       its bank and word, from edge n+6 on, until a read takes it. Where the
+       issue rule gives the insert a claim c, the read must come at c+2
+       (see Insert issue below).
    * - bank read for the sweep
      - the word lies above the last sweep word read in that bank. A read
        below it, or the first one after a reset, starts a new sweep. Sweep k
@@ -165,9 +177,112 @@ The check has these limits:
 * A netlist that renamed the SRAM instances beyond the paths above would
   fail every run at the map step (``cannot place the macro``).
 
+Insert issue
+~~~~~~~~~~~~
+
+The check also holds an insert, wherever the pins tell its state, to the
+claim at which the specification (Insert issue and the retry queue) issues
+it. At each claim c, each
+partition takes the oldest window entry that needs it and whose bank is free
+and safe, or else the fresh insert, which reaches the scheduler at its edge
+3 and is claimed at edge 4. The check follows each insert through the queue
+from the SRAM pins. An insert that is not issued at edge 4 in some partition
+is pushed at edge 4. It takes the window at edge 5 and can be claimed from
+edge 6 on, unless a retry SRAM is written at edge 5. Then it is claimed at
+the earliest two edges after the refill read of its entry. The
+specification does not give these edges. The check takes them from the
+queue's design and states them here.
+
+At claim c, the check looks in each partition for the insert that the rule
+issues: the oldest insert that may still need the partition, skipping those
+whose bank has a probe read at SRAM edge c+2 and those still in the push
+stage or the SRAM part. That insert must read its word at edge c+2 if all of
+these hold:
+
+* no older insert may still need the partition, as far as the pins show,
+* no bank of the partition has had a probe read in 60 claims in a row, since
+  an overdue access would go first (Flood rules),
+* the word is not one that the pending writes may hold, since the bank would
+  then take it from the buffer with the SRAM off,
+* the bank is safe against ACCESS_LIMIT = 4 by the Safety rule's walk, with
+  the access and the candidate probe counted.
+
+The walk starts from an upper bound of the scheduler's occupancy at SRAM
+edge c-1, kept with the recurrence of the Pending-write model. A slot with
+no SRAM activity and no probe read counts as taken, and its write as landing
+two edges later, when an access may be open on the bank and a word may be
+pending, because such a slot would otherwise have drained an entry. The
+scheduler's access check runs one cycle before the claim, so it is stricter
+than the rule in three places, which the walk copies: the occupancy at c-1
+itself must be within the limit, an access write lands at c+3 whether or not
+claim c-1 granted one, and a probe accepted at c-2 takes slot c+4 whatever
+its bank. A probe that resolves in the cycle of the decision counts as
+passing.
+
+The words that the pending writes may hold are kept per bank as a superset
+of those that they do hold. A known write (a decrement after a passing beat,
+the write-back of an access read on the pins) adds its word. A drain of a
+word removes it, and a slot with no SRAM activity, no probe read and no
+possible unseen access shows that the buffer was empty, which clears the
+bank. An insert whose word is in that set while it may be issued is no
+longer followed in that partition, since it may have been issued unseen.
+
+A retry SRAM write is the push of the query accepted five edges earlier, and
+it fails the run when there is no such query or every partition issued it at
+its edge 4. It is also refused when the SRAM part was empty (as many refills
+as writes on the retry pins, and no refill the edge before) and at most seven
+inserts may be in the window, because the push then goes straight into the
+window. That count is an upper bound: it takes every insert that the pins
+have not shown out of the queue for certain.
+
+Messages of the two rules::
+
+    BENCH FAIL [327] sram check: partition 1 bank 1 SRAM not enabled at edge 327 for the insert accepted at 321 (word 91), which must be issued fresh at claim 325: no probe reads the bank, the walk peaks at 4 pending writes, and no older insert waits for the partition
+    BENCH FAIL [621] sram check: retry SRAM written at edge 620 for the insert accepted at 615, but the SRAM part is empty and the window holds at most 0 entries, so the push goes straight into the window
+
+A second closing line gives the inserts that the issue rule judged, fresh and
+from the window, the retry pushes judged, and the STATUS counts judged.
+
+Retry queue count
+~~~~~~~~~~~~~~~~~
+
+STATUS bits 13:4 of a read accepted at edge n show the queue as it stands
+after edge n. The SRAM check bounds that count from the same records. The
+lower bound counts the inserts accepted by n-5 that read their word in some
+partition at a claim after n, where that read could be no other request's.
+The upper bound counts the inserts accepted by n-4 that are not out of the
+queue for certain after edge n, that is, not every partition has its claim
+from a read of its own or from the issue rule. A count of 0 puts every
+insert accepted by n-5 out of the queue. An insert whose read the buffer
+served stays in the upper bound until such a read, so the bound is exact in
+quiet windows only (16 of 16 reads in test=gaps, none in test=workload in run
+so_bench_top). A count outside the bounds fails the run::
+
+    BENCH FAIL [340] gaps: STATUS read accepted at 326 shows a retry queue count of 1, where the issue rule leaves at most 0 entries
+
+The rules have these limits:
+
+* The push and window edges are the queue's own, not the specification's. A
+  queue that took a push into the window one edge earlier, which the
+  specification allows, would fail the issue rule.
+* An insert is judged only while the pins tell its state. Once a possibly
+  unseen issue or an ambiguous read (a sweep or a second insert on the same
+  word could have made it) is in the way, the younger inserts of that
+  partition are not judged until it clears, so in full-load traffic the rule
+  applies at few claims (test=workload: 1,288 fresh inserts and no window
+  entry in run so_bench_top).
+* The interface's INSERT_BOUND does not close an open insert here. With it,
+  test=bank failed the issue rule on the frozen RTL at a window entry
+  accepted 1,031 edges earlier, behind entries that the bound had closed
+  while they still waited on a flooded bank.
+* The sweep bit of STATUS is judged only before the first rotation after
+  each reset.
+
 ``make checks-faults-rtl`` runs each rule, and the seed-write edge of
 test=config, on a planted fault, and must see the run fail with the rule's
-own message:
+own message. With the three faults of the insert issue, retry push and
+STATUS rules, the target took 33 minutes at THREADS=4, against about 17
+before:
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +316,19 @@ own message:
      - test=config
      - the four responses at the seed writes' edges pass where the bench
        model has no counter for them
+   * - sched_fresh_refused.patch (a fresh insert is refused on a bank that
+       took an access at the claim before)
+     - test=gaps
+     - 272 errors, first the second record of the lone burst on bank 0 in
+       every partition (``which must be issued fresh at claim 279``)
+   * - retry_push_stored.patch (the window never has room for a push)
+     - test=gaps
+     - all 8 pushes of the run, one in each burst beside responses, each
+       written into a retry SRAM with the window empty
+   * - status_queue_high.patch (the STATUS count reads one entry high)
+     - test=gaps
+     - all 16 STATUS reads of the bursts (``a retry queue count of 1, where
+       the issue rule leaves at most 0 entries``)
 
 r_ready check
 ~~~~~~~~~~~~~
@@ -398,9 +526,15 @@ document.
        and a one-cycle reset pulse in an idle window.
      - DR-7, CR-4; interface, Reset
    * - +test=gaps
-     - A response alone in an idle window and its replay after 1 to 300
-       cycles, and a key recorded again after its response was used.
-     - DR-6
+     - First, for every bank, six records at line rate on distinct words of
+       that bank, the same bank in every partition, from an empty queue, once alone and once beside responses that read the other
+       banks. A STATUS read is accepted five edges after the last record.
+       The issue rule must apply to all 24 reads of each lone burst (20 of
+       24 are judged beside responses, where the walk refuses the last
+       record in run so_bench_top). Then a response alone in an idle window
+       and its replay after 1 to 300 cycles, and a key recorded again after
+       its response was used.
+     - DR-6; specification, Insert issue and the retry queue
    * - +test=drain
      - Unknown responses read one bank of every partition in every cycle
        while every query needs that bank, for 190 cycles on each bank in
@@ -566,6 +700,13 @@ machine the top's figure was 8.4 seconds before the tests of release 1.2
 so_bench_pipe), so the figures move by several seconds with the machine's
 load. test=config and test=epoch are the longest, and the shift run adds
 about 0.1 seconds to test=idle.
+
+With the insert issue, retry push and STATUS rules and the six-record bursts
+of test=gaps, the twelve runs took 19.6 seconds in the top's bench check
+(run so_bench_top, test=config 5.7 s and test=epoch 4.3 s the longest) and
+15.5 seconds in the partition's (run so_bench_slice). Run one after another
+on the same machine, the bench without and with the new rules took 24.2 and
+25.6 seconds of wall time (run so_tbchk13_time).
 
 Coverage and mutants
 --------------------
@@ -959,8 +1100,8 @@ mutated netlist, so a partition mutant sits in all four partitions. The
 testbench was not changed for this draw and was not run against it, so the
 draw stays a record on which the bench was not tuned.
 
-No survivor of this draw was simulated outside the sign-off runs. Each class
-below comes from reading the mutated cell in the draw's netlist (mutated.v and
+Apart from the replays of rve_top 28, 31 and 103 below, no survivor of this
+draw was simulated outside the sign-off runs. Each class below comes from reading the mutated cell in the draw's netlist (mutated.v and
 rtl.json of the run) against the RTL, the specification and the interface. It
 is an argument, not a proof. The edges of each sequence count from the first
 descriptor named in it, and the partition and bank named are those of the
@@ -972,10 +1113,48 @@ the cycle at which an insert or a sweep read is issued. The verdicts stay the
 same there, and the ports show the change only in the retry queue count of a
 STATUS read, but each of the three breaks a rule of Insert issue and the
 retry queue. No survivor is equivalent at the ports while breaking a stated
-rule. Two gaps of the testbench let the last three through. The SRAM enable
-check accepts an insert's read at any edge from edge 6 on, and every write to
-a retry SRAM. The read-back check looks at the init done and epoch slot bits
-of STATUS only.
+rule. Two gaps of the testbench let the last three through: the SRAM enable
+check accepted an insert's read at any edge from edge 6 on, and every write
+to a retry SRAM, and the read-back check looked at the init done and epoch
+slot bits of STATUS only. The rules of Insert issue and Retry queue count
+above close both gaps, and the six-record bursts of test=gaps reach the
+cases of rve_top 28 and 31.
+
+The three were replayed on the draw's own bench build (the Verilator command
+of the draw's bench0/build.log.cmd with this worktree's model, testbench and
+SRAM model, run so_tbchk13_replay), over all twelve runs with
+``+verilator+seed+1``. With ``+signoff_mutant=150`` every run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - level, number
+     - runs that fail
+     - first failure
+   * - rve_top 28
+     - test=gaps
+     - the issue rule, on the sixth record of the lone burst on bank 1
+       (``partition 1 bank 1 SRAM not enabled at edge 327 for the insert
+       accepted at 321 (word 91), which must be issued fresh at claim 325``),
+       then the STATUS read five edges later (``a retry queue count of 1,
+       where the issue rule leaves at most 0 entries``)
+   * - rve_top 31
+     - test=gaps
+     - the issue rule, on four of the six records of the burst on bank 4
+       beside responses (first at edge 785, ``which must be issued fresh at
+       claim 783``), then the STATUS read (a count of 2 where the rule
+       leaves at most 1)
+   * - rve_top 103
+     - test=workload, test=quarter, test=replay, test=bank, test=epoch,
+       test=config, test=reset, test=gaps, the drain and flood run and
+       test=bound
+     - the retry push rule at the first push of each run (test=gaps: ``retry
+       SRAM written at edge 620 for the insert accepted at 615, but the SRAM
+       part is empty and the window holds at most 0 entries``). No STATUS
+       read samples its late window entries.
+
+The draw itself was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -1112,14 +1291,11 @@ of STATUS only.
        queue and issues it from the window a few claims later, and a STATUS
        read that samples the queue in between shows one entry where the rule
        leaves none.
-     - For every bank of every partition, up to six records on one bank at
-       line rate from an empty queue, with and without responses on other
-       banks. Each insert must read its word at its edge 6 on the SRAM pins
-       while the walk of the r_ready check stays within ACCESS_LIMIT, and a
-       STATUS read during the sequence must show no queue entry.
-
-       Closest: test=bank records one key 20 times in a row on one random
-       bank, which makes this walk, but no check sees a late insert.
+     - Caught on replay by the six-record bursts of test=gaps (replays
+       above). Each
+       insert must read its word at its edge 6 on the SRAM pins while the
+       walk stays within ACCESS_LIMIT, and the STATUS read after the burst
+       must show no queue entry.
    * - rve_top 31
      - Partition 1, bank 4. After an access granted on the bank in the claim
        before, an access is refused whenever any demand remains from the
@@ -1130,11 +1306,8 @@ of STATUS only.
        in any partition. The second insert is
        refused at its claim and pushed, and a STATUS read shows one entry
        where the rule leaves none.
-     - The case of rve_top 28, with responses on the other banks.
-
-       Closest: test=workload issues back-to-back inserts on one bank with
-       responses flowing all the time, but checks only the verdicts, which
-       stay the same.
+     - Caught on replay by the bursts of test=gaps beside responses on the
+       other banks (replays above).
    * - rve_top 103
      - The retry window never takes a push directly, so every pushed insert
        is written into a retry SRAM and read back, two cycles later than the
@@ -1145,16 +1318,9 @@ of STATUS only.
        partition 0 only. The insert is pushed for partition 0 and goes through
        a retry SRAM, and a STATUS read that samples the queue in the
        two cycles after the push shows one entry where the rule leaves none.
-     - The SRAM enable check refuses a retry SRAM write made while the SRAM
-       part is empty (as many reads as writes on the retry SRAM pins, and no
-       read at the edge before) unless nine or more inserts are open, the
-       window's eight and the push. The check already counts open inserts.
-       One that it keeps open too long only makes the rule looser, but one
-       closed early by a sweep read of its word would make it too strict.
-
-       Closest: test=shift fills the retry SRAMs on purpose, and most runs
-       push single inserts, but the check accepts every retry write and
-       every read of a written entry.
+     - Caught on replay by the retry push rule in ten of the twelve runs
+       (replays above): a retry SRAM write while the SRAM part is empty and the
+       window has room is refused.
 
 The survivors below are argued equivalent at the ports of rve_top in func
 mode. Two of them rest on one bound. An insert or sweep write leaves at most
