@@ -240,3 +240,12 @@ that commit gave the same figures as the release run (27 and 16, 28 and
 again there. doc/testplan.rst (Third draw) lists its survivors with the
 case that would catch each. The top's mutant check of the second and third
 draws stays failed; the draws were not changed and no mutant was removed.
+
+For release 1.3 the SRAM enable check holds each insert's read to the claim
+that the issue rule gives it and each retry SRAM write to a push that cannot
+go straight into the window, and the read-back check takes the whole STATUS
+word. Replayed on the third draw's bench build with that testbench (run
+so_tbchk13_replay, all twelve runs), rve_top 28 and 31 fail test=gaps and
+rve_top 103 fails ten of the twelve runs, and every run passes with no
+mutant. The draw was not run again, so the table above still holds its
+figures.
