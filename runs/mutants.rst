@@ -246,6 +246,15 @@ and 18 of 20). The partition's were not run again. doc/testplan.rst (Third draw)
 case that would catch each. The top's mutant check of the second and third
 draws stays failed; the draws were not changed and no mutant was removed.
 
+For release 1.3 the SRAM enable check holds each insert's read to the claim
+that the issue rule gives it and each retry SRAM write to a push that cannot
+go straight into the window, and the read-back check takes the whole STATUS
+word. Replayed on the third draw's bench build with that testbench (run
+so_tbchk13_replay, all twelve runs), rve_top 28 and 31 fail test=gaps and
+rve_top 103 fails ten of the twelve runs, and every run passes with no
+mutant. The draw was not run again, so the table above still holds its
+figures.
+
 Proofs of the second draw's survivors
 -------------------------------------
 
