@@ -281,8 +281,8 @@ The rules have these limits:
 ``make checks-faults-rtl`` runs each rule, and the seed-write edge of
 test=config, on a planted fault, and must see the run fail with the rule's
 own message. With the three faults of the insert issue, retry push and
-STATUS rules, the target took 33 minutes at THREADS=4, against about 17
-before:
+STATUS rules, the target took 33 and 37 minutes in two runs at THREADS=4,
+against about 17 before:
 
 .. list-table::
    :header-rows: 1
