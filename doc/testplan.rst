@@ -1794,3 +1794,214 @@ taken, so the walk allows at most 4 after the access there too.
   stays open, which costs only clock power. In reset and init, busy is high
   anyway, because the gate is forced open from the start of the reset, so
   the start marks rise at the same edge.
+
+On the release 1.3 testbench the partition's seed-3 draw (run
+so_mut13_seed3_rve_slice) left rve_slice 0, 9 and 97 (28 of 30, 19 of 20),
+where the draw on 83bd798 left 0 and 97. rve_slice 9 clears the ``~load``
+term of entry 2 in the read's hit search of bank 2 in every partition. A
+read of a word that entry 2 holds, and that no write loads at the same edge,
+still turns the SRAM off, because the hit compare sees the entry, but the
+read takes the SRAM's stale output instead of the entry's value. The run that
+caught it on 83bd798 is not in the records at hand, so the cause was not
+found. Two changes of the stimulus can have moved it. In test=epoch the heavy
+words are now chosen before the keys of the reads from the pending writes,
+and they take words, so those keys sit on other words of every bank and meet
+other buffer states. In test=gaps the six-record bursts now run first, so
+every later gaps case gets other random keys and times. The mutant was not
+replayed.
+
+Fourth draw (seed 4)
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command drew the mutants of both levels with ``--seed 4``
+(runs so_mut13_seed4_rve_top and so_mut13_seed4_rve_slice) on the release
+1.3 RTL and testbench of commit 6a5f7ea. The top caught 25 of 30 (83 %, bar
+85 %) and 17 of 20, so its draw fails the bar for all mutants. The partition
+caught 27 of 30 and 15 of 20 and passes both bars. In the partition's draw
+every copy of rve_slice is built from the mutated netlist. Numbers below are
+those of this draw's mutants.csv.
+
+The testbench was not changed for this draw and was not run against it, and
+no survivor was replayed. The draw therefore stays one on which the bench
+was not tuned, and the cases below are written down only.
+
+Each class comes from reading the mutated cell (mutants.csv, mutated.v and
+rtl.json of the run) against the RTL, the specification and the interface. It
+is an argument, not a proof. Four survivors change what the ports show in
+func mode (rve_top 6, rve_top 18, rve_top 5, rve_slice 105 and rve_slice
+7). For rve_top 5 and rve_top 18 the case is narrow, and whether the schedule
+reaches it was not settled. rve_top 20 breaks the rule of Insert issue and
+shows at the ports only in the retry queue count of a STATUS read. The other
+ten are argued equivalent below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - level, number
+     - change
+     - case that would catch it
+   * - rve_top 6
+     - Partition 1, bank 0. The decrement's placement compares the entry words
+       with bit 6 of its word cleared. A decrement of a word W with bit 6 set
+       then joins an entry that holds W - 64, which it overwrites with W, so
+       the pending write of W - 64 is lost. If only W is pending, the
+       decrement takes a second entry, and a read of W in between returns
+       both entries ORed together.
+
+       An insert on W - 64 of that bank whose write is still pending, held
+       by probe reads of the bank, when a passing response on W decrements.
+       A later response on W - 64 drops where its record requires a pass.
+     - For every bank of every partition and every bit of the word, a
+       decrement that lands while an entry holds the word with that bit
+       flipped, and one while an entry holds the same word, with the counts
+       of both words checked afterwards.
+
+       Closest: the pending entry joins of test=bank place distinct words
+       and second writes of one word in entries 0 to 5, but no decrement
+       meets a pending word 64 apart from its own.
+   * - rve_top 18
+     - Partition 0, bank 4. The bank's pending output ignores its valid
+       entries, so busy can fall while the bank still holds writes. Two
+       edges after the last write the partition gate closes with the rest of
+       the entries frozen, while the scheduler's occupancy drains them at
+       every idle slot. The gate rule of Clocks and gating is met only
+       through busy, so the rule itself is kept, but the bank then holds
+       more entries than the walk allows for.
+
+       A burst that leaves four pending writes on that bank and then silence,
+       so that two stay frozen. Then a flood on the bank with a hole checked
+       against PROBE_LIMIT = 6 needs eight entries, and a write is lost, so
+       a later response drops where it must pass (argued, not shown).
+     - For every bank of every partition, a burst that fills the buffer to
+       ACCESS_LIMIT, an idle gap of 10 to 100 cycles, then a flood on the
+       same bank and every counter of the flood keys checked.
+
+       Closest: the drain and flood run floods only after the queue has
+       drained, and test=reset's full banks end with a reset, which forces
+       the gate on.
+   * - rve_top 5
+     - Partition 2 gate enable. The window term takes bit 14 (entry 3)
+       inverted, so the term is high nearly always, which costs only clock
+       power, but it is low when entry 3 is the only window entry that needs
+       partition 2. If that entry is issued while partition 2 is idle and no
+       other source raises the enable, the partition misses the insert
+       command.
+
+       An insert pushed through a retry SRAM that needs only partition 2 and
+       is refilled into entry 3 after partition 2 has gone idle. Its later
+       responses in partition 2 drop where they must pass (argued, not
+       shown).
+     - For each partition and each window entry, an insert issued from the
+       window as that partition's only work, and its counts checked.
+
+       Closest: test=gaps and the drain and flood run fill and empty the
+       queue, but the window issues there come while the partitions are
+       still busy with the traffic that refused them.
+   * - rve_slice 105
+     - Every partition. Stage 9's live bit is held at 1, so stages 10 and 11
+       load at every edge and stay live. A bypassed probe can then find its
+       word in stage 9 as left there by an older probe, which no descriptor
+       has reloaded, ahead of the younger copy in stage 10 that took a
+       write of the word as it loaded.
+
+       Probe P of word W with no descriptor one edge behind it, an insert of
+       W whose write lands as P's word enters stage 10, and a bypassed
+       response on W three edges behind P. The response takes the copy
+       without the insert and drops where it must pass.
+     - For every bank of every partition, two probes of one word three and
+       four edges apart with no descriptor between them, and an insert or
+       decrement of the word landing at each of the stage loads between,
+       with the second's verdict and every count of the word checked.
+
+       Closest: test=replay's inserts at stages 7 to 11 and its three copies
+       at spacings of 1 to 4. Which of their timings would meet the condition
+       was not worked out. The draw shows that none does.
+   * - rve_slice 7
+     - Every partition. Stage 7 ORs a sweep write of its word into the
+       probe's read value instead of taking the write alone. The sweep reads
+       the word one edge before the probe, and both see the same writes, so
+       the stage keeps the retired slot's old counts that the sweep clears.
+       A passing response writes them back with its decrement, and the slot
+       holds them again when it becomes current.
+
+       Word W with a count in the slot that the next rotation retires. In
+       that rotation's sweep, a passing response on W whose probe reads W
+       one edge after the sweep reads it. After the rotations bring the slot
+       back, a key on W recorded there once passes twice where the second
+       must drop.
+     - The sweep chases of test=epoch at e = 5 (stage 7), on words whose
+       retired slot holds counts, with every count of the word checked after
+       the slot comes back.
+
+       Closest: test=epoch chases the sweep with probes at offsets e = 5
+       to 9 (stages 7 to 11), and its heavy words hold counts of 8 against
+       the sweeps of the fifth and sixth rotations. A chased word whose
+       retired slot holds no count shows no change. Which chases meet a
+       counted slot was not worked out.
+   * - rve_top 20
+     - Partition 3, bank 6. In the scheduler's walk the step at the fourth
+       SRAM edge ahead counts one write as two, so the plain access check is
+       stricter by one there. An insert that the rule issues fresh with the
+       walk at ACCESS_LIMIT exactly is refused and pushed. It is issued from
+       the window a few claims later, so the verdicts stay the same, and a
+       STATUS read in between shows a retry queue entry where the rule leaves
+       none.
+     - The six-record bursts of test=gaps on bank 6, timed so that exactly
+       one write lands at the fourth SRAM edge ahead of a claim while the
+       walk peaks at ACCESS_LIMIT.
+
+       Closest: those bursts on bank 6. The issue rule judges an insert only
+       where its upper bound of the occupancy stays within the limit, and in
+       these bursts the bound is loose at the edges where the mutant refuses,
+       as far as the draw shows.
+
+The survivors below are argued equivalent at the ports in func mode. Six of
+them touch only a clock gate enable or busy. A gate held open costs only
+clock power, so those arguments need only the edges that a gate loses and
+the registers that load while it would be closed.
+
+* rve_top 23, partition 1. init_done is loaded with 1 at every edge out of
+  reset, so it rises at the first edge after the partition's reset rather
+  than after init. init_ok needs the init done of all four partitions, which
+  take every reset and init together, so partitions 0, 2 and 3 still set the
+  edge at which it rises. Partition 1's own flag shows 0 in the cycle after
+  the forcing ends, so its cleared mark is still set.
+* rve_top 94, the scheduler's safety registers. The enable takes
+  ``~(rst | active)``, so the registers load in idle cycles, and not in reset
+  nor in the first cycle of activity. Their input is a function of the walk
+  and the grants, which stay at their idle values in both cases: in the first
+  active cycle only stage 1 of the hash holds a descriptor, and after a reset
+  the idle init cycles load the values that the reset would have set.
+* rve_top 97, the scheduler's claim gate held open. Whenever the gate would
+  be closed, s2_hot, s2_read and the masked bypass are 0 and the probe line
+  holds only zeros, so those registers load what they hold. The probe words
+  then load stale indices, but each is read only with the probe line bit
+  that shifts beside it, which stays 0.
+* rve_top 100. The gates are forced only while the stretched reset is
+  active, not until every partition shows busy. The gate enables are cleared
+  in reset, so the partitions lose the first edge after it, at which they
+  would only take one more reset edge. busy is still high from the reset, so
+  the enables open the gates from the next edge on, and the partitions leave
+  reset and start init at the same edge as before.
+* rve_slice 15, bank 5 of every partition. pending ignores the merge stage
+  of a sweep. That stage is live two edges after a sweep read, which
+  sweep_active covers except for the last reads of a sweep. There the
+  partition can lose one edge, after the sweep write has drained and when no
+  command is under way, since any command, read or decrement raises busy or
+  the enable itself.
+* rve_slice 94 and rve_slice 103, every partition. busy is held high (the
+  ``~core_rst_n`` term and the bank pending term stuck at 1), as for
+  rve_slice 97 of the third draw. The partition gates stay open, and in reset
+  and init busy is high in the original too.
+* rve_slice 6, every partition. The insert merge register takes a sweep
+  write of its word even when the previous insert writes the same word at
+  that edge. Both writes would come from reads of one bank at one edge, and
+  a bank takes one read or sweep read an edge, so the two never meet.
+* rve_slice 95, every partition. dec_valid is set in reset instead of
+  cleared. It is read only with stage 11 live, which the same reset edges
+  clear, and by busy, which is high in reset anyway.
+* rve_slice 97, bank 0 of every partition. The init write is not masked by
+  rst, so in reset the bank writes zero to its init word and does not drain.
+  No traffic is accepted before init done, the reset discards the entries
+  either way, and init then writes zero to every word.
