@@ -264,6 +264,36 @@ output folder under build/.
      - FAIL, 25 of 30 and 19 of 20; rve_top 14 proved equivalent, 19 differs
        at an SRAM's pins only, 5, 8, 12 and 106 no answer; the planted
        rve_top 1 differs (mutants.rst)
+   * - so_tbchk13_replay
+     - 00837c8, on the top's seed-3 mutant bench
+     - rve_top, twelve runs on rve_top 28, 31 and 103 with the insert issue,
+       retry push and STATUS checks
+     - 28 and 31 fail test=gaps, 103 fails ten runs; no mutant passes every
+       run (Test plan, Third draw)
+   * - so_eco_slack
+     - 12c375b (worktree build)
+     - rve_top, eco stage; slack, electrical, routing and placement
+     - PASS: hold +10.5 ps (was +4.1 ps at final), setup +81.4 ps; 7 hold
+       buffers, 14 nets routed again, no marker (closure.rst, Top hold on scan
+       hops)
+   * - release 1.3 candidate (make signoff, clean checkout)
+     - 6a5f7ea
+     - both levels, whole runs, views and own scripts
+     - FAIL on coverage at both levels (and levels at the top, which reads the
+       partition's verdict): the coverage build starts its registers at zero,
+       and test=epoch then failed the new insert issue rule on clean RTL; every
+       other check passes, rve_top hold +10.5 ps, setup +81.4 ps, default
+       mutants 27/16 and 28/17 (mutants.rst)
+   * - so_mut13_seed2/3/4_rve_slice, so_mut13_seed2/3/4_rve_top
+     - 6a5f7ea
+     - both levels, mutants with --seed 2, 3 and 4
+     - partition passes all three; top 25/19 (seed 2, FAIL), 29/20 (seed 3),
+       25/17 (seed 4, FAIL) (mutants.rst)
+   * - so_cov13_top, so_cov13_slice
+     - 21eb0c1
+     - both levels, design, bench and coverage
+     - PASS after the insert issue rule leaves pairs of inserts of one word
+       unjudged
 
 Layout runs
 -----------

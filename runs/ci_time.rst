@@ -109,3 +109,45 @@ Both runs after the change gave the same mutant survivors as the run before
 it, and the same slacks at every stage. The placed top and the partition's
 ECO layout of the second run are equal byte for byte to those of the run
 before. A run on an idle machine was not made.
+
+A CI check of commit 21eb0c1 (fresh clone, empty HOME, ``.ci/run``) passed
+its 13 steps in 506 s of wall time, beside a make signoff that was running
+its own scripts. Times of the steps from build/ci/passed.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+   * - lock
+     - 1
+   * - place-slice
+     - 21
+   * - placed-slice
+     - 2
+   * - equiv-slice
+     - 6
+   * - floorplan-slice
+     - 0
+   * - early-slice
+     - 157
+   * - place-top (with the partition's route, ECO and views)
+     - 389
+   * - placed-top
+     - 3
+   * - equiv-top
+     - 12
+   * - function-slice
+     - 429
+   * - floorplan-top
+     - 1
+   * - early-top
+     - 35
+   * - function-top
+     - 505
+   * - sum of the steps
+     - 1,561
+   * - wall time
+     - 506 (8 min 26 s)
+
+The top's function checks are the longest chain, so the wall time is theirs.

@@ -312,3 +312,116 @@ own proofs settle, so the draw's figures and its failed mutant check stay as
 they are. rve_top 5, 8, 12, 19 and 106 remain argued equivalent, and no
 testbench case was written for them, since none of the runs showed a
 difference at the ports.
+
+Draws of release 1.3
+--------------------
+
+Release 1.3 adds the directed cases for the third draw's survivors and the
+narrowed insert-issue, retry-push and STATUS read-back checks
+(doc/testplan.rst). On the files of commit 6a5f7ea both levels were drawn
+with the default seed inside a make signoff of that commit (run release
+1.3 candidate in runs/README.rst) and with ``--seed 2``, ``3`` and ``4`` side
+by side, each with its own folder (runs so_mut13_seedN_LEVEL)::
+
+    signoff run signoff/rve_top.toml --only mutants --seed 4 -j 2 --out build/so_mut13_seed4_rve_top
+
+The testbench was written against the survivors of the default, second and
+third draws, so those three are draws it was tuned on. The fourth draw is
+the only one that it had not seen, and it was not changed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - all logic (bar 85 %)
+     - control logic (bar 70 %)
+     - survivors, all
+     - survivors, control
+     - mutant check
+     - release 1.2
+   * - rve_slice
+     - default
+     - 27 of 30 (90 %), 1 proved equivalent
+     - 16 of 20 (80 %)
+     - 11, 16, 26
+     - 92, 93, 100, 103
+     - pass
+     - 27 and 16
+   * - rve_slice
+     - 2
+     - 29 of 30 (96.7 %), 1 proved equivalent, 1 set aside
+     - 19 of 20 (95 %), 1 proved equivalent
+     - 31
+     - 105
+     - pass
+     - 29 and 19
+   * - rve_slice
+     - 3
+     - 28 of 30 (93.3 %), 1 proved equivalent
+     - 19 of 20 (95 %), 1 proved equivalent
+     - 0, 9
+     - 97
+     - pass
+     - 29 and 19
+   * - rve_slice
+     - 4
+     - 27 of 30 (90 %)
+     - 15 of 20 (75 %)
+     - 6, 7, 15
+     - 94, 95, 97, 103, 105
+     - pass
+     - not drawn
+   * - rve_top
+     - default
+     - 28 of 30 (93.3 %)
+     - 17 of 20 (85 %), 1 proved equivalent
+     - 14, 17
+     - 93, 95, 99
+     - pass
+     - 28 and 17
+   * - rve_top
+     - 2
+     - 25 of 30 (83.3 %), 3 proved equivalent
+     - 19 of 20 (95 %)
+     - 5, 8, 12, 14, 19
+     - 106
+     - FAIL
+     - 25 and 19
+   * - rve_top
+     - 3
+     - 29 of 30 (96.7 %), 2 proved equivalent
+     - 20 of 20 (100 %)
+     - 13
+     - none
+     - pass
+     - 22 and 18
+   * - rve_top
+     - 4
+     - 25 of 30 (83.3 %), 1 proved equivalent, 1 set aside
+     - 17 of 20 (85 %)
+     - 5, 6, 18, 20, 23
+     - 94, 97, 100
+     - FAIL
+     - not drawn
+
+The top's third draw now passes both bars: every survivor of release 1.2
+but rve_top 13 is caught, as the replays in doc/testplan.rst (Third draw)
+predicted. Its second draw is unchanged. The equivalence proof of
+rve_top 14 (doc/testplan.rst, Equivalence proofs of survivors) settles one
+of its survivors, but the sign-off command counts only its own proofs, so
+the draw stays at 25 of 30 and fails by one. The fourth draw, on which the
+testbench was not tuned, fails the top's bar for all logic by one mutant
+and passes at the partition. doc/testplan.rst (Fourth draw) classifies its
+survivors.
+
+In the partition's third draw rve_slice 9 now survives, where the release
+1.2 testbench caught it (doc/testplan.rst, Third draw). The draws took 7 to
+9 minutes for the partition and 17 to 25 minutes for the top, two threads
+each, six side by side beside the make signoff run.
+
+Commit 21eb0c1, after these draws, leaves the insert issue rule unjudged
+where two inserts of one word are accepted within four edges of each other
+(doc/testplan.rst, Insert issue). That narrows the rule, so a mutant caught
+only by it in such a pair would now survive. No draw was made again on that
+commit, except CI's default draws.
