@@ -289,6 +289,11 @@ output folder under build/.
      - both levels, mutants with --seed 2, 3 and 4
      - partition passes all three; top 25/19 (seed 2, FAIL), 29/20 (seed 3),
        25/17 (seed 4, FAIL) (mutants.rst)
+   * - flat_eco13 (make flat-timing)
+     - fb11a25 (layout files as in 6a5f7ea)
+     - both levels flat, eco layouts, func and shift at SS and FF
+     - PASS: func hold +25.2 ps (SS) and +8.5 ps (FF), setup +70.4 / +240.2 ps
+       (flat_timing.rst)
    * - so_cov13_top, so_cov13_slice
      - 21eb0c1
      - both levels, design, bench and coverage

@@ -394,3 +394,9 @@ The eco stage's own count of rerouted nets read 0 on its first run, because
 the repair had already taken the wires off the nets it changed and the count
 skipped nets without wires. The count now takes every changed net. DRC, LVS,
 IR and the rest of sign-off were not run on this layout alone.
+
+``make flat-timing`` on the eco layouts (run flat_eco13, the build of
+commit fb11a25, whose layout files equal those of 6a5f7ea) passes in both
+modes at both corners. Func hold rose from +19.5 to +25.2 ps at SS and from
++4.1 to +8.5 ps at FF; setup stayed at +70.4 ps (SS) and +240.2 ps (FF), and
+the boundary paths and the partitions' clock means did not change.

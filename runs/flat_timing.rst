@@ -485,3 +485,12 @@ The release run of commit 25f5534 gave the same figures in both modes at
 both corners (func setup +70.2 ps and hold +19.5 ps at SS, +240.2 ps and
 +4.1 ps at FF; shift setup at least 5.5 ns), and ``make flat-timing-fault``
 caught its four planted faults.
+
+Top ECO round (release 1.3)
+---------------------------
+
+On the layouts with the top's ECO round (run flat_eco13, build of commit
+fb11a25) ``make flat-timing`` passes in both modes at both corners: func
+setup +70.4 ps and hold +25.2 ps at SS, +240.2 ps and +8.5 ps at FF, the
+boundary paths as above, and the partitions' flop means 10 to 14 ps after
+the top's at SS. runs/closure.rst (Top hold on scan hops) has the cause.
