@@ -100,7 +100,7 @@ $(POWER_SIM_NETLISTS) &: $(POWER_NETLISTS) scripts/power_per_load.py
 $(POWER_DIR)/sim/%.log: $(POWER_SIM_NETLISTS) $(POWER_BENCH) $(POWER_MODELS) $(POWER_DIR)/sim/start.stamp
 	@echo "power: +test=$* on the final netlists, registers from seed $(or $(POWER_START_SEED),none)"
 	@$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$* $(POWER_PLUSARGS),,,$@,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
-	  || { tail -5 $@; echo "power: +test=$* failed"; exit 1; }
+	  || { tail -5 $@ $@.err; echo "power: +test=$* failed"; exit 1; }
 	@grep -h "^FIGURE .*_ns\|BENCH" $@
 
 # power_boundary: run, figure
@@ -109,7 +109,7 @@ $(POWER_DIR)/sim/$(1).$(2).saif: $(POWER_DIR)/sim/$(1).log
 	@from=$$$$($(POWER_PYTHON) scripts/power_per_load.py figure --log $$< --name $(2)) || exit 1; \
 	echo "power: +test=$(1) with activity from $(2) ($$$$from ps)"; \
 	$$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$(1) $(POWER_PLUSARGS),$$@,$$$$from,$$@.log,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
-	  || { tail -5 $$@.log; echo "power: +test=$(1) failed"; exit 1; }
+	  || { tail -5 $$@.log $$@.log.err; echo "power: +test=$(1) failed"; exit 1; }
 endef
 POWER_BOUNDARIES := $(sort $(foreach load,$(POWER_LOADS),$(foreach figure,$(POWER_WINDOW_$(load)),$(POWER_RUN_$(load)).$(figure))))
 $(foreach boundary,$(POWER_BOUNDARIES),$(eval $(call power_boundary,$(basename $(boundary)),$(subst .,,$(suffix $(boundary))))))

@@ -16,7 +16,9 @@ GROUPS = ("Sequential", "Combinational", "Clock")
 
 
 def fail(message):
-    netlist.fail_exit(LABEL, message)
+    # Print to stderr, because make reads the figure command's output as a number
+    print(f"FAIL {LABEL}: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 
 def progress(message):
