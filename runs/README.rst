@@ -299,6 +299,25 @@ output folder under build/.
      - both levels, design, bench and coverage
      - PASS after the insert issue rule leaves pairs of inserts of one word
        unjudged
+   * - so_d13_seed2/3/4_rve_slice, so_d13_seed2/3/4_rve_top
+     - b9db72f
+     - both levels, mutants with --seed 2, 3 and 4
+     - partition passes all three (29/19, 28/19, 27/16); top 25/19 (seed 2,
+       FAIL), 29/20 (seed 3), 25/17 (seed 4, FAIL) (mutants.rst)
+   * - release 1.3, first make signoff (clean checkout)
+     - b9db72f
+     - both levels, whole runs, views and own scripts
+     - both levels SIGNOFF PASS; own scripts FAIL on power and power-fault:
+       the simulator now writes a summary of its warnings after the bench's
+       last line, so the power script found no BENCH PASS at the end of its
+       log (mended in ed8f68f and 47a32e4); ir-maps then took the estimated
+       load
+   * - release 1.3 release run (make signoff, clean checkout)
+     - 47a32e4
+     - both levels, whole runs, views and own scripts
+     - PASS: rve_slice SIGNOFF PASS (28 checks), rve_top SIGNOFF PASS (29
+       checks), every own script passes; rve_top hold +10.5 ps, setup +81.4
+       ps, default mutants 27/16 and 28/17
 
 Layout runs
 -----------

@@ -425,3 +425,79 @@ where two inserts of one word are accepted within four edges of each other
 (doc/testplan.rst, Insert issue). That narrows the rule, so a mutant caught
 only by it in such a pair would now survive. No draw was made again on that
 commit, except CI's default draws.
+
+The release run's commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws with seeds 2, 3 and 4 were made again on commit b9db72f, whose
+RTL and testbench are those of the release run (commit 47a32e4), each in
+its own folder (runs so_d13_seedN_LEVEL, two threads each, four and then
+two side by side)::
+
+    signoff run signoff/rve_top.toml --only mutants --seed 4 -j 2 --out build/so_d13_seed4_rve_top
+
+Every count and survivor is as on 6a5f7ea, but for one mutant. rve_slice 95
+of the fourth draw (the reset constant of dec_valid inverted) is now proved
+equivalent and replaced, so that draw caught 16 of 20 in control logic
+(survivors 94, 97, 103 and 105) where it caught 15. The proof is the sign-off
+command's own, which it gives about a minute. On 6a5f7ea six draws and a
+make signoff shared the machine, and the proof did not finish in time there,
+so a draw's counts can move with the machine's load. The narrowed insert
+issue rule of 21eb0c1 let no mutant of these draws through that the draws
+of 6a5f7ea caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - all logic (bar 85 %)
+     - control logic (bar 70 %)
+     - survivors, all
+     - survivors, control
+     - mutant check
+   * - rve_slice
+     - 2
+     - 29 of 30, 1 proved equivalent, 1 set aside
+     - 19 of 20, 1 proved equivalent
+     - 31
+     - 105
+     - pass
+   * - rve_slice
+     - 3
+     - 28 of 30, 1 proved equivalent
+     - 19 of 20, 1 proved equivalent
+     - 0, 9
+     - 97
+     - pass
+   * - rve_slice
+     - 4
+     - 27 of 30
+     - 16 of 20, 1 proved equivalent
+     - 6, 7, 15
+     - 94, 97, 103, 105
+     - pass
+   * - rve_top
+     - 2
+     - 25 of 30, 3 proved equivalent
+     - 19 of 20
+     - 5, 8, 12, 14, 19
+     - 106
+     - FAIL
+   * - rve_top
+     - 3
+     - 29 of 30, 2 proved equivalent
+     - 20 of 20
+     - 13
+     - none
+     - pass
+   * - rve_top
+     - 4
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - 17 of 20
+     - 5, 6, 18, 20, 23
+     - 94, 97, 100
+     - FAIL
+
+The default draws of the release run gave 27 of 30 and 16 of 20 for the
+partition and 28 of 30 and 17 of 20 for the top, as on 6a5f7ea.

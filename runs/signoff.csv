@@ -39,15 +39,15 @@ rve_top,bench_quarter_start_ns,1220.6
 rve_top,bench_sweep_cases_met,22
 rve_top,bench_workload_end_ns,4605.02
 rve_top,bench_workload_start_ns,3920.49
-rve_top,cell_area_um2,4525.38
+rve_top,cell_area_um2,4525.89
 rve_top,core_area_um2,106912
 rve_top,die_area_um2,107648
 rve_top,excepted_endpoints,0
 rve_top,exceptions,4
-rve_top,hold_slack_ns,0.004056
+rve_top,hold_slack_ns,0.010512
 rve_top,period_ns,0.889
 rve_top,power_mw,145.061
 rve_top,setup_slack_ns,0.08139
 rve_top,synth_cells,22392
 rve_top,timed_endpoints,19848
-rve_top,wire_length_um,201387
+rve_top,wire_length_um,201395
