@@ -204,6 +204,12 @@ Where requests meet
    * - insert and insert
      - one counter
      - Both increments are applied, in any order. The result is the same.
+   * - insert and insert
+     - one word
+     - Each insert is issued by the Insert issue rule as if it were alone.
+       One that finds the word in the pending writes takes it from there
+       with the SRAM off; otherwise it reads the SRAM at its own claim. Both
+       writes land, the later one on top of the earlier.
    * - insert and sweep
      - one word
      - Both are applied. The sweep clears only the retired slot, and inserts

@@ -157,7 +157,16 @@ is taken as the insert's, because the sweep may read a word while an insert
 on it still waits. A partition's clock is gated at the top, so an SRAM that
 takes no edge in a cycle is not judged in that cycle. The pending-write rule
 is not applied while core_rst_n is low, since the reset reaches the banks a
-few edges after the pin.
+few edges after the pin. The pin is registered at the top at its first low
+edge, which clears the partition commands from the next edge, so a probe or
+insert claimed before the pin may still read two edges after it. The check
+keeps those claims until then, even for a one-cycle pulse, and fails any
+other read in those two edges (``where only requests claimed before the pin
+may still read``). The fault ``sram_reset_probe_kept`` keeps stage 3's probe
+through reset. Only a bench change that makes test=reset's mid-traffic reset
+a one-cycle pulse one edge later (``sram_reset_pulse_traffic.patch``,
+applied by ``make checks-faults-rtl`` alone) catches it: no run of sign-off
+sends a one-cycle reset while probes are in flight.
 
 ``make check-sram-enables`` binds monitors into the RTL outside the sign-off
 runs, sorts every read by what takes its data at the next edge, and fails on
@@ -204,9 +213,6 @@ these hold:
   an overdue access would go first (Flood rules),
 * the word is not one that the pending writes may hold, since the bank would
   then take it from the buffer with the SRAM off,
-* no other insert of the same word was accepted up to four edges before or
-  after it, since the bank then reads that word at edges that the check
-  cannot give to either insert beyond doubt,
 * the bank is safe against ACCESS_LIMIT = 4 by the Safety rule's walk, with
   the access and the candidate probe counted.
 
@@ -222,12 +228,27 @@ claim c-1 granted one, and a probe accepted at c-2 takes slot c+4 whatever
 its bank. A probe that resolves in the cycle of the decision counts as
 passing.
 
-The condition on inserts of the same word came after the coverage build,
-whose registers start at zero, failed clean RTL in test=epoch six times. Two
-inserts of one word were accepted on consecutive edges, and the check gave
-the bank's read for the first to the second. The root of that mix-up in the
-check's bookkeeping was not traced further, so the rule now leaves such pairs
-unjudged.
+Inserts of one word accepted up to four edges apart are judged as a set.
+Reads of a word are first given to its inserts in the order of acceptance,
+so the read that the rule demands for one of them may have been given to
+the other. When the rule issues an insert whose read went elsewhere, the
+check moves the read of that edge from the insert that took it, which then
+waits again or takes the other's read. The pair must then read the word at
+every edge that either claim gives, and at no edge that neither gives.
+Before this, such pairs were left unjudged: the coverage build, whose
+registers start at zero, had failed clean RTL in test=epoch six times with
+two inserts of one word accepted on consecutive edges. Traced on that case,
+the design was right: the second insert read the SRAM at its own claim and
+the third and fourth of the word were served by the pending writes. The
+check never closed an insert whose read the pending writes served, so later
+reads of the word went to 22 stale inserts of it. An insert is now closed
+once it is out of the queue for certain (two edges past its last possible
+claim). The fault ``sram_twin_refused`` of ``make checks-faults-rtl``
+refuses a fresh insert whose word an access of the same partition takes at
+its claim, so the second of two inserts of one word goes through the retry
+window. test=reset, whose keys recorded twice at line rate give such pairs,
+fails on it with the message below, and passes on it when the pairs are left
+unjudged as before.
 
 The words that the pending writes may hold are kept per bank as a superset
 of those that they do hold. A known write (a decrement after a passing beat,
@@ -251,7 +272,10 @@ Messages of the two rules::
     BENCH FAIL [621] sram check: retry SRAM written at edge 620 for the insert accepted at 615, but the SRAM part is empty and the window holds at most 0 entries, so the push goes straight into the window
 
 A second closing line gives the inserts that the issue rule judged, fresh and
-from the window, the retry pushes judged, and the STATUS counts judged.
+from the window, how many of them had another insert of the same word
+within four edges and how many reads were moved between such inserts, the
+retry pushes judged, the STATUS counts judged, and the bank reads seen in
+the two edges after a reset pin.
 
 Retry queue count
 ~~~~~~~~~~~~~~~~~
@@ -721,11 +745,12 @@ A sequence fails when it does not reach its case.
        drain. After init an anchor key is recorded, and each burst counter,
        probed in each partition alone, must drop. A key taken in the first
        cycle after init must pass once and then drop.
-     - The pin falls after the last admitted response's read, because the
-       SRAM enable check forgets the probes accepted before the pin and
-       reports their reads one and two edges after it (seen when the pin
-       fell at edge 15). A reset that cuts off probe reads still to come is
-       therefore not made. The bench sees only the specification's lower
+     - The pin falls after the last admitted response's read, as it did
+       when the SRAM enable check still forgot the probes accepted before
+       the pin (it reported their reads one and two edges after it when the
+       pin fell at edge 15). The check now keeps them for two edges, but the
+       timing was left as it was, so a reset that cuts off probe reads still
+       to come is not made here. The bench sees only the specification's lower
        bound of the reset's edge in the partition, not the edge itself.
    * - inserts at stages 7 to 11 (test=replay)
      - For stage e = 7 to 11 on every bank, key K is answered at edge 0 and

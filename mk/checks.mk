@@ -116,6 +116,9 @@ endef
 # The testbench's SRAM check runs on the short idle test, in which every cycle of an always-enabled SRAM is a stray read.
 # Each rule of the check then fails on its own planted fault, in the shortest run that reaches it. The insert
 # issue, retry push and STATUS count rules take test=gaps, whose six-record bursts reach them on every bank.
+# The cases named sram_ take test=reset, whose keys recorded twice at line rate give inserts of one word on
+# consecutive edges. A name joined with + also applies the second patch, here a bench change that makes the
+# mid-traffic reset a one-cycle pulse.
 checks-faults-rtl:
 	@mkdir -p $(FAULT_DIR)
 	@$(expect_fail_function); \
@@ -138,6 +141,16 @@ checks-faults-rtl:
 	  expect_fail $$name "$$words" \
 	    $(CHECK_PYTHON) scripts/bench_run.py --sources $(addprefix $(FAULT_DIR)/$$name/,$(RTL_FILES)) $(BENCH_SOURCES) \
 	    --library $(SEQ_MODEL) --tests $$test --threads $(THREADS) --work $(FAULT_DIR)/$$name/bench; \
+	done; \
+	for case in sram_twin_refused:reset:"which must be issued fresh" \
+	  sram_reset_probe_kept+sram_reset_pulse_traffic:reset:"where only requests claimed before the pin"; do \
+	  patches=$${case%%:*}; name=$${patches%%+*}; test=$${case#*:}; words=$${test#*:}; test=$${test%%:*}; \
+	  rm -rf $(FAULT_DIR)/$$name; mkdir -p $(FAULT_DIR)/$$name; cp -r rtl tb $(FAULT_DIR)/$$name/; \
+	  for patch in $$(echo $$patches | tr + ' '); do patch -s -p1 -d $(FAULT_DIR)/$$name < tests/cases/$$patch.patch || exit 1; done; \
+	  expect_fail $$name "$$words" \
+	    $(CHECK_PYTHON) scripts/bench_run.py --sources $(addprefix $(FAULT_DIR)/$$name/,$(RTL_FILES)) \
+	    $(filter-out tb/rve_tb.sv,$(BENCH_SOURCES)) $(FAULT_DIR)/$$name/tb/rve_tb.sv --library $(SEQ_MODEL) --tests $$test \
+	    --threads $(THREADS) --work $(FAULT_DIR)/$$name/bench; \
 	done; \
 	rm -rf $(FAULT_DIR)/tb_seed_write_first; mkdir -p $(FAULT_DIR)/tb_seed_write_first; cp -r tb $(FAULT_DIR)/tb_seed_write_first/; \
 	patch -s -p1 -d $(FAULT_DIR)/tb_seed_write_first < tests/cases/tb_seed_write_first.patch || exit 1; \
