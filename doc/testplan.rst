@@ -791,11 +791,12 @@ A sequence fails when it does not reach its case.
      - The copies are of one key, so a bypass between probes of different
        keys on one word is not in this sequence.
 
-rve_slice 92 makes the bypassed-slot check fail on bank 6. No planted fault
-has yet shown the reach checks of the other three sequences failing (the
-sweep offsets met, the insert's read in a combined case, the share of
-probes that read from the pending writes). The count checks behind them are
-seen to fail on the mutants listed under Second draw.
+Every count of cases met ends in ``reach``, which fails the run when a
+case is short. ``make checks-faults-reach``, which ``make checks-faults-rtl``
+calls, shows each of them failing: one patch a count
+(``tests/cases/reach_*.patch``) shortens its sequence, all of them go into
+one copy of the testbench, which is built once, and each patch's test must
+fail with its own count (11 counts, one bench build).
 
 The last five sequences met every case in each run of the top and the
 partition (runs so_bench_top and so_bench_slice), and with bench seeds 2 to
@@ -825,8 +826,51 @@ partition (runs so_bench_top and so_bench_slice), and with bench seeds 2 to
      - ``three bypassed copies at their spacings in 512 of 512 cases``
 
 The reach check of the pending entry joins fails on rve_top 31 of the third
-draw, which refuses the second insert at its first claim. No planted fault
-has shown the other four reach checks failing.
+draw, which refuses the second insert at its first claim. Each of the five
+is also seen failing on its short sequence in ``make checks-faults-reach``.
+
+Four more sequences and checks came with the same counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - sequence
+     - what it does and checks
+     - what it does not reach
+   * - reads from pending entries 1 to 5 (test=bank)
+     - A probe reads its word from pending entry j of its bank, for j = 1
+       to 5 on every bank of every partition. Decrements take the highest
+       free entry, so 6 - j passing responses on distinct words at edges 0
+       to 5 - j fill entries 5 down to j, and responses that drop at edges
+       6 to 11 - j keep every slot read, so no entry drains. A copy of the
+       last passing response at edge 12 - j then reads its word from entry
+       j with the SRAM off. Each key was recorded twice, so the copy must
+       pass and later responses drop. ``pending entry reads met in 40 of
+       40 cases``.
+     - Entry 0, which would take 13 responses in a row, one more than the
+       hold rule admits from empty pending writes.
+   * - reset during init (test=reset)
+     - A one-cycle reset while an insert sits in hash stage 1, and a second
+       pulse while the first init runs. The readies must rise in their
+       window after the second pulse, the insert before the reset must
+       leave no count, and an insert in the first cycle after init must
+       count once in each partition alone.
+     - A pulse at every edge of init.
+   * - inserts as the scheduler goes idle (test=gaps)
+     - Four passing responses on distinct words of one bank, then an insert
+       on another word of the bank d edges after the last, for d = 6 to 25
+       on the banks in turn. The claims fall from before the bank's last
+       drain to well after it, and the insert issue rule of the SRAM check
+       must judge an insert at each claim offset 0 to 5 from the last
+       drain (``inserts judged at 6 of 6 claim offsets``).
+     - Offsets beyond 5, where the bank is idle anyway.
+   * - idle clock (test=idle)
+     - After the idle window settles, no bank SRAM of any partition may take
+       a clock edge: with no command and no busy partition, every partition
+       gate stays closed. ``make checks-faults-rtl`` holds a partition's busy
+       output high (``slice_busy_held``) and sees the run fail.
+     - Gates opened by activity that ends inside the settling time.
 
 Running the tests
 -----------------
@@ -1477,6 +1521,14 @@ show that the reset leads both designs into the relation, whether the bits
 that no reset sets power up apart or alike. For rve_top 14 the proof from
 any power-up holds, and it covers every reset.
 
+The idle clock check of test=idle (Bank pipeline cases) separates the two
+survivors that hold a gate open: replayed on the seed-2 mutant benches rebuilt
+with this testbench, rve_top 12 fails test=idle,then=shift with 1 error and
+rve_slice 31 with 4 (partition SRAMs clocked after the idle window settled).
+rve_top 5, 8 and 106 passed every test of that replay. The cases that would
+separate them need a state that the arguments above show the ports cannot
+reach after a reset, so they stay argued.
+
 Third draw (seed 3)
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1842,8 +1894,16 @@ found. Two changes of the stimulus can have moved it. In test=epoch the heavy
 words are now chosen before the keys of the reads from the pending writes,
 and they take words, so those keys sit on other words of every bank and meet
 other buffer states. In test=gaps the six-record bursts now run first, so
-every later gaps case gets other random keys and times. The mutant was not
-replayed.
+every later gaps case gets other random keys and times.
+
+Replays of the seed-3 mutant bench on the testbench of each commit found the
+change: test=epoch caught rve_slice 9 on d902b4f, caf797c and 83bd798 and no
+test did on bf0cc43, whose heavy words of the fifth and sixth rotations take
+random keys first and so move every later key of test=epoch. The mutant
+needs a read of a word that entry 2 holds while no write loads it; the reads
+from pending entries 1 to 5 in test=bank (Bank pipeline cases) make that
+read on every bank, and test=bank now catches rve_slice 9 (5 errors in the
+replay on this testbench).
 
 Fourth draw (seed 4)
 ~~~~~~~~~~~~~~~~~~~~

@@ -134,7 +134,8 @@ checks-faults-rtl:
 	  $(BENCH_SOURCES) --library $(SEQ_MODEL) --tests shift --threads $(THREADS) --work $(FAULT_DIR)/sram_bench_test_mode; \
 	for case in slice_bypass_reads_sram:hash:"which a bypassed probe takes" bank_reads_pending_word:replay:"which the pending writes hold" \
 	  epoch_early_sweep:idle:"no rotation allows sweep" sched_fresh_refused:gaps:"which must be issued fresh" \
-	  retry_push_stored:gaps:"so the push goes straight into the window" status_queue_high:gaps:"where the issue rule leaves at most"; do \
+	  retry_push_stored:gaps:"so the push goes straight into the window" status_queue_high:gaps:"where the issue rule leaves at most" \
+	  slice_busy_held:idle:"where its gate must be closed"; do \
 	  name=$${case%%:*}; test=$${case#*:}; words=$${test#*:}; test=$${test%%:*}; \
 	  rm -rf $(FAULT_DIR)/$$name; mkdir -p $(FAULT_DIR)/$$name; cp -r rtl $(FAULT_DIR)/$$name/; \
 	  patch -s -p1 -d $(FAULT_DIR)/$$name < tests/cases/$$name.patch || exit 1; \
@@ -162,9 +163,46 @@ checks-faults-rtl:
 	patch -s -p1 -d $(FAULT_DIR)/reset_x < tests/cases/reset_x_verdict_unreset.patch || exit 1; \
 	expect_fail reset_x "unknown control outputs" \
 	  $(CHECKS_MAKE) check-reset-x RESET_X_DIR=$(FAULT_DIR)/reset_x RESET_X_RTL="$(addprefix $(FAULT_DIR)/reset_x/,$(RTL_FILES))"; \
-	echo "faults: $$passed caught, $$failed missed"; \
+	$(CHECKS_MAKE) checks-faults-reach || failed=$$((failed + 1)); \
+	echo "faults: $$passed caught, $$failed missed (the reach faults count as one)"; \
 	if [ $$failed -ne 0 ]; then echo "FAIL checks-faults-rtl"; exit 1; fi; \
 	echo "PASS checks-faults-rtl"
+
+# Short sequences for the reach counts
+# Each patch shortens one case sequence of the bench, so that its count ("met in N of M") must fail the run. All
+# are planted in one copy of the bench, which is built once; each fault then runs the test that holds its sequence
+# and must fail with its own count. A + in a test name stands for a space: drain+then=flood runs 'drain +then=flood'.
+REACH_DIR := $(FAULT_DIR)/reach
+REACH_FAULTS := reach_sweep_offsets:epoch:"met the sweep's read of its word" \
+  reach_combined_insert:epoch:"combined cases of slots" \
+  reach_pending_reads:epoch:"read the word from the pending writes on" \
+  reach_heavy_words:epoch:"met the sweep on a heavy word" \
+  reach_insert_stages:replay:"inserts met stages 7 to 11" \
+  reach_three_copies:replay:"three bypassed copies at their spacings" \
+  reach_bypass_inserts:replay:"inserts read their word in a bypassed probe's slot" \
+  reach_pending_joins:bank:"pending entry joins met in" \
+  reach_entry_reads:bank:"pending entry reads met in" \
+  reach_full_resets:reset:"resets with five or more pending writes" \
+  reach_idle_inserts:gaps:"claim offsets from the last drain"
+
+.PHONY: checks-faults-reach
+checks-faults-reach:
+	@rm -rf $(REACH_DIR); mkdir -p $(REACH_DIR); cp -r tb $(REACH_DIR)/
+	@for case in $(REACH_FAULTS); do patch -s -p1 -d $(REACH_DIR) < tests/cases/$${case%%:*}.patch || exit 1; done
+	@echo "reach faults: one bench with every short sequence, log in $(REACH_DIR).log"
+	@$(CHECK_PYTHON) scripts/bench_run.py --build-only --sources $(RTL_FILES) $(filter-out tb/rve_tb.sv,$(BENCH_SOURCES)) \
+	  $(REACH_DIR)/tb/rve_tb.sv --library $(SEQ_MODEL) --threads $(THREADS) --work $(REACH_DIR)/bench > $(REACH_DIR).log 2>&1 \
+	  || { tail -n 20 $(REACH_DIR).log; echo "FAIL checks-faults-reach: the bench did not build"; exit 1; }
+	@$(expect_fail_function); \
+	for case in $(REACH_FAULTS); do \
+	  name=$${case%%:*}; test=$${case#*:}; words=$${test#*:}; test=$${test%%:*}; \
+	  expect_fail $$name "$$words" \
+	    $(CHECK_PYTHON) scripts/bench_run.py --binary $(REACH_DIR)/bench/obj/bench --tests "$$(echo $$test | sed 's/+/ +/g')" \
+	    --work $(REACH_DIR)/$$name; \
+	done; \
+	echo "reach faults: $$passed caught, $$failed missed"; \
+	if [ $$failed -ne 0 ]; then echo "FAIL checks-faults-reach"; exit 1; fi; \
+	echo "PASS checks-faults-reach"
 
 checks-faults: $(SLICE_PLACED)
 	@mkdir -p $(FAULT_DIR)

@@ -11,14 +11,20 @@ import bench_build
 LABEL = "bench"
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--sources", nargs="+", required=True, help="RTL, models and bench sources")
+parser.add_argument("--sources", nargs="+", help="RTL, models and bench sources")
 parser.add_argument("--library", nargs="*", default=[], help="cell models read as a library")
 parser.add_argument("--top", default="rve_tb")
 parser.add_argument("--tests", nargs="+", default=["workload"], help="plusargs of each run, such as 'drain +then=flood'")
 parser.add_argument("--work", required=True)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--build-only", action="store_true", help="build the bench and run no test")
+parser.add_argument("--binary", help="run the tests on a bench built before, in place of --sources")
 arguments = parser.parse_args()
+if bool(arguments.sources) == bool(arguments.binary):
+    parser.error("give either --sources or --binary")
+if arguments.build_only and arguments.binary:
+    parser.error("--build-only needs --sources")
 
 
 def progress(message):
@@ -30,9 +36,19 @@ def fail(message):
     sys.exit(1)
 
 
-# Build the bench as the sign-off command does
-bench = bench_build.build(arguments.sources, arguments.library, arguments.top, arguments.work, arguments.threads,
-                            progress, fail, "")
+# Build the bench as the sign-off command does, or take one built before
+os.makedirs(arguments.work, exist_ok=True)
+if arguments.binary:
+    if not os.access(arguments.binary, os.X_OK):
+        fail(f"no bench at {arguments.binary}")
+    bench = arguments.binary
+    progress(f"running the bench built in {os.path.dirname(arguments.binary)}")
+else:
+    bench = bench_build.build(arguments.sources, arguments.library, arguments.top, arguments.work, arguments.threads,
+                                progress, fail, "")
+if arguments.build_only:
+    print(f"PASS {LABEL}: built {bench}", flush=True)
+    sys.exit(0)
 
 # Run each test and keep its verdict
 failures = []
