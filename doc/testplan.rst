@@ -1238,6 +1238,100 @@ of the seed-2 draw, which test=hash catches, under the hints of rve_top 14.
 The checker found r_ready different after 76 seconds (run so_mut1_fault;
 an earlier run of the same target took 81).
 
+Word, bank and window cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five more sequences aim at places where the schedule rarely goes by itself:
+the pending writes of one bank, the probe word pipeline between two copies
+of a word, and the issue window. They were written as the general cases of
+the fourth draw's survivors (Fourth draw) and work as the bank pipeline
+cases do. Keys have the same index in all four partitions, take words that
+no other case uses, and have their counts checked with anchored probes at
+the end. Each sequence reads the SRAM pins to see which cases it met,
+prints a closing line ``... met in N of M ...``, and fails the run for
+every case that it did not meet. ``make checks-faults-reach`` shortens each
+of them once (``tests/cases/cases_*.patch``) and sees its run fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - sequence
+     - what it does and checks
+     - what it does not reach
+   * - decrements beside a flipped word (test=bank)
+     - For every bank and every bit k of the 8-bit word (64 cases), keys A
+       and C on two groups of word W and keys B and D on two groups of W
+       with bit k inverted, each recorded once. A, B, C and D are answered
+       at edges 0 to 3 (C and D are bypassed), and six responses that drop
+       read other words of the bank at edges 4 to 9. The decrements land at
+       12 to 15, each while entries hold the other word, which differs in
+       bit k, and from 14 on the same word too. One of B and C has bit k
+       set and meets an entry with it clear, and the other the reverse. The
+       reads keep every slot from 10 to 15 taken, so no entry drains in
+       between. A case is met when every response comes at its edge, the
+       reads of A, B and the six are seen at their edge 6, and the bank
+       writes its SRAM at no edge from 12 to 15. Every count of both words
+       must then be 0 in each partition.
+     - The older entry always holds a decrement. An insert or sweep write
+       one bit away from a later decrement is not aimed at.
+   * - flood after an idle gap (test=gaps)
+     - On every bank, ten passing responses back to back from empty pending
+       writes. Their reads keep the slots taken through edge 15, so four
+       decrements (ACCESS_LIMIT) are still pending as the last one lands at
+       edge 21. After 10 + 90b/7 idle edges on bank b (10 to 100), 14
+       passing responses on the same bank come back to back, and the hold
+       rule admits 12 of them in a row, which fill the six entries only if
+       the four have drained in the gap. A case is met when the burst and
+       the first 12 of the flood come at their edges and the pins show at
+       most six drains of the burst's words by edge 21 in every partition.
+       Every counter of both bursts must then be 0 in each partition.
+     - Gaps shorter than 10 edges.
+   * - probe pairs around a write (test=replay)
+     - For every bank, probes P and Q of one word s = 3 or 4 edges apart
+       with no response between them, and a write of the word that lands d
+       edges after P, for d = 7 to s + 6, as P's copy loads stage d. The
+       write is the decrement of a passing response accepted at d - 12, or
+       the insert of a query accepted at d - 8 (96 cases). Q is bypassed and
+       takes the word from the youngest stage that holds it. A case is met
+       when every descriptor comes at its edge, Q leaves the SRAM off, and
+       the pins show the read of the response or insert at its edge, and
+       P's read where no copy of the word is younger than five edges. Q must
+       pass, the inserted key must pass once beyond the queue, and every
+       count of the word must then be 0 in each partition.
+     - An insert landing at d = 8, whose read would take P's slot. A write
+       landing as Q's own copy loads stage 7 is met by the inserts at stages
+       7 to 11.
+   * - insert from the window as a partition's only work (test=drain, then
+       flood)
+     - For each partition p, 48 queries at line rate whose index in
+       partition p + 1 lies on one bank fill the window and the retry SRAMs
+       there, while the other partitions take them fresh. Query J comes
+       last, with a response at the same edge that reads J's bank in p at
+       J's claim, so p refuses J and J is stored behind the 48 for p alone.
+       When the queue refills it, p has had no SRAM activity for 16 edges,
+       and J must read its word in p four edges after its refill read, at
+       the first claim after it enters the window, as window entry 7. J
+       must then pass once and its counters be 0.
+     - Entries 0 to 6. An entry reaches them only after a claim that passed
+       it over, and each reason for that also keeps the partition busy (see
+       rve_top 5 under Fourth draw).
+   * - six records with a free edge (test=gaps)
+     - On every bank, from an empty queue, five records at line rate on
+       distinct words of the bank, one edge without a record, then the
+       sixth. The sixth is claimed two claims after the fifth with no access
+       on its bank in the claim between. The Safety rule's walk of that
+       claim then holds exactly one write at the fourth SRAM edge ahead, the
+       fourth record's, and peaks at ACCESS_LIMIT. The bank drains one entry
+       in the free slot, which the pins show, so the issue rule's bound is
+       exact there. A case is met when every record reads its word at its
+       edge 6 in every partition and the issue rule judges all 24 reads. A
+       STATUS read follows five edges after the sixth record.
+     - The same timing beside responses, where the bound is loose.
+
+No sequence aims at the case of rve_slice 7 (the sweep against stage 7 on a
+word whose retired slot holds counts), which stays open (Fourth draw).
+
 Second draw (seed 2)
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -169,9 +169,9 @@ checks-faults-rtl:
 	echo "PASS checks-faults-rtl"
 
 # Short sequences for the reach counts
-# Each patch shortens one case sequence of the bench, so that its count ("met in N of M") must fail the run. All
-# are planted in one copy of the bench, which is built once; each fault then runs the test that holds its sequence
-# and must fail with its own count. A + in a test name stands for a space: drain+then=flood runs 'drain +then=flood'.
+# Each patch shortens one case sequence of the bench, so that its count ("met in N of M") or its own failed case
+# must fail the run. All are planted in one copy of the bench, which is built once; each fault then runs the test
+# that holds its sequence. A + in a test name stands for a space: drain+then=flood runs 'drain +then=flood'.
 REACH_DIR := $(FAULT_DIR)/reach
 REACH_FAULTS := reach_sweep_offsets:epoch:"met the sweep's read of its word" \
   reach_combined_insert:epoch:"combined cases of slots" \
@@ -183,7 +183,12 @@ REACH_FAULTS := reach_sweep_offsets:epoch:"met the sweep's read of its word" \
   reach_pending_joins:bank:"pending entry joins met in" \
   reach_entry_reads:bank:"pending entry reads met in" \
   reach_full_resets:reset:"resets with five or more pending writes" \
-  reach_idle_inserts:gaps:"claim offsets from the last drain"
+  reach_idle_inserts:gaps:"claim offsets from the last drain" \
+  cases_flip_fillers_short:bank:"decrement beside bit" \
+  cases_idle_burst_short:gaps:"flood after an idle gap on bank" \
+  cases_pair_spacing_wide:replay:"edges apart on bank" \
+  cases_window_queue_short:drain+then=flood:"as the partition's only work" \
+  cases_gapped_run_closed:gaps:"with a free edge before the last: the case was not met"
 
 .PHONY: checks-faults-reach
 checks-faults-reach:
