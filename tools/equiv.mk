@@ -2,6 +2,7 @@
 
 EQUIV_TOOL ?= eqcheck
 EQUIV_BUDGET ?= 900
+EQUIV_THREADS ?= $(THREADS)
 
 # equiv_run: top, sources, black boxes, ports the netlist lacks, inputs held as NAME=VALUE, clocks, netlist,
 # synthesis stages, work folder, Liberty files
@@ -17,7 +18,7 @@ cp $(7) $$work/in/net.v; cp -r $(8) $$work/in/stages; \
 sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(subst $(equiv_space),$(equiv_comma) ,$(patsubst %,'%',$(10)))|" \
   -e "s|@CLOCKS@|$(subst $(equiv_space),$(equiv_comma) ,$(patsubst %,'%',$(6)))|" \
   -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(equiv_space),$(equiv_comma) ,$(5)))|" \
-  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/equiv.job > $$work/job.yaml; \
+  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/equiv.job > $$work/job.yaml; \
 echo "equivalence of $(1): $(7) against the sources, $(5) held"; \
 status=0; (cd $$work && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1) || status=$$?; \
 grep -h "Verdict:" $$work/equiv.out | sed 's/.*Verdict:/verdict:/' || tail -20 $$work/equiv.out; \
