@@ -304,13 +304,16 @@ runs/rve_top_routed.png: $(TOP_DIR)/$(TOP_STAGE).def flow/picture.tcl
 	  openroad -exit -no_init flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 # Floorplan and scan checks on the placed databases
+CHECK_THREADS ?= $(THREADS)
+
 check-floorplan: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice: $(SLICE_DIR)/place.odb
-	@export CHECK_BLOCK=rve_slice CHECK_LAYOUT=$<; $(call pnr_report,flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
+	@export CHECK_BLOCK=rve_slice CHECK_LAYOUT=$< FLOW_THREADS=$(CHECK_THREADS); \
+	  $(call pnr_report,flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
 
 check-floorplan-top: $(TOP_DIR)/place.odb
-	@export CHECK_BLOCK=rve_top CHECK_LAYOUT=$< SLICE_VIEWS_DIR=$(SLICE_DIR)/views; \
+	@export CHECK_BLOCK=rve_top CHECK_LAYOUT=$< SLICE_VIEWS_DIR=$(SLICE_DIR)/views FLOW_THREADS=$(CHECK_THREADS); \
 	  $(call pnr_report,flow/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
 
 # Each fault must make the check fail

@@ -13,11 +13,46 @@ CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci-faults $(addprefix ci-,$(CI_STEPS))
 
+# Share out the cores
+# The layout steps keep THREADS and ROUTE_THREADS on every machine, because a layout repeats only at the thread
+# count that made it. The other steps share what is left of CI_CORES. Four steps can run at once, and the
+# largest set that the dependency lines below allow is both function checks, place-top while it routes the
+# partition, and one check of a placed level. The top's function checks, the longest step, get four sevenths of
+# the rest, the partition's two sevenths and each check one seventh, at least one thread each, so that no check
+# outgrows a function share. With fewer than three cores to spare, the steps run one at a time.
+CI_CORES ?= $(shell nproc)
+CI_LAYOUT_THREADS := $(shell echo $$(( $(THREADS) > $(ROUTE_THREADS) ? $(THREADS) : $(ROUTE_THREADS) )))
+ci_spare := $(shell echo $$(( $(CI_CORES) - $(CI_LAYOUT_THREADS) )))
+ci_share = $(shell echo $$(( $(1) * $(ci_spare) / 7 > 1 ? $(1) * $(ci_spare) / 7 : 1 )))
+
+ifeq ($(shell test $(ci_spare) -ge 3 && echo yes),yes)
+CI_JOBS ?= 4
+CI_CHECK_THREADS ?= $(call ci_share,1)
+CI_SLICE_FUNCTION_THREADS ?= $(call ci_share,2)
+CI_TOP_FUNCTION_THREADS ?= $(shell echo $$(( $(ci_spare) - $(CI_CHECK_THREADS) - $(CI_SLICE_FUNCTION_THREADS) )))
+else
+CI_JOBS ?= 1
+CI_CHECK_THREADS ?= $(CI_CORES)
+CI_SLICE_FUNCTION_THREADS ?= $(CI_CORES)
+CI_TOP_FUNCTION_THREADS ?= $(CI_CORES)
+endif
+
+# Thread counts of the sets of steps that the dependency lines let run at once: the function checks with
+# place-slice, with the partition's checks and place-top, and with the checks of both placed levels
+ci_function_threads := $(CI_TOP_FUNCTION_THREADS) $(CI_SLICE_FUNCTION_THREADS)
+ci_step_sets := "$(ci_function_threads) $(THREADS)" \
+  "$(ci_function_threads) $(CI_LAYOUT_THREADS) $(foreach step,1 2 3 4,$(CI_CHECK_THREADS))" \
+  "$(ci_function_threads) $(foreach step,1 2 3 4 5 6 7 8,$(CI_CHECK_THREADS))"
+
+# A step's own targets run one at a time, so that it asks for no more threads than its largest tool run
+ifdef CI_STEP
+.NOTPARALLEL:
+endif
+
 # Run the steps side by side, each as soon as the steps that it reads have passed
 # Each step is a target of its own, so that one can be run again alone, and its output is shown when it ends.
 # A step that fails stops CI once the running ones end. passed.txt lists each step that passed with its own
 # time, and then the wall time of the whole run.
-CI_JOBS ?= 4
 CI_TIMED := $(addprefix ci-timed-,$(CI_STEPS))
 
 ci:
@@ -27,6 +62,15 @@ ci:
 	  command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
 	done
 	@test -d $(PLATFORM_DIR) || { echo "ci: no platform in $(PLATFORM_DIR)"; exit 1; }
+# Stop before any step starts if the shares can overrun the cores
+	@peak=$$(for set in $(ci_step_sets); do \
+	  echo $$set | tr ' ' '\n' | sort -rn | head -n $(CI_JOBS) | awk '{total += $$1} END {print total}'; \
+	done | sort -rn | head -n 1); \
+	echo "ci: CI_JOBS=$(CI_JOBS), at most $$peak threads on $(CI_CORES) cores (function checks $(CI_TOP_FUNCTION_THREADS) and $(CI_SLICE_FUNCTION_THREADS), layout $(CI_LAYOUT_THREADS), checks $(CI_CHECK_THREADS))"; \
+	test $$peak -le $(CI_CORES) || { \
+	  echo "ci: the steps can ask for $$peak threads at once, more than CI_CORES=$(CI_CORES)"; \
+	  test $(CI_LAYOUT_THREADS) -le $(CI_CORES) || echo "ci: the layout steps alone take $(CI_LAYOUT_THREADS), since THREADS and ROUTE_THREADS fix the layout"; \
+	  exit 1; }
 	@start=$$(date +%s); \
 	if ! $(CI_MAKE) -j $(CI_JOBS) $(CI_TIMED); then \
 	  echo "ci: failed after $$(($$(date +%s) - start)) s, $$(wc -l < $(CI_DIR)/passed.txt) steps passed"; \
@@ -47,7 +91,7 @@ ci-timed-placed-top ci-timed-equiv-top ci-timed-early-top ci-timed-floorplan-top
 $(CI_TIMED): ci-timed-%:
 	@echo "ci: $* started"
 	@start=$$(date +%s); status=0; \
-	$(CI_MAKE) ci-$* > $(CI_DIR)/logs/$*.log 2>&1 || status=$$?; \
+	$(CI_MAKE) ci-$* CI_STEP=$* > $(CI_DIR)/logs/$*.log 2>&1 || status=$$?; \
 	seconds=$$(($$(date +%s) - start)); \
 	cat $(CI_DIR)/logs/$*.log; \
 	if [ $$status -ne 0 ]; then \
@@ -62,12 +106,8 @@ ci-lock:
 	$(SIGNOFF) lock
 
 # Check the design description and run the testbench on the RTL of each level
-# The top's checks are the longest step, so they take more threads. The layout flow keeps THREADS, which fixes
-# its result.
-CI_TOP_FUNCTION_THREADS ?= 8
-
 ci-function-slice:
-	$(SIGNOFF) run signoff/rve_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice
+	$(SIGNOFF) run signoff/rve_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SLICE_FUNCTION_THREADS) --out $(CI_DIR)/signoff/rve_slice
 
 ci-function-top:
 	$(SIGNOFF) run signoff/rve_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_TOP_FUNCTION_THREADS) --out $(CI_DIR)/signoff/rve_top
@@ -80,7 +120,8 @@ ci-place-slice: $(SLICE_DIR)/place.odb
 define ci_placed_check
 mkdir -p $(CI_DIR)/placed; \
 for mode in func shift; do \
-  export CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_SDC=constraints/$(1).$$mode.sdc SLICE_VIEWS_DIR=$(SLICE_DIR)/views; \
+  export CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_SDC=constraints/$(1).$$mode.sdc SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+    FLOW_THREADS=$(CI_CHECK_THREADS); \
   $(call pnr_report,flow/check_placed.tcl,$(CI_DIR)/placed/$(1).$$mode.log) || exit 1; \
 done
 endef
@@ -92,11 +133,13 @@ ci-placed-slice: $(SLICE_DIR)/place.odb
 $(CI_SLICE_NETLIST): $(SLICE_DIR)/place.odb flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	@echo "netlist of the placed rve_slice"
-	@NETLIST_BLOCK=rve_slice NETLIST_LAYOUT=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS='scan_out*' \
+	@NETLIST_BLOCK=rve_slice NETLIST_LAYOUT=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS='scan_out*' FLOW_THREADS=$(CI_CHECK_THREADS) \
 	  $(call pnr_run,flow/write_netlist.tcl,$(@D)/netlist.log)
 
 # ci_slice_equiv: netlist, work folder
 ci_slice_equiv = $(call equiv_run,rve_slice,$(RTL_FILES),fakeram_256x64,scan_out,scan_en=0,core_clk,$(1),$(SLICE_DIR)/synth/stages,$(2),$(LIBS_SLOW))
+
+ci-equiv-slice ci-equiv-top: private EQUIV_THREADS = $(CI_CHECK_THREADS)
 
 ci-equiv-slice: $(CI_SLICE_NETLIST)
 	@$(call ci_slice_equiv,$<,$(CI_DIR)/equiv/rve_slice/work)
@@ -106,7 +149,7 @@ $(CI_TOP_NETLIST): $(TOP_DIR)/place.odb $(SLICE_VIEWS) flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	@echo "netlist of the placed rve_top"
 	@NETLIST_BLOCK=rve_top NETLIST_LAYOUT=$< NETLIST_OUT=$@ NETLIST_DROP_PORTS='scan_out*' SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
-	  $(call pnr_run,flow/write_netlist.tcl,$(@D)/netlist.log)
+	  FLOW_THREADS=$(CI_CHECK_THREADS) $(call pnr_run,flow/write_netlist.tcl,$(@D)/netlist.log)
 
 # ci_top_equiv: netlist, work folder
 ci_top_equiv = $(call equiv_run,rve_top,$(RTL_FILES),fakeram_256x64 rve_slice,scan_out,scan_en=0,core_clk,$(1),$(TOP_DIR)/synth/stages,$(2),$(LIBS_SLOW))
@@ -116,7 +159,9 @@ ci-equiv-top: $(CI_TOP_NETLIST)
 
 # Hold the partition's constraints and taps to its limits, and its placement to the floorplan and scan targets
 ci-early-slice: $(SLICE_DIR)/place.odb
-	$(SIGNOFF) run signoff/rve_slice.toml --early $(SLICE_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/signoff/rve_slice.early
+	$(SIGNOFF) run signoff/rve_slice.toml --early $(SLICE_DIR)/place.def -j $(CI_CHECK_THREADS) --out $(CI_DIR)/signoff/rve_slice.early
+
+ci-floorplan-slice ci-floorplan-top: CHECK_THREADS = $(CI_CHECK_THREADS)
 
 ci-floorplan-slice: check-floorplan-slice
 
@@ -128,7 +173,7 @@ ci-placed-top: $(TOP_DIR)/place.odb
 
 # The top is judged on its synthesized netlist, as its partitions are laid out in CI only as far as their views
 ci-early-top: $(TOP_DIR)/synth/rve_top.v
-	$(SIGNOFF) run signoff/rve_top.toml --early $< -j $(THREADS) --out $(CI_DIR)/signoff/rve_top.early
+	$(SIGNOFF) run signoff/rve_top.toml --early $< -j $(CI_CHECK_THREADS) --out $(CI_DIR)/signoff/rve_top.early
 
 ci-floorplan-top: check-floorplan-top
 
