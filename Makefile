@@ -131,7 +131,7 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.stamp
 	  $(call pnr_run,flow/rve_slice/grt.tcl,$(SLICE_DIR)/grt.log)
 	@grep -h "^timing of" $(SLICE_DIR)/grt.log
 
-$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/grt.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/rve_slice/route.tcl FORCE
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/grt.odb constraints/rve_slice.func.sdc $(SLICE_FLOW) flow/fill.tcl flow/rve_slice/route.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.stamp
@@ -153,7 +153,7 @@ $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef &: $(SLICE
 # The round stops unless that sign-off run read this very layout, since a stale file matches most net names and
 # misleads the repair.
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/final.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef constraints/rve_slice.func.sdc \
-  $(SLICE_FLOW) flow/eco.tcl FORCE
+  $(SLICE_FLOW) flow/fill.tcl flow/eco.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
 
 $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco.def $(SLICE_DIR)/eco.spef &: $(SLICE_DIR)/eco.stamp
@@ -247,7 +247,7 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 	  $(call pnr_run,flow/rve_top/grt.tcl,$(TOP_DIR)/grt.log)
 	@grep -h "^timing of" $(TOP_DIR)/grt.log
 
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/rve_top/route.tcl FORCE
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb $(SLICE_VIEWS) constraints/rve_top.func.sdc $(TOP_FLOW) flow/fill.tcl flow/rve_top/route.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
@@ -267,7 +267,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef &: $(TOP_DIR)/fi
 
 # ECO round on the top's final database, timed on sign-off's parasitics, as for the partition
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/final.odb $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(SLICE_VIEWS) \
-  constraints/rve_top.func.sdc $(TOP_FLOW) flow/eco.tcl FORCE
+  constraints/rve_top.func.sdc $(TOP_FLOW) flow/fill.tcl flow/eco.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS) $(ROUTE_THREADS))
 
 $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.spef &: $(TOP_DIR)/eco.stamp

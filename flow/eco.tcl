@@ -1,6 +1,7 @@
 # ECO round on a routed level
 
 source flow/$::env(ECO_BLOCK)/setup.tcl
+source flow/fill.tcl
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 rve_read_libraries {slow fast}
 read_db $::env(STAGE_DIR)/final.odb
@@ -110,13 +111,7 @@ puts "eco: [dict size $changed_cells] cells changed, $rerouted nets to route aga
 global_route -end_incremental
 
 # Fill again ahead of the router, then route the changed nets
-set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_*
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+rve_fill_rows
 detailed_route -bottom_routing_layer M2 -top_routing_layer $routing_top -output_drc $reports/eco.drc.rpt -verbose 1
 rve_check_stage
 rve_save_stage eco

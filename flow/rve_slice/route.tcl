@@ -1,6 +1,7 @@
 # rve_slice detailed route
 
 source flow/rve_slice/setup.tcl
+source flow/fill.tcl
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 rve_read_libraries {slow fast}
 read_db $::env(STAGE_DIR)/grt.odb
@@ -8,16 +9,8 @@ set ::clock_tree_built 1
 rve_read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Fill the rows with decap cells, and with plain fillers where no decap fits, ahead of the router
-# Decap cells carry first-metal obstructions, which can sit too close to wires routed before them.
-# Each threshold voltage has its own implant layers, so every flavor of each cell is offered.
-set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_*
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# Fill the rows ahead of the router
+rve_fill_rows
 
 # Route signals and clocks on M2 to M6, reaching the cell pins on M1
 set reports $::env(STAGE_DIR)/reports
