@@ -318,6 +318,16 @@ output folder under build/.
      - PASS: rve_slice SIGNOFF PASS (28 checks), rve_top SIGNOFF PASS (29
        checks), every own script passes; rve_top hold +10.5 ps, setup +81.4
        ps, default mutants 27/16 and 28/17
+   * - flow, make eco-slice eco-top before and after one fill definition
+     - 42e5855, a459188
+     - both levels, route and ECO stages
+     - route, final and ECO databases, DEF and ECO SPEF equal byte for byte
+       (commit a459188)
+   * - CI with thread shares (fresh clone, .ci/run)
+     - a459188
+     - every CI step, at most 15 threads on 15 cores
+     - PASS, 13 steps in 662 s of wall time under load (ci_time.rst, Thread
+       shares)
 
 Layout runs
 -----------

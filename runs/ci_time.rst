@@ -151,3 +151,112 @@ its own scripts. Times of the steps from build/ci/passed.txt:
      - 506 (8 min 26 s)
 
 The top's function checks are the longest chain, so the wall time is theirs.
+
+Thread shares
+-------------
+
+Side by side, the steps asked for more threads than the machine has. At the
+peak the top's function checks (8), the partition's function checks (4), the
+router inside place-top (8) and the partition's early sign-off (4) ran
+together, 24 threads on 15 cores.
+
+Commits 097ec44 and 9aa1288 share out ``CI_CORES``, which is ``nproc``
+unless you set it. The layout steps keep ``THREADS`` (4) and
+``ROUTE_THREADS`` (8). ``ROUTE_THREADS`` is in the route and ECO stamps of
+both levels, and ``THREADS`` is in no stamp but sets the thread count of
+synthesis, placement and the clock tree, so neither may follow the machine.
+The 7 cores left over go to the top's function checks (4), the partition's
+function checks (2) and each check of a placed level (1), and the largest set
+of steps that can run at once asks for 4 + 2 + 8 + 1 = 15 threads. A step's
+own targets now run one at a time, so place-top can no longer synthesize the
+top beside the partition's router when a job slot is free. In this run it
+synthesized the top after the partition's views, and the checks of the placed
+levels ran their router sessions and equivalence jobs with 1 thread. The first line of the run was::
+
+    ci: CI_JOBS=4, at most 15 threads on 15 cores (function checks 4 and 2, layout 8, checks 1)
+
+``make ci CI_TOP_FUNCTION_THREADS=12`` (23 threads) and ``make ci
+CI_CORES=4`` (the layout steps alone take 8) both stopped with exit 2 before
+any step started.
+
+The CI check was ``.ci/run`` on a fresh clone of commit a459188 in /tmp
+with an empty HOME, at the default ``CI_CORES`` of 15. It passed its 13
+steps in 662 s of wall time (``time``: real 11 min 2 s, user 63 min 11 s).
+Another CI check on the machine had ended a minute before it started, but
+other simulations kept running. Sampled every 5 to 6 s, the load average
+was 30.4 on average (36.9 at most), and 32 threads were runnable
+machine-wide on average, of which the CI's own were 6.8. All times below are
+therefore under heavy load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 21eb0c1, up to 24 threads (s)
+     - a459188, up to 15 threads (s)
+   * - lock
+     - 1
+     - 0
+   * - place-slice
+     - 21
+     - 22
+   * - placed-slice
+     - 2
+     - 4
+   * - equiv-slice
+     - 6
+     - 12
+   * - floorplan-slice
+     - 0
+     - 0
+   * - early-slice
+     - 157
+     - 334
+   * - place-top
+     - 389
+     - 355
+   * - placed-top
+     - 3
+     - 4
+   * - equiv-top
+     - 12
+     - 18
+   * - floorplan-top
+     - 1
+     - 1
+   * - early-top
+     - 35
+     - 84
+   * - function-slice
+     - 429
+     - 617
+   * - function-top
+     - 505
+     - 661
+   * - sum of the steps
+     - 1,561
+     - 2,112
+   * - wall time
+     - 506
+     - 662 (11 min 2 s)
+
+The wall time is again that of the top's function checks, which now run with
+4 threads instead of 8. The layout chain (place-slice, place-top, early-top)
+took 461 s. The placed databases of both levels, the partition's route and
+ECO databases and its views in this run are equal byte for byte to a plain
+``make`` build of the same files in another folder, so the shares did not
+change the layout.
+
+The peak of 15 counts each sign-off run as its ``-j``. The sign-off command
+builds the testbench for its bench, coverage and mutant checks at once, each
+build with that ``-j``, so a function step can briefly hold more runnable
+threads than its share. The CI's own runnable threads reached 19 in one
+sample (38 s in, while both function steps built their benches), more than
+12 in six of 112 samples, and averaged 6.8.
+
+The shares are fixed when the run starts. After place-top ended (377 s) and
+the partition's function checks ended (617 s), their cores stayed idle while
+the top's function checks ran on with 4 threads. A machine with fewer cores
+than ``ROUTE_THREADS`` fails CI, since the layout would change at any other
+count. A run on an idle machine was not made, so the cost of the smaller
+shares on their own is not known.
