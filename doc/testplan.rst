@@ -2194,3 +2194,285 @@ the registers that load while it would be closed.
   rst, so in reset the bank writes zero to its init word and does not drain.
   No traffic is accepted before init done, the reset discards the entries
   either way, and init then writes zero to every word.
+
+The fourth draw was made again on the release 1.4 testbench (runs
+so_seed4_rve_top and so_seed4_rve_slice, commit b59c01a). The top caught 28
+of 30 and 17 of 20 and passes both bars. rve_top 5 is caught by the idle
+clock check of ``test=idle,then=shift``, because the window term holds
+partition 2's gate open in idle. rve_top 18 and 20 are caught in test=gaps.
+rve_top 6 and 23 survive. rve_top 6 changes the compare of one entry of
+partition 1, bank 0, and the decrements beside a flipped word (Word, bank
+and window cases) did not catch it. Which entry the mutated compare
+belongs to, and so whether those decrements meet it, was not worked out.
+The case of rve_top 5 that changes a verdict, entry 3 issued from the window
+as partition 2's only work, is argued unreachable: an entry sits below entry
+7 only after a claim that passed it over, and each reason for that also
+keeps the partition busy. The window case of Word, bank and window cases
+reaches entry 7 only. The partition caught 27 of 30 and 18 of 20, with
+rve_slice 6, 7, 15, 95 and 97 left, so rve_slice 7 stays open. rve_slice 95
+was proved equivalent by the sign-off command in the draw on b9db72f, and
+its proof ended here without an answer.
+
+Fifth draw (seed 5)
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command drew the mutants of both levels with ``--seed 5`` (runs
+so_seed5_rve_top and so_seed5_rve_slice) on the files of commit b59c01a, which
+hold the release 1.4 testbench. The top caught 23 of 30 (76.7 %, bar 85 %),
+with 2 more proved equivalent, and 19 of 20, with 1 more proved equivalent, so
+its draw fails the bar for all mutants. The partition caught 26 of 30 (86.7 %)
+and 19 of 20 and passes both bars. In the partition's draw every copy of
+rve_slice is built from the mutated netlist. Numbers below are those of this
+draw's mutants.csv.
+
+The testbench was not changed for this draw and no case was written for it, so
+the bench was not tuned on it. rve_top 1, 22 and 29 were replayed on the
+draw's own bench build (below), and the cases in the table are written down
+only.
+
+Each class comes from reading the mutated cell (mutants.csv, mutated.v and
+rtl.json of the run) against the RTL, the specification and the interface. It
+is an argument, not a proof. mutants.csv does not name the bank of rve_top 14
+and 22, the stage and bank of rve_slice 15 or the entry of rve_slice 22, so
+the mutated net was followed in mutated.v to the registers that it reaches.
+For rve_top 29, mutants.csv gives line 89 of rve_sched.v (the arm for one
+write), but the forced input in mutated.v is that of the default arm, which
+takes two writes, and the entry below follows mutated.v. The command's own
+proofs gave no answer for any survivor of the top within their limits. For the
+partition, where they start from any state with free inputs, they found
+rve_slice 15 and 21 different and gave no answer for 22, 25 and 108.
+
+Seven survivors change what the ports show in func mode (rve_top 1, 17, 22, 24
+and 29, rve_slice 15 and 22). rve_top 29, and rve_top 24 outside a flood,
+change only the claim at which an insert is issued. The verdicts stay the same
+there and the ports show the change only in the retry queue count of a STATUS
+read, but each breaks the rule of Insert issue. No survivor is left unsettled.
+The other six are argued equivalent below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - level, number
+     - change
+     - case that would catch it
+   * - rve_top 1
+     - Partition 2, bank 3. A decrement that lands as the sweep writes its
+       word is placed on its own as well, although the sweep's write already
+       holds it. Where no entry holds the word, the two writes take two
+       entries: the lower one the swept word, and the higher one the
+       decremented word with the retired slot's counts still in it. A read
+       returns both ORed together, which is the higher one, and the higher one
+       drains last, so the slot keeps its counts.
+
+       Word 0 of that bank holds a count of key K in the slot that a rotation
+       retires, and the bank has no pending write. A passing response A on
+       word 0 is accepted, with no other descriptor near it, so that the
+       sweep's first read of the bank comes at A's edge 10. The bank is empty,
+       so the access check grants that read, and A's decrement lands as the
+       sweep writes the word. After the next rotation the slot is current, and
+       K's counter in partition 2, probed with the other three partitions
+       matched by a recorded key, passes where it must drop (argued, not
+       shown).
+     - For every bank of every partition, a passing response whose decrement
+       lands as the sweep writes its word (chase offset 10), on a word whose
+       retired slot holds counts, where the bank's pending writes leave room
+       for both writes, and every count of the word checked once the slot is
+       current again.
+
+       Closest: the sweep chases of test=epoch plan offset 10, but they start
+       16 edges after the rotation, where a quiet bank's sweep runs at its
+       pending write limit, and the access check refuses the read at that
+       offset, as the bench's own note says.
+   * - rve_top 17
+     - Partition 1, bank 2. The sweep's merge register compares a decrement's
+       word with bit 0 taken as 0. For an odd swept word it misses the
+       decrement of that word, so the sweep writes back the count from before
+       the decrement. For an even swept word S it takes the decrement of word
+       S + 1 as its own, so the sweep writes S with the counters of S + 1.
+
+       Key K on even word S of that bank and key A on another group of S + 1,
+       each recorded once beyond INSERT_BOUND. A's response is accepted 11
+       edges before the sweep reads S, so that A's decrement lands as the
+       merge register loads S. Partition 1 then holds the counters of S + 1 at
+       S, and K's response drops where it must pass (argued, not shown).
+     - For every bank of every partition, a passing decrement that lands as
+       the sweep's merge register loads its word (chase offset 11), on odd and
+       even words, and a passing decrement of word S + 1 that lands as it
+       loads an even word S, with every count of both words checked.
+
+       Closest: the chases at offset 11 land the decrement of the swept word
+       itself, which would catch an odd word on this bank, but offset 11 need
+       be met on some bank only. No chase lands the decrement of another word.
+   * - rve_top 22
+     - Partition 1, bank 7. The flood check of a hole's slot (flood_ok) loses
+       the first four terms of its last sum, so that sum never exceeds
+       PROBE_LIMIT while the walk holds three writes or fewer at the fourth
+       SRAM edge ahead. Where the probe that resolves as the slot is decided
+       passes, or a write is still pending, the slot is then granted although
+       the walk with the access exceeds PROBE_LIMIT.
+
+       Two inserts on distinct words of that bank wait behind a flood of
+       dropping responses on it. The first hole goes to the older insert,
+       whose increment stays pending, since the flood reads the bank in every
+       slot. At the second hole the walk makes 7, so the rule refuses the slot
+       and the younger insert takes the third hole. The mutant grants it the
+       second hole, so no third hole comes, and r_ready is high at the edge
+       where the rule holds it low. Whether the extra grant can also overfill
+       the pending writes was not worked out.
+     - The two-insert case of the drain and flood run, on every bank of every
+       partition, with the holes counted.
+
+       Closest: that case runs on one random bank of partition 0 only. The
+       floods with a passing response run on every bank, but there the walk
+       peaks at PROBE_LIMIT and the rule grants the slot too.
+   * - rve_top 24
+     - Partition 0, bank 5. The sweep's turn is applied with the overdue bit
+       inverted, so the bank is reserved for the sweep when it is not overdue,
+       and never when it is. sweep_turn toggles at each hole of a flood, sweep
+       or not, and keeps its value after the flood.
+
+       A flood of dropping responses on that bank with one insert waiting,
+       stopped after the insert's hole, leaves sweep_turn at 1. In a later
+       sweep, while the bank's sweep is pending, a query on the bank is
+       refused at its first claim although the bank is free and safe, and it
+       waits in the queue until the bank's last sweep read. A STATUS read in
+       between shows an entry where the rule leaves none. In a flood where two
+       inserts and the sweep wait on the bank, the younger insert takes the
+       sweep's hole.
+     - For every bank of every partition, a flood with one insert waiting,
+       then a rotation and a fresh insert on the same bank while its sweep
+       runs, judged by the issue rule and a STATUS read.
+
+       Closest: the drain and flood run floods every bank, but it makes no
+       rotation (EPOCH_LEN stays at its reset value), so no sweep is pending
+       there.
+   * - rve_top 29
+     - Partition 3, bank 7. In the walk's step at the fourth SRAM edge ahead,
+       two writes after an edge at which the walk holds nothing count as
+       three, so the plain access check is stricter by one there. It refuses
+       an access where the walk with it peaks at ACCESS_LIMIT exactly and both
+       an insert claimed two claims before and the decrement of a probe
+       claimed six claims before land at that edge.
+
+       Edges from the first descriptor: a response on that bank at 0, a query
+       on the bank at 4, a response on the bank at 5, a query on another word
+       of the bank at 6 and a response on another bank at 8, with no other
+       descriptor on the bank. The rule issues the second insert fresh at
+       claim 10, with the walk peaking at 4. The mutant pushes it and issues
+       it from the window a few claims later, so the verdicts stay the same,
+       and a STATUS read in between shows an entry where the rule leaves none
+       (argued, not shown).
+     - For every bank of every partition, that sequence, with the issue rule
+       applied to the second insert.
+
+       Closest: the six records with a free edge of test=gaps hold exactly one
+       write at the fourth SRAM edge ahead, the fourth record's, and no probe
+       reads the burst's bank.
+   * - rve_slice 15
+     - Every partition. When stage 10 loads a word of bank 4 as the sweep
+       writes that word, it takes the swept value with bit 21 (group 1, slot
+       1, bit 1) cleared. Unless slot 1 is the one swept, group 1's slot-1
+       count loses 2 when it holds 2, 3, 6, 7, 10, 11, 14 or 15, and a passing
+       probe's decrement writes the word back that way.
+
+       Key K on group 1 of word W of bank 4, recorded twice while slot 1 is
+       current. In a later sweep that retires another slot, K's response is
+       accepted 8 edges before the sweep reads W. The sweep writes W as K's
+       word enters stage 10, and K's decrement writes W back with the count at
+       0 instead of 1, so K's second response drops where it must pass.
+     - The sweep chases of test=epoch at offset 8 (stage 10), and at the other
+       offsets, on words whose live slots hold counts with every bit set (15
+       in every group), with every count of the word checked.
+
+       Closest: test=epoch chases offsets 5 to 9 on every bank, but a chased
+       key is recorded once in each epoch and the heavy words hold 8, so no
+       chased word has bit 1 of a count set.
+   * - rve_slice 22
+     - Every partition, bank 7. A decrement never joins pending entry 0, so
+       where entry 0 holds its word it takes the highest free entry. Until
+       entry 0 drains, the word is held twice, and a read of it returns both
+       values ORed together, which holds at least the count from before the
+       decrement. Entry 0 drains first, so the SRAM ends right unless an
+       insert read the ORed word in between.
+
+       Key A on word W of that bank recorded once beyond INSERT_BOUND. An
+       insert on another group of W writes W into entry 0 of the empty buffer,
+       and A's response is accepted so that its decrement lands while entry 0
+       still holds W, with dropping responses on other words of the bank
+       keeping every slot read. A's copy, accepted 6 or more edges after A and
+       before entry 0 drains, passes where it must drop.
+     - For every bank of every partition and each entry from 0 to 5, a passing
+       decrement that lands while that entry holds its word from an insert,
+       then a copy read from the pending writes, which must drop.
+
+       Closest: the pending entry joins of test=bank join entries 0 to 3 with
+       inserts and entries 4 and 5 with decrements, and the decrements beside
+       a flipped word join entries 5 and 4, so no decrement meets its word in
+       entry 0.
+
+rve_top 1, 22 and 29 were replayed on the draw's bench (run replay5, runs/README.rst). Each of
+them, and 150, which selects no mutant, had its own build of the bench from
+the Verilator command in bench0/build.log.cmd of so_seed5_rve_top, in the
+draw's checkout. Every test ran at bench seeds 1, 2 and 3 (``+seed=N``), each
+with and without ``+verilator+rand+reset+1``, always with ``+verilator+seed+1
++period_ns=0.889``, so 72 runs a mutant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - mutant
+     - runs
+     - runs that fail
+   * - none (150)
+     - 72
+     - none
+   * - rve_top 1
+     - 72
+     - none
+   * - rve_top 22
+     - 72
+     - none
+   * - rve_top 29
+     - 72
+     - none
+
+None of the three fails at any bench seed, with or without random initial
+values, which agrees with the cases above, since no test makes their
+sequences. The draw itself was not run again.
+
+The survivors below are argued equivalent at the ports of rve_top in func
+mode.
+
+* rve_top 9, the reset's start marks. init_started bit 1 is held at 1, so the
+  gate forcing ends when partitions 0, 2 and 3 show busy after a reset. All
+  four partitions take the same reset copy and no command while their gates
+  are forced, so their busy outputs rise at one edge, and the forcing ends at
+  the same edge as before. The mark is read nowhere else.
+* rve_top 14, partition 1, bank 2. The sum of the first five terms in the last
+  check of flood_dropped_ok_after is inverted. That check is registered for
+  the claim after one that granted the bank, but a grant needs a slot without
+  a probe read, which clears the bank's wait count, so the bank is not overdue
+  at that claim and safe_overdue is not read. An overdue bank has had a probe
+  read in each of the 64 claims before, which keep the safe gate open and
+  grant nothing there, so the register holds the plain check whenever it is
+  read.
+* rve_top 105, the scheduler's claim gate held open, as for rve_top 97 of the
+  fourth draw. Whenever the gate would be closed, prb_s2_valid, s3_hot and the
+  probe line are 0, so s3_hot, s3_read, s3_bypass and the probe line load what
+  they hold. The probe words load other indices, but each is read only with
+  the probe line bit beside it, which stays 0.
+* rve_slice 21, every partition. The insert merge register takes a sweep write
+  of its word even when the previous insert writes the same word at that edge,
+  and takes both ORed. Both writes would come from accesses of one bank
+  claimed at one edge, and the scheduler grants a bank either an insert or a
+  sweep read in a claim, so the two never meet. The command's proof, which
+  drives the partition's inputs freely, finds a difference. Its trace was not
+  read, and the argument rests on the commands that rve_top drives.
+* rve_slice 25 (bank 6, init writes the drain value) and rve_slice 108 (bank
+  1, a drain is not held off by init), every partition. Both differ only while
+  init writes and an entry is valid. The reset clears every entry at its first
+  edge, init starts after the partition's reset ends, and no command reaches a
+  partition before init done, so the buffer stays empty through init, the
+  drain value is 0 and no drain is due.

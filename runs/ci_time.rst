@@ -160,7 +160,7 @@ peak the top's function checks (8), the partition's function checks (4), the
 router inside place-top (8) and the partition's early sign-off (4) ran
 together, 24 threads on 15 cores.
 
-Commits 097ec44 and 9aa1288 share out ``CI_CORES``, which is ``nproc``
+Commits 60a9790 and d17d38a share out ``CI_CORES``, which is ``nproc``
 unless you set it. The layout steps keep ``THREADS`` (4) and
 ``ROUTE_THREADS`` (8). ``ROUTE_THREADS`` is in the route and ECO stamps of
 both levels, and ``THREADS`` is in no stamp but sets the thread count of
@@ -179,8 +179,8 @@ levels ran their router sessions and equivalence jobs with 1 thread. The first l
 CI_CORES=4`` (the layout steps alone take 8) both stopped with exit 2 before
 any step started.
 
-The CI check was ``.ci/run`` on a fresh clone of commit a459188 in /tmp
-with an empty HOME, at the default ``CI_CORES`` of 15. It passed its 13
+The first CI check of the shares was ``.ci/run`` on a fresh clone of commit
+a459188 in /tmp with an empty HOME, at the default ``CI_CORES`` of 15. It passed its 13
 steps in 662 s of wall time (``time``: real 11 min 2 s, user 63 min 11 s).
 Another CI check on the machine had ended a minute before it started, but
 other simulations kept running. Sampled every 5 to 6 s, the load average
@@ -194,51 +194,67 @@ therefore under heavy load.
    * - step
      - 21eb0c1, up to 24 threads (s)
      - a459188, up to 15 threads (s)
+     - b59c01a, up to 15 threads (s)
    * - lock
      - 1
      - 0
+     - 1
    * - place-slice
      - 21
      - 22
+     - 23
    * - placed-slice
      - 2
      - 4
+     - 3
    * - equiv-slice
      - 6
      - 12
+     - 11
    * - floorplan-slice
      - 0
      - 0
+     - 1
    * - early-slice
      - 157
      - 334
+     - 316
    * - place-top
      - 389
      - 355
+     - 335
    * - placed-top
      - 3
      - 4
+     - 3
    * - equiv-top
      - 12
      - 18
+     - 16
    * - floorplan-top
+     - 1
      - 1
      - 1
    * - early-top
      - 35
      - 84
+     - 88
    * - function-slice
      - 429
      - 617
+     - 664
    * - function-top
      - 505
      - 661
+     - 729
    * - sum of the steps
      - 1,561
      - 2,112
+     - 2,191
    * - wall time
      - 506
      - 662 (11 min 2 s)
+     - 730 (12 min 10 s)
 
 The wall time is again that of the top's function checks, which now run with
 4 threads instead of 8. The layout chain (place-slice, place-top, early-top)
@@ -260,3 +276,24 @@ the top's function checks ran on with 4 threads. A machine with fewer cores
 than ``ROUTE_THREADS`` fails CI, since the layout would change at any other
 count. A run on an idle machine was not made, so the cost of the smaller
 shares on their own is not known.
+
+Release 1.4
+-----------
+
+Commit a459188 and the two before it were made on release 1.3's records
+(42e5855). On main the same three changes are commits 60a9790 (the
+equivalence job's thread count), d17d38a (the shares) and 81bdc17 (one fill
+definition), on top of this release's testbench and SRAM check changes, and
+b59c01a adds the records above. The run of a459188 above therefore ran the
+testbench of release 1.3.
+
+The CI check of the merged head was ``.ci/run`` on a fresh clone of commit
+b59c01a in /work/ci_p3 with an empty HOME, at the default ``CI_CORES`` of
+15. It passed its 13 steps in 730 s of wall time (``time``: real 12 min
+10 s, user 86 min 7 s). The column b59c01a of the table above gives each
+step's time from its build/ci/passed.txt. The machine had just started, and
+for the whole run a mutant draw of the top (``-j 2``) and
+``make checks-faults-rtl THREADS=3`` ran beside it (load average 8.8 over
+the last minutes of the run), so these times are under load too. The top's
+function checks are again the longest step, and their mutant check took 728
+of their 729 s.

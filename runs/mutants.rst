@@ -501,3 +501,133 @@ of 6a5f7ea caught.
 
 The default draws of the release run gave 27 of 30 and 16 of 20 for the
 partition and 28 of 30 and 17 of 20 for the top, as on 6a5f7ea.
+
+Draws of release 1.4
+--------------------
+
+Release 1.4 judges inserts of one word as a pair in the insert issue rule
+instead of leaving them unjudged, and adds testbench sequences for the
+reach counts and for the fourth draw's survivors (doc/testplan.rst). Both
+levels were drawn with the default seed inside the release run (``make
+signoff`` on a clean checkout of commit b59c01a) and with ``--seed 2`` to
+``5`` on a clone of the same commit, each in its own folder (runs
+so_seedN_LEVEL, two threads each, two side by side beside the release
+run)::
+
+    signoff run signoff/rve_top.toml --only mutants --seed 5 -j 2 --out build/so_seed5_rve_top
+
+The testbench was written against the survivors of the default, second,
+third and fourth draws, so those are draws it was tuned on. The fifth draw
+is the first drawn with ``--seed 5``, and the testbench was not changed
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - all logic (bar 85 %)
+     - control logic (bar 70 %)
+     - survivors, all
+     - survivors, control
+     - mutant check
+     - release 1.3
+   * - rve_slice
+     - default
+     - 28 of 30, 1 proved equivalent
+     - 17 of 20
+     - 16, 26
+     - 93, 100, 103
+     - pass
+     - 27 and 16
+   * - rve_slice
+     - 2
+     - 30 of 30, 1 proved equivalent, 1 set aside
+     - 19 of 20, 1 proved equivalent
+     - none
+     - 105
+     - pass
+     - 29 and 19
+   * - rve_slice
+     - 3
+     - 29 of 30, 1 proved equivalent
+     - 20 of 20, 1 proved equivalent
+     - 0
+     - none
+     - pass
+     - 28 and 19
+   * - rve_slice
+     - 4
+     - 27 of 30
+     - 18 of 20
+     - 6, 7, 15
+     - 95, 97
+     - pass
+     - 27 and 16
+   * - rve_slice
+     - 5
+     - 26 of 30
+     - 19 of 20
+     - 15, 21, 22, 25
+     - 108
+     - pass
+     - not drawn
+   * - rve_top
+     - default
+     - 28 of 30
+     - 17 of 20, 1 proved equivalent
+     - 14, 17
+     - 93, 95, 99
+     - pass
+     - 28 and 17
+   * - rve_top
+     - 2
+     - 26 of 30, 3 proved equivalent
+     - 19 of 20
+     - 5, 8, 14, 19
+     - 106
+     - pass
+     - 25 and 19
+   * - rve_top
+     - 3
+     - 29 of 30, 2 proved equivalent
+     - 20 of 20
+     - 13
+     - none
+     - pass
+     - 29 and 20
+   * - rve_top
+     - 4
+     - 28 of 30, 1 proved equivalent, 1 set aside
+     - 17 of 20
+     - 6, 23
+     - 94, 97, 100
+     - pass
+     - 25 and 17
+   * - rve_top
+     - 5
+     - 23 of 30 (76.7 %), 2 proved equivalent
+     - 19 of 20, 1 proved equivalent
+     - 1, 9, 14, 17, 22, 24, 29
+     - 105
+     - FAIL
+     - not drawn
+
+The top's second draw now passes: the idle clock check of test=idle
+catches rve_top 12, which held a partition's gate open. The fourth draw
+passes too. Its rve_top 5 (partition 2's gate enable with window entry 3's
+need inverted) is caught by the same idle clock check in
+``test=idle,then=shift``, rve_top 18 and 20 by test=gaps, and rve_top 6
+and 23 survive. In the partition's draws rve_slice 9 of the third draw and
+rve_slice 11 and 92 of the default draw are now caught. rve_slice 95 of the
+fourth draw survives again, where the draw on b9db72f proved it
+equivalent. Its proof, the sign-off command's own, ended here without an
+answer (mutants/proofs/proof95.log of the run: the checker reached its
+conflict limit), beside a make signoff and other runs. It is argued
+equivalent in doc/testplan.rst (Fourth draw).
+
+The fifth draw, on which the testbench was not tuned, fails the top's bar
+for all logic with 23 of 30. The partition passes both bars with seed 5.
+doc/testplan.rst (Fifth draw) classifies its survivors and records the
+replays of rve_top 1, 22 and 29. The partition's draws took 6 to 8 minutes
+and the top's 16 to 24 minutes.
