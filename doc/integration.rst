@@ -189,13 +189,12 @@ Standard-cell power from the testbench's activity on the routed netlists
 Open items
 ----------
 
-Release 1.2 (tag v1.2) gives SIGNOFF PASS at both levels, and every own
-script passes (runs/README.rst names the runs). The partitions' flops see
-the clock 10.1 to 14.4 ps after the top's at SS and 8.5 to 10.9 ps at FF,
-inside the plan's 30 ps (runs/flat_timing.rst). In release 1.2 the top's hold
-margin is +4.1 ps, on a scan path inside the scheduler. The head hands on the
-top's eco stage instead of its final one, with a margin of +10.5 ps
-(runs/closure.rst), but has not yet passed a whole make signoff. The
-testbench's open points, among them the top's mutant draws with seeds 2 and 4
-one short of the 85 % bar, are listed in doc/testplan.rst and
-runs/mutants.rst.
+Release 1.4 gives SIGNOFF PASS at both levels, and every own script passes
+in its release run, make signoff on a clean checkout of commit b59c01a
+(runs/README.rst names the runs). The partitions' flops see the clock 10.1
+to 14.4 ps after the top's at SS and 8.5 to 10.9 ps at FF, inside the plan's
+30 ps (runs/flat_timing.rst). The top is handed on at its eco stage, with a
+hold margin of +10.5 ps and a setup margin of +81.4 ps (runs/closure.rst).
+Release 1.4 changed no RTL. The testbench's open points are listed in the README and in
+doc/testplan.rst and runs/mutants.rst. Among them, the top's mutant draw
+with seed 5 catches 23 of 30, under the 85 % bar.

@@ -319,15 +319,45 @@ output folder under build/.
        checks), every own script passes; rve_top hold +10.5 ps, setup +81.4
        ps, default mutants 27/16 and 28/17
    * - flow, make eco-slice eco-top before and after one fill definition
-     - 42e5855, a459188
+     - 42e5855, a459188 (the change of 81bdc17, made on 42e5855)
      - both levels, route and ECO stages
      - route, final and ECO databases, DEF and ECO SPEF equal byte for byte
        (commit a459188)
    * - CI with thread shares (fresh clone, .ci/run)
-     - a459188
+     - a459188 (the changes of 60a9790 to 81bdc17, made on 42e5855)
      - every CI step, at most 15 threads on 15 cores
      - PASS, 13 steps in 662 s of wall time under load (ci_time.rst, Thread
        shares)
+   * - CI of the release 1.4 head (fresh clone, .ci/run)
+     - b59c01a
+     - every CI step, at most 15 threads on 15 cores
+     - PASS, 13 steps in 730 s of wall time under load (ci_time.rst,
+       Release 1.4)
+   * - make checks-faults-rtl THREADS=3 (clone, ahead of the release run)
+     - b59c01a
+     - every planted fault that needs only the sources, reach faults
+       included
+     - PASS: 14 faults caught and checks-faults-reach 16 of 16, the
+       sram_reset_probe_kept and sram_twin_refused faults among them; 138 min
+       beside other runs
+   * - release 1.4 release run (make signoff, clean checkout)
+     - b59c01a
+     - both levels, whole runs, views and own scripts
+     - PASS: rve_slice SIGNOFF PASS (28 checks), rve_top SIGNOFF PASS (29
+       checks), every own script passes; setup and hold as in release 1.3
+       (partition +58.6 / +8.5 ps, top +81.4 / +10.5 ps), default mutants
+       28/17 at both levels; signoff.csv, both layout pictures and the IR
+       maps that it wrote equal those of release 1.3 byte for byte; 243 min
+   * - so_seed2_LEVEL to so_seed5_LEVEL
+     - b59c01a
+     - both levels, mutants with --seed 2, 3, 4 and 5
+     - partition passes all four (30/19, 29/20, 27/18, 26/19); top 26/19,
+       29/20 and 28/17 pass, 23/19 with seed 5 FAIL (mutants.rst)
+   * - replay5
+     - b59c01a, on the top's seed-5 mutant bench, one build a mutant
+     - rve_top 1, 22, 29 and no mutant (150), every test at bench seeds 1
+       to 3, with and without random initial values (72 runs each)
+     - every run passes (doc/testplan.rst, Fifth draw)
 
 Layout runs
 -----------
