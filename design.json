@@ -65,6 +65,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_1125.sdc",
       "constraints/rve_top.func.sdc"
     ]
   },

@@ -1,7 +1,7 @@
 # rve_slice functional mode
 
 # Clock
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -34,20 +34,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Command interface
-# A command leaves a spine register and crosses the channel to this pin, which is the top's register-to-port share (889 - 445 = 444 ps). That leaves 420 ps for the edge register here.
+# A command leaves a spine register and crosses the channel to this pin, which is the top's register-to-port share
+# (period less the top's output budget, 444 ps at 889 ps).
+set command_delay [expr {$core_period - $port_output_delay}]
 set commands [get_ports {cmd_probe_* cmd_access_* cmd_sweep_* cmd_dec_*}]
-set_input_delay {*}$outside -max 444 $commands
+set_input_delay {*}$outside -max $command_delay $commands
 set_input_delay {*}$outside -min 0 $commands
 
 # Snapshot interface
-# A snapshot is registered again in the spine, so the top keeps its port-to-register share (889 - 355 = 534 ps). That leaves 330 ps from the register here to the pin.
+# A snapshot is registered again in the spine, so the top keeps its port-to-register share (period less the top's
+# input budget, 534 ps at 889 ps).
+set snapshot_delay [expr {$core_period - $port_input_delay}]
 set results [get_ports {snapshot[*] busy init_done}]
-set_output_delay {*}$outside -max 534 $results
+set_output_delay {*}$outside -max $snapshot_delay $results
 set_output_delay {*}$outside -min 0 $results
 
 # Reset and test ports
 set controls [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 444 $controls
+set_input_delay {*}$outside -max $command_delay $controls
 set_input_delay {*}$outside -min 0 $controls
-set_output_delay {*}$outside -max 534 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $snapshot_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,7 +1,7 @@
 # rve_top functional mode
 
 # Clock
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -35,19 +35,19 @@ set outside [at_mean_arrival core_clk]
 
 # Descriptor streams
 set descriptors [get_ports {q_valid q_desc[*] r_valid r_desc[*]}]
-set_input_delay {*}$outside -max 355 $descriptors
+set_input_delay {*}$outside -max $port_input_delay $descriptors
 set_input_delay {*}$outside -min 0 $descriptors
-set_output_delay {*}$outside -max 445 [get_ports {q_ready r_ready}]
+set_output_delay {*}$outside -max $port_output_delay [get_ports {q_ready r_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {q_ready r_ready}]
 
 # Verdict stream
 set verdicts [get_ports {v_valid v_readback v_tag[*] v_pass}]
-set_output_delay {*}$outside -max 445 $verdicts
+set_output_delay {*}$outside -max $port_output_delay $verdicts
 set_output_delay {*}$outside -min 0 $verdicts
 
 # Reset and test ports
 set controls [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 355 $controls
+set_input_delay {*}$outside -max $port_input_delay $controls
 set_input_delay {*}$outside -min 0 $controls
-set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $port_output_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -219,3 +219,45 @@ proc rve_clear_macro_pin_vias {macros {spacing 0.040}} {
     puts "pdn: took out [llength $removed] of [llength $vias] vias over the macros, within $limit database units of a signal pin"
     return [llength $removed]
 }
+
+# Place the named signal pins where a floorplan DEF of the released grade has them
+# The pin placer follows the netlist, which differs between grades, but every grade keeps the released pins.
+proc rve_place_pins_from {def names} {
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "no PINS section in $def"
+    }
+    set shapes [dict create]
+    foreach entry [split [string map [list "\n    - " \x01] $section] \x01] {
+        if {[regexp {^\s*(\S+) \+ NET .*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
+                $entry -> name layer x0 y0 x1 y1 status x y orient]} {
+            if {$orient ne "N"} {
+                error "pin $name of $def has orientation $orient"
+            }
+            dict set shapes $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $status]
+        }
+    }
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set placed 0
+    foreach name $names {
+        if {![dict exists $shapes $name]} {
+            error "pin $name is not placed in $def"
+        }
+        lassign [dict get $shapes $name] layer x0 y0 x1 y1 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "no port $name in the design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus $status
+        incr placed
+    }
+    puts "floorplan: placed $placed pins as in $def"
+}

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= build/checks$(GRADE_SUFFIX)
 CHECK_PYTHON ?= python3
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

@@ -6,7 +6,7 @@ CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lock function-slice function-top place-slice placed-slice equiv-slice early-slice floorplan-slice \
-  place-top placed-top equiv-top early-top floorplan-top
+  place-top placed-top equiv-top early-top floorplan-top grade-slice
 CI_SLICE_NETLIST := $(CI_DIR)/equiv/rve_slice/rve_slice.v
 CI_TOP_NETLIST := $(CI_DIR)/equiv/rve_top/rve_top.v
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -17,7 +17,8 @@ CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # The layout steps keep THREADS and ROUTE_THREADS on every machine, because a layout repeats only at the thread
 # count that made it. The other steps share what is left of CI_CORES. Four steps can run at once, and the
 # largest set that the dependency lines below allow is both function checks, place-top while it routes the
-# partition, and one check of a placed level. The top's function checks, the longest step, get four sevenths of
+# partition, and one check of a placed level. The 1.2 GHz grade's placement waits for place-top, so that it runs
+# beside the checks of the placed levels. The top's function checks, the longest step, get four sevenths of
 # the rest, the partition's two sevenths and each check one seventh, at least one thread each, so that no check
 # outgrows a function share. With fewer than three cores to spare, the steps run one at a time.
 CI_CORES ?= $(shell nproc)
@@ -38,11 +39,12 @@ CI_TOP_FUNCTION_THREADS ?= $(CI_CORES)
 endif
 
 # Thread counts of the sets of steps that the dependency lines let run at once: the function checks with
-# place-slice, with the partition's checks and place-top, and with the checks of both placed levels
+# place-slice, with the partition's checks and place-top, and with the checks of both placed levels and the grade's
+# placement
 ci_function_threads := $(CI_TOP_FUNCTION_THREADS) $(CI_SLICE_FUNCTION_THREADS)
 ci_step_sets := "$(ci_function_threads) $(THREADS)" \
   "$(ci_function_threads) $(CI_LAYOUT_THREADS) $(foreach step,1 2 3 4,$(CI_CHECK_THREADS))" \
-  "$(ci_function_threads) $(foreach step,1 2 3 4 5 6 7 8,$(CI_CHECK_THREADS))"
+  "$(ci_function_threads) $(THREADS) $(foreach step,1 2 3 4 5 6 7 8,$(CI_CHECK_THREADS))"
 
 # A step's own targets run one at a time, so that it asks for no more threads than its largest tool run
 ifdef CI_STEP
@@ -85,7 +87,7 @@ ci:
 # Steps that read what others build
 ci-timed-function-slice ci-timed-function-top ci-timed-place-slice: ci-timed-lock
 ci-timed-placed-slice ci-timed-equiv-slice ci-timed-early-slice ci-timed-floorplan-slice ci-timed-place-top: ci-timed-place-slice
-ci-timed-placed-top ci-timed-equiv-top ci-timed-early-top ci-timed-floorplan-top: ci-timed-place-top
+ci-timed-placed-top ci-timed-equiv-top ci-timed-early-top ci-timed-floorplan-top ci-timed-grade-slice: ci-timed-place-top
 
 .PHONY: $(CI_TIMED)
 $(CI_TIMED): ci-timed-%:
@@ -119,14 +121,15 @@ ci-place-slice: $(SLICE_DIR)/place.odb
 # ci_placed_check: level, placed database
 define ci_placed_check
 mkdir -p $(CI_DIR)/placed; \
-for mode in func shift; do \
-  export CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_SDC=constraints/$(1).$$mode.sdc SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
+for sdc in $(SDC_DIR)/$(1).func.sdc constraints/$(1).shift.sdc; do \
+  mode=$$(basename $$sdc .sdc); mode=$${mode#*.}; \
+  export CHECK_BLOCK=$(1) CHECK_LAYOUT=$(2) CHECK_SDC=$$sdc SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
     FLOW_THREADS=$(CI_CHECK_THREADS); \
   $(call pnr_report,flow/check_placed.tcl,$(CI_DIR)/placed/$(1).$$mode.log) || exit 1; \
 done
 endef
 
-ci-placed-slice: $(SLICE_DIR)/place.odb
+ci-placed-slice: $(SLICE_DIR)/place.odb $(SLICE_SDC)
 	@$(call ci_placed_check,rve_slice,$<)
 
 # Prove the placed partition's netlist equal to its RTL, in functional mode with the scan outputs left out
@@ -168,7 +171,7 @@ ci-floorplan-slice: check-floorplan-slice
 # Place the top on the partition's views, which come from its routed database
 ci-place-top: $(SLICE_VIEWS) $(TOP_DIR)/place.odb
 
-ci-placed-top: $(TOP_DIR)/place.odb
+ci-placed-top: $(TOP_DIR)/place.odb $(TOP_SDC)
 	@$(call ci_placed_check,rve_top,$<)
 
 # The top is judged on its synthesized netlist, as its partitions are laid out in CI only as far as their views
@@ -176,6 +179,17 @@ ci-early-top: $(TOP_DIR)/synth/rve_top.v
 	$(SIGNOFF) run signoff/rve_top.toml --early $< -j $(CI_CHECK_THREADS) --out $(CI_DIR)/signoff/rve_top.early
 
 ci-floorplan-top: check-floorplan-top
+
+# Read both configurations of the 1.2 GHz grade, and place its partition with the released pins and run its early
+# sign-off
+GRADE_SLICE_PLACED := build/flow_1200/rve_slice/place.def
+
+ci-grade-slice:
+	$(SIGNOFF) validate signoff/rve_slice_1200.toml
+	$(SIGNOFF) validate signoff/rve_top_1200.toml
+	$(CI_MAKE) GRADE=1200 place-slice
+	$(SIGNOFF) run signoff/rve_slice_1200.toml --early $(GRADE_SLICE_PLACED) -j $(CI_CHECK_THREADS) \
+	  --out $(CI_DIR)/signoff/rve_slice_1200.early
 
 # Each fault must make its check fail
 # A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault is
@@ -200,7 +214,7 @@ ci-faults: $(SLICE_DIR)/place.odb $(CI_SLICE_NETLIST) $(TOP_DIR)/place.odb $(CI_
 	  else \
 	    export FAULT=$$fault FAULT_LAYOUT=$< FAULT_OUT=$(CI_FAULT_DIR)/$$fault.odb; \
 	    $(call pnr_run,tests/cases/placed_faults.tcl,$(CI_FAULT_DIR)/$$fault.log) || exit 1; \
-	    export CHECK_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb CHECK_SDC=constraints/rve_slice.func.sdc; \
+	    export CHECK_LAYOUT=$(CI_FAULT_DIR)/$$fault.odb CHECK_SDC=$(SLICE_SDC); \
 	  fi; \
 	  export CHECK_BLOCK=rve_slice; \
 	  if ( $(call pnr_report,flow/check_placed.tcl,$(CI_FAULT_DIR)/$$fault.check.log) ); then \

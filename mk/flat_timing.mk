@@ -1,6 +1,6 @@
 # Flat timing across the hierarchy
 
-FLAT_DIR ?= build/flat_timing
+FLAT_DIR ?= build/flat_timing$(GRADE_SUFFIX)
 FLAT_THREADS ?= 2
 FLAT_MODES ?= func shift
 FLAT_NETLISTS := $(FLAT_DIR)/netlist/rve_slice.v $(FLAT_DIR)/netlist/rve_top.v
@@ -25,19 +25,19 @@ $(FLAT_DIR)/netlist/rve_top.v: $(TOP_DIR)/$(TOP_STAGE).odb scripts/flat_netlist.
 $(FLAT_SLICE_PX)/SS.spef $(FLAT_SLICE_PX)/FF.spef &: $(SLICE_DIR)/$(SLICE_STAGE).def
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing: sign-off extraction of rve_slice $(SLICE_STAGE)"
-	@$(SIGNOFF) run signoff/rve_slice.toml -D flow=$(SLICE_DIR) -D stage=$(SLICE_STAGE) --only parasitics -j $(FLAT_THREADS) --out $(FLAT_DIR)/px_slice \
+	@$(SIGNOFF) run $(SLICE_CONFIG) -D flow=$(SLICE_DIR) -D stage=$(SLICE_STAGE) --only parasitics -j $(FLAT_THREADS) --out $(FLAT_DIR)/px_slice \
 	  > $(FLAT_DIR)/px_slice.log 2>&1 || { tail -20 $(FLAT_DIR)/px_slice.log; exit 1; }
 
 $(FLAT_TOP_PX)/SS.spef $(FLAT_TOP_PX)/FF.spef &: $(TOP_DIR)/$(TOP_STAGE).def
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing: sign-off extraction of rve_top $(TOP_STAGE)"
-	@$(SIGNOFF) run signoff/rve_top.toml -D flow=$(BUILD_DIR) -D top_stage=$(TOP_STAGE) -D slice_stage=$(SLICE_STAGE) --only parasitics -j $(FLAT_THREADS) --out $(FLAT_DIR)/px_top \
+	@$(SIGNOFF) run $(TOP_CONFIG) -D flow=$(BUILD_DIR) -D top_stage=$(TOP_STAGE) -D slice_stage=$(SLICE_STAGE) --only parasitics -j $(FLAT_THREADS) --out $(FLAT_DIR)/px_top \
 	  > $(FLAT_DIR)/px_top.log 2>&1 || { tail -20 $(FLAT_DIR)/px_top.log; exit 1; }
 
 # flat_session: mode, corner, reports folder, log; FLAT_SDC and FLAT_SLICE_SPEF, where set, replace the usual files
 define flat_session
-export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_THREADS=$(FLAT_THREADS) \
-FLAT_SDC=$${FLAT_SDC:-constraints/rve_top.$(1).sdc} FLAT_LEFS="$(LEFS)" \
+export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_THREADS=$(FLAT_THREADS) FLAT_GRADE_SDC=constraints/grade_$(GRADE).sdc \
+FLAT_SDC=$${FLAT_SDC:-$(if $(filter func,$(1)),$(TOP_SDC),constraints/rve_top.$(1).sdc)} FLAT_LEFS="$(LEFS)" \
 FLAT_LIBS="$$(if [ $(2) = SS ]; then echo $(LIBS_SLOW); else echo $(LIBS_FAST); fi)" \
 FLAT_SLICE_NETLIST=$(FLAT_DIR)/netlist/rve_slice.v FLAT_TOP_NETLIST=$(FLAT_DIR)/netlist/rve_top.v \
 FLAT_SLICE_SPEF=$${FLAT_SLICE_SPEF:-$(FLAT_SLICE_PX)/$(2).spef} FLAT_TOP_SPEF=$(FLAT_TOP_PX)/$(2).spef; \

@@ -1,7 +1,7 @@
 # Static IR drop maps at 1.25 times full load
 
-IR_DIR ?= build/ir
-IR_POWER_JSON ?= $(wildcard build/power/power.json)
+IR_DIR ?= build/ir$(GRADE_SUFFIX)
+IR_POWER_JSON ?= $(wildcard $(POWER_DIR)/power.json)
 IR_ACTIVITY ?= 0.1
 IR_LOAD_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
@@ -26,11 +26,11 @@ done && \
 export IR_OUT=$(1) IR_THREADS=$(IR_THREADS) IR_SUPPLY=$(IR_SUPPLY) IR_PARTITION=rve_slice IR_LOAD_SCALE=$(IR_LOAD_SCALE) IR_SRAM_MW=$(IR_SRAM_MW) \
   IR_TAP_PITCH=$(IR_TAP_PITCH) IR_UPPER_LAYER_RC="$(IR_UPPER_LAYER_RC)" && \
 echo "ir: rve_slice from $(SLICE_DIR)/$(SLICE_STAGE).def" && \
-IR_LEVEL=rve_slice IR_DEF=$(SLICE_DIR)/$(SLICE_STAGE).def IR_SDC=constraints/rve_slice.func.sdc IR_EXTRA_LEFS= \
+IR_LEVEL=rve_slice IR_DEF=$(SLICE_DIR)/$(SLICE_STAGE).def IR_SDC=$(SLICE_SDC) IR_EXTRA_LEFS= \
   IR_EXTRA_LIBS= IR_TAPS_OUT=$(1)/rve_slice.taps IR_TAPS_IN= IR_SOURCES=pins IR_FAULT= \
   $(call pnr_run,scripts/ir_maps.tcl,$(1)/rve_slice.log) && \
 echo "ir: rve_top from $(TOP_DIR)/$(TOP_STAGE).def$(if $(2), with $(2))" && \
-IR_LEVEL=rve_top IR_DEF=$(TOP_DIR)/$(TOP_STAGE).def IR_SDC=constraints/rve_top.func.sdc \
+IR_LEVEL=rve_top IR_DEF=$(TOP_DIR)/$(TOP_STAGE).def IR_SDC=$(TOP_SDC) \
   IR_EXTRA_LEFS=$(SLICE_DIR)/views/rve_slice.lef IR_EXTRA_LIBS=$(SLICE_DIR)/views/rve_slice_typical.lib \
   IR_TAPS_OUT= IR_TAPS_IN=$(1)/rve_slice.taps IR_SOURCES=bumps IR_FAULT=$(2) \
   $(call pnr_run,scripts/ir_maps.tcl,$(1)/rve_top.log)
@@ -39,8 +39,8 @@ endef
 # ir_report: work folder, picture folders
 define ir_report
 $(IR_PYTHON) scripts/ir_maps.py report --work $(1) --top rve_top --partition rve_slice \
-  --top-limits signoff/rve_top.limits.toml --partition-limits signoff/rve_slice.limits.toml \
-  --supply $(IR_SUPPLY) --load-scale $(IR_LOAD_SCALE) --logs $(1)/rve_slice.log $(1)/rve_top.log --pictures $(2)
+  --top-limits signoff/$(TOP_LEVEL).limits.toml --partition-limits signoff/$(SLICE_LEVEL).limits.toml \
+  --supply $(IR_SUPPLY) --load-scale $(IR_LOAD_SCALE) --logs $(1)/rve_slice.log $(1)/rve_top.log --pictures $(2) --picture-suffix '$(GRADE_SUFFIX)'
 endef
 
 # Maps of both levels, judged against each level's share and their sum

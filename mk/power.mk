@@ -2,7 +2,7 @@
 
 include tools/power_sim.mk
 
-POWER_DIR ?= build/power
+POWER_DIR ?= build/power$(GRADE_SUFFIX)
 POWER_PYTHON ?= python3
 # A simulation takes up to two cores, although it is held to one thread, so half as many jobs run as THREADS allows
 POWER_JOBS ?= $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
@@ -14,7 +14,7 @@ POWER_SLICE_LAYOUT ?= $(SLICE_DIR)/$(SLICE_STAGE).odb
 POWER_SLICE_SPEF ?= $(SLICE_DIR)/$(SLICE_STAGE).spef
 POWER_TOP_LAYOUT ?= $(TOP_DIR)/$(TOP_STAGE).odb
 POWER_TOP_SPEF ?= $(TOP_DIR)/$(TOP_STAGE).spef
-POWER_PERIOD_NS := 0.889
+POWER_PERIOD_NS := $(GRADE_PERIOD_NS)
 
 # Targets, and the SRAMs' stated power when enabled and disabled
 POWER_IDLE_LIMIT ?= 0.15
@@ -42,11 +42,11 @@ $(foreach partition,$(POWER_PARTITIONS),$(eval POWER_LEVEL_$(partition) := rve_s
 POWER_LIBS_rve_top := $(LIBS_TYPICAL) $(SLICE_DIR)/views/rve_slice_typical.lib
 POWER_LAYOUT_rve_top = $(POWER_TOP_LAYOUT)
 POWER_SPEF_rve_top = $(POWER_TOP_SPEF)
-POWER_SDC_rve_top := constraints/rve_top.func.sdc
+POWER_SDC_rve_top := $(TOP_SDC)
 POWER_LIBS_rve_slice := $(LIBS_TYPICAL)
 POWER_LAYOUT_rve_slice = $(POWER_SLICE_LAYOUT)
 POWER_SPEF_rve_slice = $(POWER_SLICE_SPEF)
-POWER_SDC_rve_slice := constraints/rve_slice.func.sdc
+POWER_SDC_rve_slice := $(SLICE_SDC)
 
 # Loads: the bench run and the two figures that open and close its window
 # The quarter run ends with an idle window too (POWER_RUN_idle=quarter), which gave 6.1 % against the idle run's 6.0 %.

@@ -1,13 +1,13 @@
 # Hand-off views of both levels for chip integration
 #
-# build/views/LEVEL/ gets the GDS, the abstract LEF, Liberty for SS, TT and FF (each written in a session with that
+# build/views/LEVEL/ (the grade's sign-off level) gets the GDS, the abstract LEF, Liberty for SS, TT and FF (each written in a session with that
 # corner alone), the final netlist, sign-off's extraction for each corner, and the SDC of each mode. Nothing here is
 # committed.
 
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
-SLICE_HANDOFF := $(VIEWS_DIR)/rve_slice
-TOP_HANDOFF := $(VIEWS_DIR)/rve_top
+SLICE_HANDOFF := $(VIEWS_DIR)/$(SLICE_LEVEL)
+TOP_HANDOFF := $(VIEWS_DIR)/$(TOP_LEVEL)
 TOP_VIEWS := $(TOP_DIR)/views/rve_top.lef $(foreach corner,slow fast typical,$(TOP_DIR)/views/rve_top_$(corner).lib)
 
 .PHONY: views views-top
@@ -17,7 +17,7 @@ views: $(SLICE_HANDOFF)/MANIFEST $(TOP_HANDOFF)/MANIFEST
 
 views-top: $(TOP_VIEWS)
 
-$(TOP_DIR)/views.stamp: $(TOP_DIR)/$(TOP_STAGE).odb $(TOP_DIR)/$(TOP_STAGE).spef $(SLICE_VIEWS) constraints/rve_top.func.sdc \
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/$(TOP_STAGE).odb $(TOP_DIR)/$(TOP_STAGE).spef $(SLICE_VIEWS) $(TOP_SDC) \
   $(TOP_FLOW) flow/views.tcl flow/rve_top/views.tcl FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS))
 
@@ -25,12 +25,12 @@ $(TOP_VIEWS) &: $(TOP_DIR)/views.stamp
 	@echo "views of rve_top from $(TOP_STAGE)"
 	@mkdir -p $(TOP_DIR)/views
 	@for corner in slow fast typical; do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_STAGE) VIEW_DIR=$(TOP_DIR)/views SDC=constraints/rve_top.func.sdc \
+	  VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_STAGE) VIEW_DIR=$(TOP_DIR)/views SDC=$(TOP_SDC) \
 	    STAGE_DIR=$(TOP_DIR) SLICE_VIEWS_DIR=$(SLICE_DIR)/views \
 	    $(call pnr_run,flow/rve_top/views.tcl,$(TOP_DIR)/views/$$corner.log) || exit 1; \
 	done
 
-# handoff: level, folder, GDS, view folder, netlist, parasitics folder
+# handoff: module, folder, GDS, view folder, netlist, parasitics folder, functional SDC
 define handoff
 	@rm -rf $(2) && mkdir -p $(2)
 	@cp $(3) $(2)/$(1).gds
@@ -40,17 +40,18 @@ define handoff
 	  cp $(4)/$(1)_$$name.lib $(2)/$(1)_$$corner.lib && cp $(6)/$$corner.spef $(2)/$(1)_$$corner.spef || exit 1; \
 	done
 	@cp $(5) $(2)/$(1).v
-	@for mode in func shift; do cp constraints/$(1).$$mode.sdc $(2)/$(1)_$$mode.sdc || exit 1; done
+	@cp $(7) $(2)/$(1)_func.sdc
+	@cp constraints/$(1).shift.sdc $(2)/$(1)_shift.sdc
 	@commit=$$(git describe --always --dirty 2>/dev/null || echo unknown); \
-	cd $(2) && { echo "# $(1) hand-off views, written by make views from commit $$commit"; \
+	cd $(2) && { echo "# $(1) hand-off views of the $(GRADE) grade, written by make views from commit $$commit"; \
 	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST.next && mv MANIFEST.next MANIFEST
 	@echo "views: wrote $(2)"
 endef
 
 $(SLICE_HANDOFF)/MANIFEST: $(SLICE_DIR)/$(SLICE_STAGE).gds $(SLICE_VIEWS) $(FLAT_DIR)/netlist/rve_slice.v $(FLAT_PARASITICS) \
-  constraints/rve_slice.func.sdc constraints/rve_slice.shift.sdc mk/views.mk
-	$(call handoff,rve_slice,$(SLICE_HANDOFF),$(SLICE_DIR)/$(SLICE_STAGE).gds,$(SLICE_DIR)/views,$(FLAT_DIR)/netlist/rve_slice.v,$(FLAT_SLICE_PX))
+  $(SLICE_SDC) constraints/rve_slice.shift.sdc mk/views.mk
+	$(call handoff,rve_slice,$(SLICE_HANDOFF),$(SLICE_DIR)/$(SLICE_STAGE).gds,$(SLICE_DIR)/views,$(FLAT_DIR)/netlist/rve_slice.v,$(FLAT_SLICE_PX),$(SLICE_SDC))
 
 $(TOP_HANDOFF)/MANIFEST: $(TOP_DIR)/$(TOP_STAGE).gds $(TOP_VIEWS) $(FLAT_DIR)/netlist/rve_top.v $(FLAT_PARASITICS) \
-  constraints/rve_top.func.sdc constraints/rve_top.shift.sdc mk/views.mk
-	$(call handoff,rve_top,$(TOP_HANDOFF),$(TOP_DIR)/$(TOP_STAGE).gds,$(TOP_DIR)/views,$(FLAT_DIR)/netlist/rve_top.v,$(FLAT_TOP_PX))
+  $(TOP_SDC) constraints/rve_top.shift.sdc mk/views.mk
+	$(call handoff,rve_top,$(TOP_HANDOFF),$(TOP_DIR)/$(TOP_STAGE).gds,$(TOP_DIR)/views,$(FLAT_DIR)/netlist/rve_top.v,$(FLAT_TOP_PX),$(TOP_SDC))

@@ -231,7 +231,7 @@ def report(args):
             scale_mv = max(drop_mv, limit_mv)
             for folder in args.pictures:
                 Path(folder).mkdir(parents=True, exist_ok=True)
-                draw_map(Path(folder) / f"ir_{name}_{net}.png", net, x, y, drop * 1e3, layout, scale_mv, limit_mv,
+                draw_map(Path(folder) / f"ir_{name}{args.picture_suffix}_{net}.png", net, x, y, drop * 1e3, layout, scale_mv, limit_mv,
                          (x[worst], y[worst]), args.width, spot_um)
             print(f"ir: {name} {net}: {len(drop)} nodes, worst {drop_mv:.2f} mV at ({x[worst]:.2f}, {y[worst]:.2f}) um,"
                   f" {names[worst]}")
@@ -286,6 +286,7 @@ def main():
     maps.add_argument("--load-scale", type=float, required=True)
     maps.add_argument("--logs", nargs="+", required=True)
     maps.add_argument("--pictures", nargs="*", default=[])
+    maps.add_argument("--picture-suffix", default="", help="added to the level in each picture's name")
     maps.add_argument("--width", type=int, default=900, help="map width in pixels")
     maps.add_argument("--spot-um", type=float, nargs=2, default=[5.4, 1.0], help="spot size of a node, top and partition")
 

@@ -10,9 +10,10 @@ rve_read_constraints $::env(SDC)
 scan_swap_flops scan_en
 scan_enable_clock_gates scan_en
 
-# Size the outline for the planned utilization and aspect (width over height) of the final database
+# Report the planned utilization in the frozen outline
 # Taps, the clock tree, repair and hold buffers grow the scan netlist's cell area by about a quarter, so the core
-# is sized for the grown area; the SRAMs keep theirs.
+# was sized at RTL freeze for 53 % of the grown area at 1.5:1; the SRAMs keep theirs. Both grades keep that
+# outline, although their netlists differ by a few cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,12 +28,7 @@ foreach inst [$block getInsts] {
     }
 }
 set area [expr {$cell_area * $layout_growth + $sram_area}]
-set row_height 0.270
-set site_width 0.054
-set core_width [expr {sqrt($area / $utilization * $aspect)}]
-set rows [expr {int(round($core_width / $aspect / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
-initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $site
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $margin -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks
 set core [$block getCoreArea]
@@ -40,7 +36,8 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-puts "floorplan: cells [format %.0f $cell_area] um2 (grown [format %.0f [expr {$cell_area * $layout_growth}]]), SRAMs [format %.0f $sram_area] um2, core [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um"
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts "floorplan: cells [format %.0f $cell_area] um2 (grown [format %.0f [expr {$cell_area * $layout_growth}]]), SRAMs [format %.0f $sram_area] um2, core [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um, [format %.1f [expr {100 * $area / $core_area}]] % planned"
 
 # Place the SRAMs in four columns of two, pin edges facing across two bank channels
 # The macro's pins lie on its west edge, so columns 0 and 2 are mirrored (MY) to face columns 1 and 3.
@@ -90,7 +87,11 @@ set height [expr {$core_y1 + $margin}]
 set pin_region "right:[expr {0.15 * $height}]-[expr {0.85 * $height}]"
 set_io_pin_constraint -direction input -region $pin_region
 set_io_pin_constraint -direction output -region $pin_region
-place_pins -hor_layers $pin_layer -ver_layers M5
+if {[info exists ::env(PINS_FROM)]} {
+    rve_place_pins_from $::env(PINS_FROM) [lmap port [get_ports *] {get_name $port}]
+} else {
+    place_pins -hor_layers $pin_layer -ver_layers M5
+}
 
 # Route signals on M2 to M6 only
 set_routing_layers -signal M2-$routing_top -clock M2-$routing_top

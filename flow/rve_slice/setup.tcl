@@ -4,9 +4,11 @@ set_thread_count $::env(FLOW_THREADS)
 source flow/common.tcl
 source flow/scan.tcl
 
-# Outline
+# Outline, frozen with the RTL: 427 rows of 3,204 sites (173.02 x 115.29 um)
 set design rve_slice
 set site asap7sc7p5t
+set core_rows 427
+set core_sites 3204
 set utilization 0.53
 set layout_growth 1.25
 set aspect 1.5

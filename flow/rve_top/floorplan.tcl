@@ -131,8 +131,12 @@ puts "floorplan: placed $index pins on the north edge"
 
 # Put the verdict, scan and test pins on the spine's south edge
 set south_pins [lmap port [get_ports $south_ports] {get_name $port}]
-set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$spine_x0 + 2.0}]-[expr {$spine_x1 - 2.0}]"
-place_pins -hor_layers M4 -ver_layers $north_layers
+if {[info exists ::env(PINS_FROM)]} {
+    rve_place_pins_from $::env(PINS_FROM) $south_pins
+} else {
+    set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$spine_x0 + 2.0}]-[expr {$spine_x1 - 2.0}]"
+    place_pins -hor_layers M4 -ver_layers $north_layers
+}
 
 # Route signals on M2 to M7, and keep M8 and M9 for power
 set_routing_layers -signal M2-$routing_top -clock M2-$routing_top
