@@ -46,8 +46,27 @@ dict for {name cell} $cells_before {
     }
 }
 
-# Repair slew, setup and hold on the extracted wires, and pad only the ends that miss the level's hold margin
+# Buffer each output port that a cell other than a buffer or an inverter drives
+# Sign-off wants a buffer at every port, and repair leaves one only where timing asked for it, so a chain's last
+# scan flop can drive its scan_out pin and its own logic at once.
 global_route -start_incremental
+set port_buffers 0
+foreach port [all_outputs] {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        error "eco: output port [get_full_name $port] has [llength $drivers] drivers"
+    }
+    set master [get_property [get_cells -of_objects $drivers] ref_name]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $port] -buffer_name port_buffer -net_name port_buffer
+    puts "eco: buffered [get_full_name $port], driven by $master"
+    incr port_buffers
+}
+puts "eco: $port_buffers output ports buffered"
+
+# Repair slew, setup and hold on the extracted wires, and pad only the ends that miss the level's hold margin
 rve_repair_design
 repair_timing -setup -skip_pin_swap -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
