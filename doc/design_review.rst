@@ -188,8 +188,10 @@ Found by the models and the bench
 Found after RTL freeze
 ----------------------
 
-A coverage probe of the testbench, run after the freeze, found a case that
-the rows above count as covered.
+The RTL was frozen at commit 7821bd6 (specification, RTL freeze). Up to
+release 1.4 the fix of FR-1 below is its only change. A coverage probe of the
+testbench, run after the freeze, found a case that the rows above count as
+covered.
 
 .. list-table::
    :header-rows: 1

@@ -2209,7 +2209,8 @@ as partition 2's only work, is argued unreachable: an entry sits below entry
 7 only after a claim that passed it over, and each reason for that also
 keeps the partition busy. The window case of Word, bank and window cases
 reaches entry 7 only. The partition caught 27 of 30 and 18 of 20, with
-rve_slice 6, 7, 15, 95 and 97 left, so rve_slice 7 stays open. rve_slice 95
+rve_slice 6, 7, 15, 95 and 97 left. No sequence aims at the case of
+rve_slice 7 (Word, bank and window cases), so it stays open. rve_slice 95
 was proved equivalent by the sign-off command in the draw on b9db72f, and
 its proof ended here without an answer.
 

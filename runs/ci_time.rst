@@ -165,13 +165,18 @@ unless you set it. The layout steps keep ``THREADS`` (4) and
 ``ROUTE_THREADS`` (8). ``ROUTE_THREADS`` is in the route and ECO stamps of
 both levels, and ``THREADS`` is in no stamp but sets the thread count of
 synthesis, placement and the clock tree, so neither may follow the machine.
-The 7 cores left over go to the top's function checks (4), the partition's
-function checks (2) and each check of a placed level (1), and the largest set
-of steps that can run at once asks for 4 + 2 + 8 + 1 = 15 threads. A step's
-own targets now run one at a time, so place-top can no longer synthesize the
-top beside the partition's router when a job slot is free. In this run it
-synthesized the top after the partition's views, and the checks of the placed
-levels ran their router sessions and equivalence jobs with 1 thread. The first line of the run was::
+The cores left over are shared out in sevenths: four to the top's function
+checks, two to the partition's function checks and one to each check of a
+placed level, so that the steps that can run at once ask for no more threads
+than ``CI_CORES``. Here the 7 cores left over give 4, 2 and 1, and the largest
+set of steps that can run at once asks for 4 + 2 + 8 + 1 = 15 threads.
+``make ci`` prints the shares and that peak first, and stops before any step
+if the peak is higher, as on a machine with fewer cores than
+``ROUTE_THREADS`` or with a share set too high by hand. A step's own targets now run one at a
+time, so place-top can no longer synthesize the top beside the partition's
+router when a job slot is free. In this run it synthesized the top after the
+partition's views, and the checks of the placed levels ran their router
+sessions and equivalence jobs with 1 thread. The first line of the run was::
 
     ci: CI_JOBS=4, at most 15 threads on 15 cores (function checks 4 and 2, layout 8, checks 1)
 

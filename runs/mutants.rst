@@ -311,7 +311,9 @@ The sign-off command counts only the mutants that its own runs catch or its
 own proofs settle, so the draw's figures and its failed mutant check stay as
 they are. rve_top 5, 8, 12, 19 and 106 remain argued equivalent, and no
 testbench case was written for them, since none of the runs showed a
-difference at the ports.
+difference at the ports. In the draw with seed 2 of release 1.4
+(so_seed2_rve_top) the idle clock check catches rve_top 12, and rve_top 5,
+8, 14, 19 and 106 survive (Draws of release 1.4).
 
 Draws of release 1.3
 --------------------
@@ -506,12 +508,13 @@ Draws of release 1.4
 --------------------
 
 Release 1.4 judges inserts of one word as a pair in the insert issue rule
-instead of leaving them unjudged, and adds testbench sequences for the
-reach counts and for the fourth draw's survivors (doc/testplan.rst). Both
-levels were drawn with the default seed inside the release run (``make
-signoff`` on a clean checkout of commit b59c01a) and with ``--seed 2`` to
-``5`` on a clone of the same commit, each in its own folder (runs
-so_seedN_LEVEL, two threads each, two side by side beside the release
+instead of leaving them unjudged, makes every reach count of the testbench
+fail its run when a case is not met (``make checks-faults-reach``), and adds
+testbench sequences for the reach counts and for the fourth draw's survivors
+(doc/testplan.rst). Both levels were drawn with the default seed inside the
+release run (``make signoff`` on a clean checkout of commit b59c01a) and with
+``--seed 2`` to ``5`` on a clone of the same commit, each in its own folder
+(runs so_seedN_LEVEL, two threads each, two side by side beside the release
 run)::
 
     signoff run signoff/rve_top.toml --only mutants --seed 5 -j 2 --out build/so_seed5_rve_top
@@ -621,10 +624,11 @@ need inverted) is caught by the same idle clock check in
 and 23 survive. In the partition's draws rve_slice 9 of the third draw and
 rve_slice 11 and 92 of the default draw are now caught. rve_slice 95 of the
 fourth draw survives again, where the draw on b9db72f proved it
-equivalent. Its proof, the sign-off command's own, ended here without an
-answer (mutants/proofs/proof95.log of the run: the checker reached its
-conflict limit), beside a make signoff and other runs. It is argued
-equivalent in doc/testplan.rst (Fourth draw).
+equivalent. Its proof, the sign-off command's own, ended in
+so_seed4_rve_slice without an answer (mutants/proofs/proof95.log of the run:
+the checker reached its conflict limit), beside a make signoff and other
+runs, so the count of that draw's control logic moves by one between runs.
+It is argued equivalent in doc/testplan.rst (Fourth draw).
 
 The fifth draw, on which the testbench was not tuned, fails the top's bar
 for all logic with 23 of 30. The partition passes both bars with seed 5.
