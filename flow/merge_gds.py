@@ -98,5 +98,8 @@ refused = [name for name in missing if name not in allowed]
 if refused:
     sys.exit(f"merge: no layout for {len(refused)} cells: {' '.join(refused[:20])}")
 
-layout.write(args.out)
+# Write no dates into the library and cell headers, so that a rebuild of the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"merge: wrote {args.out}, {len(placed)} cells placed in {top.name}")
