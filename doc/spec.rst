@@ -70,6 +70,144 @@ Partition p holds the counters addressed by hash p.
 BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8). Capacity
 and insert rate follow it. The rest of this document assumes 8.
 
+Top size
+~~~~~~~~
+
+The top's own logic was estimated at 15,000 cells. Synthesis of the released
+RTL gives it 22,392 cells, 4,633 of them registers, and that figure is now the
+top's planned size. Synthesis reports 22,398 cells, because it also counts the
+four partitions and the two retry SRAMs, which are black boxes at this level.
+The top stays under its sign-off ceiling of 30,000 cells, and no RTL change
+follows from the new figure.
+
+The table below is printed by scripts/cells_by_unit.py from the top's
+synthesized netlist of commit b59c01a, the RTL of release 1.4. A build of
+commit 60a2085 gives the same netlist byte for byte. You can print it with
+``python3 scripts/cells_by_unit.py build/flow/rve_top/synth/rve_top.v --lef``
+followed by the kit's LEF files (the Makefile's LEFS).
+
+Synthesis flattens the top, and only its registers and the RTL's own clock
+gates keep their hierarchical names (4,700 cells). The script places each of
+the other 17,692 cells by its connections. A cell goes to the unit whose named
+cells it feeds. If it feeds several units, it goes to the one among them that
+also feeds it, and where more than one does, to the one that it feeds most. A
+cell that feeds several units but is fed by only one, such as a buffer on a
+wide fan-out, goes to the unit that feeds it, and so does a cell that feeds
+only partitions or ports. The r_ready hold rule is combinational logic of
+rve_sched that only the ingress ready registers load, so it counts with the
+scheduler. Registers are the cells whose master name begins with DFF or SDF,
+and inverters those whose master name begins with INV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - RTL module
+     - cells
+     - registers
+     - inverters
+     - what makes it large
+   * - hash units
+     - rve_hash, 8 copies
+     - 3,528
+     - 336
+     - 386
+     - 104 parity trees (one for each index bit, partition and stream) over
+       the 64-bit seeded fold, and the fold of each stream's 332-bit key
+   * - ingress
+     - rve_ingress
+     - 1,247
+     - 931
+     - 122
+     - registers of the two 332-bit keys, the 48-bit probe tag, the four
+       seeds, EPOCH_LEN and the read-back tag
+   * - scheduler
+     - rve_sched
+     - 12,462
+     - 1,620
+     - 1,948
+     - the occupancy walk, the r_ready hold, the access and flood checks, a
+       7-bit wait count and an 8-bit sweep pointer for each of the 32 banks,
+       the seven-stage probe line and the insert grants
+   * - resolver
+     - rve_resolve
+     - 1,743
+     - 509
+     - 528
+     - four 52-bit index stages, the indices of the last four results
+       (208 bits), 20 compares of 13-bit indices and the adjustment of
+       16 counters
+   * - retry queue
+     - rve_retry
+     - 1,835
+     - 561
+     - 614
+     - the issue window of eight 58-bit entries in flops, which closes a hole
+       in every cycle, the push stage and the ring pointers
+   * - epoch
+     - rve_epoch
+     - 233
+     - 38
+     - 63
+     - the 32-bit cycle counter and its compare with EPOCH_LEN
+   * - egress
+     - rve_egress
+     - 1,182
+     - 553
+     - 544
+     - ten 48-bit tag stages that carry each probe's tag to its verdict beat
+   * - reset
+     - rve_reset
+     - 66
+     - 17
+     - 30
+     - reset entry and stretch, the partitions' reset copies, gate forcing
+       and the fan-out of the internal reset
+   * - top statements
+     - rve_top
+     - 92
+     - 68
+     - 2
+     - the 64-bit snapshot register, the four partition gate enables and
+       five clock gates
+   * - other
+     -
+     - 4
+     - 0
+     - 0
+     - buffers on scan_out[3:0], which is tied low until layout stitches the
+       top's own chains
+   * - own cells
+     -
+     - 22,392
+     - 4,633
+     - 4,237
+     -
+   * - black boxes
+     - rve_slice, fakeram_256x64
+     - 6
+     -
+     -
+     - four partitions and the two retry SRAMs
+   * - all instances
+     -
+     - 22,398
+     - 4,633
+     -
+     -
+
+The top is 7,392 cells (49 %) over the estimate, for two reasons. The first
+is the scheduler, whose 12,462 cells alone come to 83 % of the estimate. Its
+checks are built once for each of the 32 banks of the four partitions, and its
+10,832 cells of logic make about 340 a bank. The hash units add 3,528 cells,
+most of them XOR trees. The second reason is the inverters, 4,237 cells (19 %)
+spread over every unit. Every register is a DFFHQN flop, whose scan twin SDFH
+replaces it after the floorplan, and both have only an inverted output.
+Synthesis keeps every register in its RTL polarity. A register that feeds
+another register or a port with no logic between them therefore needs an
+inverter, so the pipelines of the egress, the resolver and the retry queue
+carry about one inverter a register.
+
 Counters and indices
 --------------------
 
