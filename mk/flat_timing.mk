@@ -37,7 +37,7 @@ $(FLAT_TOP_PX)/SS.spef $(FLAT_TOP_PX)/FF.spef &: $(TOP_DIR)/$(TOP_STAGE).def
 # flat_session: mode, corner, reports folder, log; FLAT_SDC and FLAT_SLICE_SPEF, where set, replace the usual files
 define flat_session
 export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_THREADS=$(FLAT_THREADS) FLAT_GRADE_SDC=constraints/grade_$(GRADE).sdc \
-FLAT_SDC=$${FLAT_SDC:-$(if $(filter func,$(1)),$(TOP_SDC),constraints/rve_top.$(1).sdc)} FLAT_LEFS="$(LEFS)" \
+FLAT_SDC=$${FLAT_SDC:-$$(if [ $(1) = func ]; then echo $(TOP_SDC); else echo constraints/rve_top.$(1).sdc; fi)} FLAT_LEFS="$(LEFS)" \
 FLAT_LIBS="$$(if [ $(2) = SS ]; then echo $(LIBS_SLOW); else echo $(LIBS_FAST); fi)" \
 FLAT_SLICE_NETLIST=$(FLAT_DIR)/netlist/rve_slice.v FLAT_TOP_NETLIST=$(FLAT_DIR)/netlist/rve_top.v \
 FLAT_SLICE_SPEF=$${FLAT_SLICE_SPEF:-$(FLAT_SLICE_PX)/$(2).spef} FLAT_TOP_SPEF=$(FLAT_TOP_PX)/$(2).spef; \
@@ -54,7 +54,7 @@ done
 endef
 
 # Time every mode at both corners, one session each, and pass only if all pass
-flat-timing: $(FLAT_NETLISTS) $(FLAT_PARASITICS)
+flat-timing: $(FLAT_NETLISTS) $(FLAT_PARASITICS) $(TOP_SDC)
 	@$(call flat_same_layout)
 	@failed=""; \
 	for mode in $(FLAT_MODES); do \
@@ -81,7 +81,7 @@ $(FLAT_FAULT_DIR)/partial/SS.spef: $(FLAT_SLICE_PX)/SS.spef tests/cases/flat_tim
 	@mkdir -p $(@D)
 	@awk -f tests/cases/flat_timing_drop_nets.awk $< > $@
 
-flat-timing-fault: $(FLAT_NETLISTS) $(FLAT_PARASITICS) $(FLAT_FAULT_DIR)/partial/SS.spef
+flat-timing-fault: $(FLAT_NETLISTS) $(FLAT_PARASITICS) $(TOP_SDC) $(FLAT_FAULT_DIR)/partial/SS.spef
 	@passed=0; failed=0; \
 	expect_fail() { \
 	  name=$$1; words=$$2; log=$(FLAT_FAULT_DIR)/$$name/session.log; mkdir -p $(FLAT_FAULT_DIR)/$$name; \
