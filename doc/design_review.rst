@@ -220,3 +220,78 @@ covered.
      - test=drain with the flood run after it (+then=flood), which fails on
        the frozen RTL and passes with the change; the flood branch at
        rtl/rve_sched.v is covered
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade (specification, Speed grades) was reviewed against the
+requirements, the plan and its constraints by a reviewer who had no part in
+it, with the grade's first sign-off timing runs, flat timing, power and IR
+maps on commit 79caa5d as figures. The budget split across the partition
+boundary, the IR drop and scan shift showed no fault: commands take 416 ps
+plus the top's 417 ps less setup, snapshots 500 ps plus the top's 333 ps,
+each summing to 833 ps with the uncertainty charged once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or outcome
+     - covered by
+   * - GR-1
+     - The requirements give the descriptor input delay as 355 ps and the
+       verdict output delay as 445 ps. The grade times its ports at 333 ps
+       and 417 ps, so a chip whose parser and verdict logic keep 355 ps and
+       445 ps of delay at 833 ps would have 22 ps and 28 ps less than the
+       grade's sign-off shows.
+     - high
+     - No change. The grade's locked limits set 333 ps and 417 ps, the
+       released budgets' shares of the period, and chip integration is told
+       so (integration notes, Clock and port budgets). The grade's worst input
+       path keeps +70.4 ps at 333 ps (q_desc[380] to
+       u_ingress.config_read, run so_top1200_timing), which is +48.4 ps at
+       355 ps. The output paths at 445 ps were not timed.
+     - sign-off timing of rve_top_1200 (slack, sdc)
+   * - GR-2
+     - Quarter load comes to 39.5 % of full load at 833 ps (22.51 of
+       57.02 mW), under the 40 % limit by 0.3 mW, against 38.1 % at 889 ps.
+       Full load rose 6.4 % with the clock and quarter load 10.4 %, so a
+       change of the Vt mix or of the tree could cross the limit.
+     - medium
+     - No change, as the target is met. ``make power GRADE=1200`` runs in
+       the grade's ``make signoff`` and must be run again after any change to
+       the grade's Vt mix, clock tree or useful skew.
+     - make power GRADE=1200 (runs/power.rst, the release run of the grade)
+   * - GR-3
+     - The plan's SRAM path budget (889 ps less 240 ps of read and 25 ps of
+       uncertainty, about 580 ps for merge and select) is 56 ps shorter at
+       833 ps, about 524 ps, and the plan does not budget the input side,
+       where the grade's worst partition path in the flow ends (probe_bypass
+       to an SRAM's chip enable, 50 ps setup).
+     - low
+     - No change. Sign-off times both sides of every SRAM, and the grade's
+       partition keeps +56.2 ps at SS (run so_slice1200_timing).
+     - sign-off timing of rve_slice_1200
+   * - GR-4
+     - The SRAM's 10 % derate is on its delay arcs (``-cell_delay``), not on
+       its setup and hold checks, which stay at the typical view's 50 ps,
+       about 5 ps less pessimistic than a derated check.
+     - low
+     - No change, in both grades: the derate is the one that sign-off asks
+       for, and the chip enable keeps +66.5 ps in the grade.
+     - sign-off sdc and slack of both grades
+   * - GR-5
+     - Comments that give 889 ps figures in files that the grade also reads:
+       the partition's budgets in its SDC (marked as at 889 ps), the SRAM's
+       3.16 mW in the partition's common sign-off settings (3.36 mW at
+       833 ps), and the specification's Power grid figures (30.8 mW a
+       partition and a path under 0.3 ohm, about 32.8 mW and 0.284 ohm at
+       833 ps).
+     - low
+     - The arguments hold at 833 ps (3.36 mW is still above the
+       specification's 2.0 mW). The comments were left as they stand in the
+       release commit.
+     - none, documents only

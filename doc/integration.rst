@@ -13,8 +13,15 @@ Views
 
 ``make views`` builds both levels from this repository (see the README) and
 writes their hand-off views to build/views/rve_top/ and build/views/rve_slice/;
-``make signoff`` runs it too. The views are not kept in the repository. Each
-folder holds a MANIFEST with the commit and each file's SHA-256.
+``make signoff`` runs it too. ``make views GRADE=1200`` writes the 1.2 GHz
+grade's views to build/views/rve_top_1200/ and build/views/rve_slice_1200/,
+with the same file names. The views are not kept in the repository. Each
+folder holds a MANIFEST with the grade, the commit and each file's SHA-256.
+
+You pick a grade by the core_clk that the chip gives the block, and take every
+view from that grade's folder, because the Liberty, netlist, SPEF and SDC of
+the two grades differ. Both grades have the same outline, pins and supply
+pins, so a floorplan made with one grade's LEF abstract takes the other.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +50,8 @@ folder holds a MANIFEST with the commit and each file's SHA-256.
        one set of extraction rules, so the three files hold the same values
    * - SDC, func and shift mode
      - LEVEL_func.sdc, LEVEL_shift.sdc
-     - copies of constraints/LEVEL.func.sdc and constraints/LEVEL.shift.sdc
+     - constraints/grade_GRADE.sdc followed by constraints/LEVEL.func.sdc, and
+       a copy of constraints/LEVEL.shift.sdc
 
 The top's Liberty times rve_top with the partitions' own Liberty inside, so
 it leaves out the paths inside the partitions, as sign-off's top run does;
@@ -52,22 +60,28 @@ runs/flat_timing.rst has the flat timing across both levels.
 Clock and port budgets
 ----------------------
 
-core_clk is 889 ps in func mode and 10 ns in shift mode. The block's budgets
-count from the mean clock arrival at its registers, which sign-off measured
-at 415 ps (SS), 309 ps (TT) and 248 ps (FF) on the layout of commit e3edbd4,
-with a clock skew figure of 27.5 ps and a port skew figure of 9.8 ps. The chip must deliver its inputs
-and take its outputs within these budgets:
+core_clk is 889 ps in func mode in the 1.125 GHz grade and 833 ps in the
+1.2 GHz grade, and 10 ns in shift mode in both. The block's budgets count from
+the mean clock arrival at its registers. Sign-off measured it at 415 ps (SS),
+309 ps (TT) and 248 ps (FF) on the 1.125 GHz layout of commit e3edbd4, with a
+clock skew figure of 27.5 ps and a port skew figure of 9.8 ps, and at 422 ps
+with 26.4 ps and 10.6 ps on the 1.2 GHz layout of commit 79caa5d
+(runs/grade_1200.rst). The
+chip must deliver its inputs and take its outputs within these budgets:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget from the mean register clock
+     - 1.125 GHz, from the mean register clock
+     - 1.2 GHz, from the mean register clock
    * - q_valid, q_desc, r_valid, r_desc, core_rst_n, scan_en, test_mode,
        scan_in
      - inputs arrive at most 355 ps after it
+     - inputs arrive at most 333 ps after it
    * - q_ready, r_ready, v_valid, v_readback, v_tag, v_pass, scan_out
      - outputs are required at most 445 ps after it
+     - outputs are required at most 417 ps after it
 
 Inside the block, flat timing across both levels gives the partitions'
 registers a mean clock arrival 9 to 30 ps after the top's at SS and 8 to

@@ -530,7 +530,8 @@ cycles after the pin returns high.
 Clocks and gating
 -----------------
 
-core_clk is the only clock: 889 ps in func mode and 10 ns in shift mode. The
+core_clk is the only clock: 889 ps in func mode (833 ps in the 1.2 GHz grade, see
+Speed grades) and 10 ns in shift mode. The
 top's tree feeds one clock gate per partition, placed next to that
 partition's clock pin, plus the top's own gated groups and its two SRAMs.
 Each partition gate's enable is computed one cycle ahead from every source of
@@ -545,6 +546,64 @@ average, together with the top's own flops (the plan allows 30 ps between
 them). Each partition's views record its flops' mean latency from the clock
 pin at every corner, and the top delays each partition's pin by buffers until
 the pin's arrival plus that latency meets the top's mean.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, testbench, BANKS,
+outline, macro and pin placement and power grid. The grade is a setting of
+the one flow (``make GRADE=1200``), and the released 1.125 GHz grade is the
+default. Each grade has its own sign-off levels, configurations and build
+folders, and its period and the top's port budgets are written once, in
+constraints/grade_GRADE.sdc, which the flow puts ahead of each level's
+functional SDC. Scan shift runs at 10 ns in both grades, and the uncertainty
+(25 ps setup, 8 ps hold) and the 5 % derates are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz (GRADE=1125)
+     - 1.2 GHz (GRADE=1200)
+   * - core_clk in func mode
+     - 889 ps
+     - 833 ps
+   * - top inputs, after the mean register clock
+     - 355 ps
+     - 333 ps
+   * - top outputs, required after the mean register clock
+     - 445 ps
+     - 417 ps
+   * - partition command inputs
+     - 444 ps
+     - 416 ps
+   * - partition snapshot and status outputs
+     - 534 ps
+     - 500 ps
+   * - sign-off levels
+     - rve_slice, rve_top
+     - rve_slice_1200, rve_top_1200
+   * - build folder
+     - build/flow
+     - build/flow_1200
+
+The 1.2 GHz grade keeps the released grade's share of the period at the top's
+ports (355 and 445 of 889 ps). The partition's budgets follow from the top's
+as in the released grade. A command leaves a spine register and must reach
+the partition's pin within the top's register-to-port share, which is the
+period less the top's output budget. A snapshot is registered again in the
+spine, so it leaves the partition within the period less the top's input
+budget.
+
+The grades' flows differ only where the grade asks for it. Synthesis, the
+floorplan, placement, the clock tree, routing and the ECO round run with the
+same scripts and settings. The partition's outline is the frozen one of 427
+rows of 3,204 sites, and the 1.2 GHz floorplans of both levels take their
+signal pins from the released grade's floorplans, because the pin placer
+follows the netlist, which differs between grades by a few cells. The ECO
+round of both grades buffers an output port that a cell other than a buffer
+or an inverter drives. The 1.2 GHz partition needed it on scan_out[1], and
+the released grade's layouts have no such port, so they are unchanged.
 
 Floorplan
 ---------

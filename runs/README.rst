@@ -358,6 +358,43 @@ output folder under build/.
      - rve_top 1, 22, 29 and no mutant (150), every test at bench seeds 1
        to 3, with and without random initial values (72 runs each)
      - every run passes (doc/testplan.rst, Fifth draw)
+   * - g1200_first, g1200_outline, g1200_pins (flow, GRADE=1200)
+     - 60a2085 with the grade's constraints, then the outline and pin
+       changes of 38223e4
+     - rve_slice and rve_top, to eco
+     - 0 router violations; partition final +34.2, +44.8 and +41.1 ps;
+       top eco +19.9 ps (grade_1200.rst)
+   * - so_slice1200_slack
+     - g1200_pins layout
+     - rve_slice_1200, eco, slack, electrical and clocks
+     - FAIL electrical: scan_out[1] driven by its chain's last flop
+       (grade_1200.rst); slack passes
+   * - g1200_eco (flow, GRADE=1200)
+     - 79caa5d
+     - rve_slice and rve_top, to eco
+     - 0 router violations; partition eco +41.1 / +8.0 ps, one port
+       buffer; top eco +51.8 / +10.2 ps, four cells (grade_1200.rst)
+   * - so_slice1200_timing, so_top1200_timing
+     - 79caa5d, g1200_eco layouts
+     - rve_slice_1200 and rve_top_1200, eco, the timing group
+     - PASS: setup +56.2 and +60.6 ps, hold +8.6 and +10.7 ps
+   * - own scripts of the grade (GRADE=1200, in the working checkout)
+     - 79caa5d layouts, 0f7aaaf scripts
+     - flat-timing and its fault, power and power-fault, ir-maps and its
+       fault, check-outline, check-slvt, check-clock-gating,
+       check-sram-enables, check-reset-x, check-scan-slice
+     - PASS each; flat setup +50.8 ps, hold +17.4 ps (SS) and +8.6 ps (FF)
+   * - v14 and def15 (make gds-top picture-slice picture-top, clean
+       checkouts)
+     - b59c01a and 0f7aaaf
+     - the released grade, both levels
+     - every DEF equal byte for byte, every GDS equal but for its dates
+       (grade_1200.rst, The released grade's layouts)
+   * - CI of the release 1.5 run commit (fresh clone, .ci/run)
+     - 0f7aaaf
+     - every CI step, the grade's step included
+     - PASS, 14 steps in 874 s of wall time under load (ci_time.rst,
+       Release 1.5)
 
 Layout runs
 -----------
@@ -469,8 +506,26 @@ standard-cell area without fill (scripts/area_growth.py).
      - 46 tracks
      - 0
      - not recorded
+   * - 79caa5d (GRADE=1200)
+     - rve_slice
+     - eco
+     - +41.1 ps
+     - 0
+     - +8.0 ps
+     - 2 tracks
+     - 0
+     - 4,769.9 um2
+   * - 79caa5d (GRADE=1200)
+     - rve_top
+     - eco
+     - +51.8 ps
+     - 0
+     - +10.2 ps
+     - 42 tracks
+     - 0
+     - not recorded
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
-flat_timing.rst, power.rst, ir_maps.rst, mutants.rst, equivalence.rst and
-ci_time.rst.
+flat_timing.rst, power.rst, ir_maps.rst, mutants.rst, equivalence.rst,
+ci_time.rst and grade_1200.rst.

@@ -302,3 +302,52 @@ for the whole run a mutant draw of the top (``-j 2``) and
 the last minutes of the run), so these times are under load too. The top's
 function checks are again the longest step, and their mutant check took 728
 of their 729 s.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the step grade-slice, which reads both configurations of
+the 1.2 GHz grade with ``signoff validate``, synthesizes and places the
+grade's partition (after the released grade's partition floorplan, whose
+pins it takes) and runs its early sign-off on the placed DEF. It waits for
+place-top, so that it runs beside the checks of the placed levels, and the
+largest thread set that CI prints stays at 15 on 15 cores.
+
+The CI check was ``.ci/run`` on a fresh clone of commit 0f7aaaf in
+/var/cache/ci15 with an empty HOME. It passed its 14 steps in 874 s of wall
+time (``time``: real 14 min 34 s, user 101 min 20 s), with the release run
+of the 1.2 GHz grade and a build of the released grade beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 0f7aaaf (s)
+   * - lock
+     - 1
+   * - function-slice
+     - 759
+   * - function-top
+     - 845
+   * - place-slice
+     - 28
+   * - placed-slice
+     - 4
+   * - equiv-slice
+     - 13
+   * - early-slice
+     - 356
+   * - floorplan-slice
+     - 1
+   * - place-top
+     - 382
+   * - placed-top
+     - 3
+   * - equiv-top
+     - 19
+   * - early-top
+     - 126
+   * - floorplan-top
+     - 1
+   * - grade-slice
+     - 429
