@@ -51,6 +51,16 @@ were needed.
      - placed, registers paired one to one
      - no answer, 839 registers without a partner
      - 37 s
+   * - build/ci_1200/equiv/rve_top/work (``make GRADE=1200 ci-equiv-top``)
+     - 0f7aaaf, layouts of 79caa5d
+     - placed, 1.2 GHz grade
+     - proved, 612 of 612 compare points
+     - 15 s for the step
+   * - build/ci_1200/equiv/rve_slice/work (``make GRADE=1200 ci-equiv-slice``)
+     - 0f7aaaf, layouts of 79caa5d
+     - placed, 1.2 GHz grade partition
+     - proved
+     - 8 s for the step
    * - build/ci/faults/hash_index (make ci-faults)
      - f145c19
      - placed, fault hash_index

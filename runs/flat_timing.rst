@@ -494,3 +494,38 @@ fb11a25) ``make flat-timing`` passes in both modes at both corners: func
 setup +70.4 ps and hold +25.2 ps at SS, +240.2 ps and +8.5 ps at FF, the
 boundary paths as above, and the partitions' flop means 10 to 14 ps after
 the top's at SS. runs/closure.rst (Top hold on scan hops) has the cause.
+
+1.2 GHz grade (release 1.5)
+---------------------------
+
+``make flat-timing GRADE=1200`` times the grade's eco layouts with the
+grade's constraints (constraints/grade_1200.sdc ahead of the top's func SDC).
+The release run of the grade (``make signoff GRADE=1200`` on a clean
+checkout of 0f7aaaf) passed both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst
+     - +50.8 ps
+     - +207.9 ps
+   * - hold, worst
+     - +17.4 ps
+     - +8.6 ps
+   * - commands into the partitions, setup and hold
+     - +237.1 / +145.7 ps
+     - +530.8 / +49.7 ps
+   * - snapshots out of the partitions, setup and hold
+     - +397.7 / +126.1 ps
+     - +596.4 / +72.3 ps
+   * - partition flop means after the top's flop mean
+     - 10.9 to 13.6 ps
+     - 10.2 to 16.3 ps
+
+The top's own flops have a mean late arrival of 421.5 ps at SS and the
+partitions' 432.4 to 435.1 ps. Shift mode keeps at least 5.5 ns of setup.
+``make flat-timing-fault GRADE=1200`` caught its four planted faults, the
+period cut to nine tenths of 833 ps among them.

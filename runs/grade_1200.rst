@@ -245,3 +245,71 @@ record by record with the dates left out: 6,085,894 records in the
 partition's GDS and 10,935,672 in the top's, all equal. The released grade's
 figures of release 1.4 therefore stand for the head, and no ``make signoff``
 of the released grade was run for release 1.5.
+
+The released grade's sign-off configurations were split into a common part
+and a part for each grade, and its functional SDC now takes the period and
+budgets from constraints/grade_1125.sdc. To see that sign-off reads them as
+before, the timing group (``--only timing``) ran on the def15 layouts (runs
+so_slice_timing and so_top_timing in that checkout). Both passed every
+timing check with the release 1.4 figures: partition setup +58.6 ps and hold
++8.5 ps, top setup +81.4 ps and hold +10.5 ps, on 20,970 and 19,848 timed
+endpoints.
+
+Release run
+-----------
+
+The grade's release run was ``make signoff GRADE=1200`` on a clean checkout
+of commit 0f7aaaf, with build/ a link to a folder under /var/cache and an
+empty HOME (run rel15). It built the released grade's partition to its views
+and the released top's floorplan, whose pins the grade takes, then both
+levels of the grade to GDS, wrote the grade's hand-off views, ran the whole
+sign-off of rve_slice_1200 and then of rve_top_1200, and every own script.
+Its layouts equal those of g1200_eco byte for byte (place, final and eco DEF
+of both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rve_slice_1200
+     - rve_top_1200
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup / hold, worst of every mode and corner
+     - +56.2 / +8.6 ps
+     - +60.6 / +10.7 ps
+   * - clock latency, skew, port skew
+     - 280.9, 19.2 and 8.7 ps
+     - 421.7, 26.4 and 10.6 ps
+   * - static IR drop, VDD and VSS
+     - 0.36 % and 0.31 % (limit 0.5 %)
+     - 1.12 % and 1.13 % (limit 1.9 %)
+   * - coverage, lines and branches
+     - 100 % and 100 %
+     - 100 % and 100 %
+   * - mutants, all and control
+     - 28 of 30 and 17 of 20
+     - 28 of 30 and 17 of 20
+   * - equivalence to the RTL
+     - every point proved
+     - all but 90 of 14,314 points proved, the hash units' stage-1 index
+       bits on 20,000 random cycles
+   * - DRC
+     - 0 violations, 44 of 216 windows
+     - 0 violations, 220 of 1,100 windows
+   * - power at sign-off
+     - 33.04 mW
+     - 155.17 mW
+
+The lock check is not applicable in a clean checkout, since no locked folder
+lies beside it, so each level passes one check fewer than in the working
+checkout. runs/signoff_rve_slice_1200.txt and runs/signoff_rve_top_1200.txt
+are excerpts of the two reports, runs/signoff.csv holds their figures under
+the grade's level names, and runs/rve_slice_1200_routed.png and
+runs/rve_top_1200_routed.png are the layout pictures that the run drew.
+
+Only the default mutant draw ran for the grade. The draws with seeds 2 to 5
+were made on the released grade (runs/mutants.rst) and not repeated, since
+the RTL and the testbench are the same and only the bench's clock period
+differs.

@@ -205,3 +205,25 @@ of its own ``make power`` and gave the figures above to the hundredth of a
 millivolt, and ``make ir-maps-fault`` failed its weak grid at 4.28 % (VDD)
 and 4.98 % (VSS) of the top's share. The maps that it wrote are identical to
 those in runs/.
+
+1.2 GHz grade (release 1.5)
+---------------------------
+
+``make ir-maps GRADE=1200`` takes its load from the grade's own power run
+(build/power_1200/power.json, full load at 833 ps) and scales it by 1.25, on
+the same grid. The release run of the grade (``make signoff GRADE=1200`` on a
+clean checkout of 0f7aaaf) gave::
+
+    rail  level       worst mV  worst %     x um     y um  limit %  share at 1x %  result
+    VDD   rve_top         8.82    1.260   201.72   111.51    2.375           1.90  PASS
+    VDD   rve_slice       2.06    0.295    51.84    55.35    0.625           0.50  PASS
+    VDD   sum            10.88    1.555                      3.000           2.40  PASS
+    VSS   rve_top         7.97    1.139   202.23   111.24    2.375           1.90  PASS
+    VSS   rve_slice       2.18    0.311    51.84    55.08    0.625           0.50  PASS
+    VSS   sum            10.15    1.450                      3.000           2.40  PASS
+
+The top's worst nodes sit at clock gates in the spine's centre (clockgate$_127
+and clockgate$_160), and the partition's at a leaf clock buffer
+(clkbuf_leaf_69_core_clk). ``make
+ir-maps-fault GRADE=1200`` fails on its weak grid (4.51 % VDD and 5.24 % VSS
+of the top's share). The maps are runs/ir_rve_top_1200_VDD.png and the like.

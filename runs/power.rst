@@ -361,3 +361,27 @@ The release run of commit 25f5534 (``make signoff`` on a clean checkout)
 ran both targets again on the same layouts and gave the same figures: full
 load 53.570 mW, quarter 20.393 mW (38.1 %), idle 3.463 mW (6.5 %), no net
 time at X, and both planted cases fail as they must.
+
+1.2 GHz grade (release 1.5)
+---------------------------
+
+``make power GRADE=1200`` runs the same method on the grade's layouts, with
+the bench at 833 ps (``+period_ns=0.833``), which build/power_1200 keeps.
+The release run of the grade (``make signoff GRADE=1200`` on a clean
+checkout of 0f7aaaf) gave, in mW at the typical corner::
+
+    load     level        internal switching  leakage    clock    total     SRAM
+    full     top            14.244     8.218    0.047    5.238   22.509    3.458
+    full     partitions     17.945    16.348    0.222    9.895   34.515   63.410
+    full     block          32.189    24.566    0.269   15.133   57.024   66.868
+    quarter  block          13.099     9.126    0.283    8.699   22.507    9.414
+    idle     block           2.417     1.046    0.309    0.939    3.773    1.700
+
+Quarter load is 39.5 % of full load and idle 6.6 %, with every pin annotated
+and no net time at X. Full load rose 6.4 % from the released grade's
+53.570 mW, less than the clock's 6.7 %, because the grade's partitions have
+a lighter clock tree (2.47 mW against 2.90 mW at full load). Quarter load
+rose 10.4 %, mostly in the top's own cells, whose quarter share is 43.6 %.
+The margin to the 40 % limit is 0.5 point (doc/design_review.rst, GR-2).
+``make power-fault GRADE=1200`` fails both planted cases as it must (idle at
+114.4 %, and 14.99 % of net time at X).
