@@ -390,6 +390,14 @@ output folder under build/.
      - the released grade, both levels
      - every DEF equal byte for byte, every GDS equal but for its dates
        (grade_1200.rst, The released grade's layouts)
+   * - release 1.5 release run, rel15 (make signoff GRADE=1200, clean
+       checkout)
+     - 0f7aaaf
+     - both levels of the 1.2 GHz grade, whole runs, views and own scripts
+     - PASS: rve_slice_1200 SIGNOFF PASS (27 checks), rve_top_1200 SIGNOFF
+       PASS (28 checks), every own script passes; setup +56.2 and +60.6 ps,
+       hold +8.6 and +10.7 ps, mutants 28/17 at both levels; 249 min
+       (grade_1200.rst, Release run)
    * - CI of the release 1.5 run commit (fresh clone, .ci/run)
      - 0f7aaaf
      - every CI step, the grade's step included

@@ -309,6 +309,20 @@ are excerpts of the two reports, runs/signoff.csv holds their figures under
 the grade's level names, and runs/rve_slice_1200_routed.png and
 runs/rve_top_1200_routed.png are the layout pictures that the run drew.
 
+Every own script passed: ``make checks`` (outline 52.1 %, clock gating
+97.10 % and 96.98 %, SLVT 9.05 %, 9.76 % and 9.18 % of the whole block, SRAM
+enables, four-state reset, scan shift of both levels), ``make checks-faults``
+(14 source faults and 16 of 16 reach faults caught, and the 5 netlist and
+scan faults), flat timing and its 4 faults, power and its 2 faults, and the
+IR maps and their weak-grid fault (runs/flat_timing.rst, runs/power.rst and
+runs/ir_maps.rst, each in its section of the 1.2 GHz grade). The run ended
+with ``PASS signoff: both levels of the 1200 grade and the own scripts`` after
+249 minutes. While its checks-faults ran, ``make GRADE=1200 power``,
+``flat-timing`` and ``power-fault`` were run ahead in the same checkout on the
+same commit, so the run's own steps of those targets found their
+simulations and extractions made, and gave the same figures. The run's
+signoff.csv, layout pictures and IR maps are those committed in runs/.
+
 Only the default mutant draw ran for the grade. The draws with seeds 2 to 5
 were made on the released grade (runs/mutants.rst) and not repeated, since
 the RTL and the testbench are the same and only the bench's clock period
