@@ -174,9 +174,9 @@ ci-place-top: $(SLICE_VIEWS) $(TOP_DIR)/place.odb
 ci-placed-top: $(TOP_DIR)/place.odb $(TOP_SDC)
 	@$(call ci_placed_check,rve_top,$<)
 
-# The top is judged on its synthesized netlist, as its partitions are laid out in CI only as far as their views
-ci-early-top: $(TOP_DIR)/synth/rve_top.v
-	$(SIGNOFF) run signoff/rve_top.toml --early $< -j $(CI_CHECK_THREADS) --out $(CI_DIR)/signoff/rve_top.early
+# Hold the top's constraints and taps to its limits on the DEF that CI placed on the partition's views
+ci-early-top: $(TOP_DIR)/place.odb
+	$(SIGNOFF) run signoff/rve_top.toml --early $(TOP_DIR)/place.def -j $(CI_CHECK_THREADS) --out $(CI_DIR)/signoff/rve_top.early
 
 ci-floorplan-top: check-floorplan-top
 
