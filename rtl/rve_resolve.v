@@ -1,5 +1,7 @@
 // Probe resolver
-module rve_resolve (
+module rve_resolve #(
+    parameter BANKS = 8
+) (
     input wire core_clk,
     input wire rst,
     input wire scan_en,
@@ -34,7 +36,25 @@ module rve_resolve (
 
     assign snapshot_load = stage_valid[2];
 
-    // Compare the stage 7 indices with the four older results
+    // Counter of an index: with fewer than 8 banks, bank fields that differ by BANKS name one counter
+    localparam [3:0] BANK_COUNT = BANKS[3:0];
+
+    function [12:0] counter_of;
+        input [12:0] index;
+        reg [3:0] bank;
+        begin
+            bank = {1'b0, index[12:10]};
+            if (bank >= BANK_COUNT) begin
+                bank = bank - BANK_COUNT;
+            end
+            counter_of = {bank[2:0], index[9:0]};
+        end
+    endfunction
+
+    wire [51:0] probe_counter = {counter_of(probe_index[51:39]), counter_of(probe_index[38:26]),
+                                 counter_of(probe_index[25:13]), counter_of(probe_index[12:0])};
+
+    // Compare the stage 7 counters with the four older results
     wire [3:0] earlier_pass = {history_pass, res_valid & res_pass};
     wire [31:0] earlier_slot = {history_slot, res_slot};
     wire [207:0] earlier_index = {history_index, res_index};
@@ -156,7 +176,7 @@ module rve_resolve (
 
     // Index stages
     always @(posedge stage5_clk) begin
-        stage5_index <= probe_index;
+        stage5_index <= probe_counter;
     end
 
     always @(posedge stage6_clk) begin

@@ -21,12 +21,14 @@ module rve_retry (
 );
 
     localparam [9:0] OK_LIMIT = 10'd496;
+    localparam [5:0] LATE_TICKS = 6'd60;
 
     // Push stage, loaded with the part of the fresh insert that was not issued
     reg push_valid;
     reg [51:0] push_index;
     reg [3:0] push_mask;
     reg [1:0] push_slot;
+    reg [5:0] push_stamp;
 
     // SRAM part: a ring of 512 entries, even entries in one macro and odd in the other
     reg [8:0] head;
@@ -40,6 +42,12 @@ module rve_retry (
     reg [51:0] index [0:7];
     reg [3:0] mask [0:7];
     reg [1:0] slot [0:7];
+    reg [5:0] stamp [0:7];
+
+    // Wait clock: cycles counted while the queue holds an entry, in ticks of 16 cycles
+    reg [9:0] wait_clock;
+    reg late;
+    wire [5:0] tick = wait_clock[9:4];
 
     wire [3:0] remaining = ~fresh_grant;
     wire push_next = ins_s3_valid & (|remaining);
@@ -87,7 +95,7 @@ module rve_retry (
     wire even_read = refill & ~head[0];
     wire odd_read = refill & head[0];
 
-    wire [63:0] push_word = {6'd0, push_slot, push_mask, push_index};
+    wire [63:0] push_word = {push_stamp, push_slot, push_mask, push_index};
     wire [63:0] even_data;
     wire [63:0] odd_data;
 
@@ -112,19 +120,28 @@ module rve_retry (
     );
 
     // Arriving entry: refill data in the cycle after its read, else the direct push
-    wire [57:0] refill_word = refill_odd ? odd_data[57:0] : even_data[57:0];
+    wire [63:0] refill_word = refill_odd ? odd_data : even_data;
     wire arrive = refill_pending | direct;
     wire [51:0] arrive_index = refill_pending ? refill_word[51:0] : push_index;
     wire [3:0] arrive_mask = refill_pending ? refill_word[55:52] : push_mask;
     wire [1:0] arrive_slot = refill_pending ? refill_word[57:56] : push_slot;
+    wire [5:0] arrive_stamp = refill_pending ? refill_word[63:58] : push_stamp;
 
-    assign retry_q_ok = (stored <= OK_LIMIT);
+    // Late insert: the oldest window entry has waited LATE_TICKS ticks since its push
+    // q_ready then stays low until the queue is empty, so that no query accepted meanwhile can wait
+    // behind an entry whose stamp has wrapped.
+    wire [5:0] oldest_wait = tick - stamp[0];
+    wire late_now = live[0] & (oldest_wait >= LATE_TICKS);
+    wire queue_empty = (stored == 10'd0) & ~(|valid) & ~push_valid & ~refill_pending;
+
+    assign retry_q_ok = (stored <= OK_LIMIT) & ~late;
     assign entries = stored + {6'd0, live_count} + {9'd0, refill_pending};
 
     // Clock gates
     wire push_clk;
     wire ring_clk;
     wire window_clk;
+    wire wait_clk;
     wire ring_enable = push_valid | refill | refill_pending;
     wire window_enable = (|valid) | arrive;
 
@@ -149,6 +166,13 @@ module rve_retry (
         .gclk(window_clk)
     );
 
+    rve_icg u_wait_gate (
+        .clk(core_clk),
+        .en(rst | push_valid | ~queue_empty | late),
+        .test_en(scan_en),
+        .gclk(wait_clk)
+    );
+
     // Push stage
     always @(posedge core_clk) begin
         if (rst) begin
@@ -162,6 +186,18 @@ module rve_retry (
         push_index <= ins_s3_index;
         push_mask <= remaining;
         push_slot <= current_slot;
+        push_stamp <= tick;
+    end
+
+    // Wait clock and the late flag
+    always @(posedge wait_clk) begin
+        if (rst) begin
+            wait_clock <= 10'd0;
+            late <= 1'b0;
+        end else begin
+            wait_clock <= wait_clock + 10'd1;
+            late <= late_now | (late & ~queue_empty);
+        end
     end
 
     // Ring pointers
@@ -194,6 +230,7 @@ module rve_retry (
     wire [51:0] next_index [0:7];
     wire [3:0] next_mask [0:7];
     wire [1:0] next_slot [0:7];
+    wire [5:0] next_stamp [0:7];
 
     generate
         for (e = 0; e < 8; e = e + 1) begin : move
@@ -201,11 +238,13 @@ module rve_retry (
                 assign next_valid[e] = shift[e] ? live[e+1] : live[e];
                 assign next_index[e] = shift[e] ? index[e+1] : index[e];
                 assign next_slot[e] = shift[e] ? slot[e+1] : slot[e];
+                assign next_stamp[e] = shift[e] ? stamp[e+1] : stamp[e];
                 assign next_mask[e] = shift[e] ? (mask[e+1] & ~taken(win_grant, e + 1)) : (mask[e] & ~taken(win_grant, e));
             end else begin : top
                 assign next_valid[e] = shift[e] ? arrive : live[e];
                 assign next_index[e] = shift[e] ? arrive_index : index[e];
                 assign next_slot[e] = shift[e] ? arrive_slot : slot[e];
+                assign next_stamp[e] = shift[e] ? arrive_stamp : stamp[e];
                 assign next_mask[e] = shift[e] ? arrive_mask : (mask[e] & ~taken(win_grant, e));
             end
         end
@@ -225,6 +264,7 @@ module rve_retry (
                 index[k] <= next_index[k];
                 mask[k] <= next_mask[k];
                 slot[k] <= next_slot[k];
+                stamp[k] <= next_stamp[k];
             end
         end
     end

@@ -441,7 +441,7 @@ module rve_sched #(
     wire claim_enable = prb_s2_valid | (|s3_hot) | (|probe_line);
     wire access_enable = (|access_possible) | sweep_active | (|access_line);
     wire occupancy_enable = occupied | (|access_line[NB +: NB]) | (|probe_line[5*NB +: NB]);
-    wire wait_enable = (|s3_read) | (|wait_count);
+    wire wait_enable = (|requested) | (|wait_count);
 
     wire claim_clk;
     wire access_clk;
@@ -605,13 +605,15 @@ module rve_sched #(
         end
     end
 
-    // Count the cycles in which a probe read keeps a bank from its waiting access
+    // Count the cycles in which a bank keeps its waiting access without an ordinary grant
+    // A grant against PROBE_LIMIT alone leaves an overdue bank overdue, so that a backlog on a flooded
+    // bank keeps getting holes until an ordinary grant or an empty bank ends it.
     generate
         for (p = 0; p < NB; p = p + 1) begin : waiting
             wire [6:0] count = wait_count[7*p +: 7];
-            wire blocked = requested[p] & s3_read[p];
+            wire restart = ~requested[p] | (granted[p] & safe_access[p]);
             // Saturate by adding nothing at the limit, so that no hold term joins the reset in a gate enable
-            assign wait_next[7*p +: 7] = blocked ? count + {6'd0, count != WAIT_LIMIT} : 7'd0;
+            assign wait_next[7*p +: 7] = restart ? 7'd0 : count + {6'd0, count != WAIT_LIMIT};
         end
     endgenerate
 

@@ -1,6 +1,5 @@
 // Maipu-RVE top
 module rve_top #(
-    // Must equal the default of rve_slice, which is instantiated without an override
     parameter BANKS = 8
 ) (
     input wire core_clk,
@@ -272,7 +271,9 @@ module rve_top #(
     end
 
     // Resolver
-    rve_resolve u_resolve (
+    rve_resolve #(
+        .BANKS(BANKS)
+    ) u_resolve (
         .core_clk(core_clk),
         .rst(rst),
         .scan_en(scan_en),
@@ -342,7 +343,9 @@ module rve_top #(
         .gclk(slice_clk[0])
     );
 
-    rve_slice u_slice0 (
+    rve_slice #(
+        .BANKS(BANKS)
+    ) u_slice0 (
         .core_clk(slice_clk[0]),
         .core_rst_n(slice_rst_n[0]),
         .scan_en(scan_en),
@@ -371,7 +374,9 @@ module rve_top #(
         .gclk(slice_clk[1])
     );
 
-    rve_slice u_slice1 (
+    rve_slice #(
+        .BANKS(BANKS)
+    ) u_slice1 (
         .core_clk(slice_clk[1]),
         .core_rst_n(slice_rst_n[1]),
         .scan_en(scan_en),
@@ -400,7 +405,9 @@ module rve_top #(
         .gclk(slice_clk[2])
     );
 
-    rve_slice u_slice2 (
+    rve_slice #(
+        .BANKS(BANKS)
+    ) u_slice2 (
         .core_clk(slice_clk[2]),
         .core_rst_n(slice_rst_n[2]),
         .scan_en(scan_en),
@@ -429,7 +436,9 @@ module rve_top #(
         .gclk(slice_clk[3])
     );
 
-    rve_slice u_slice3 (
+    rve_slice #(
+        .BANKS(BANKS)
+    ) u_slice3 (
         .core_clk(slice_clk[3]),
         .core_rst_n(slice_rst_n[3]),
         .scan_en(scan_en),
