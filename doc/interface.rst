@@ -108,9 +108,14 @@ Handshakes
 r_ready is high in every cycle except during reset and init, at the read-back
 hole, and when the pending-write hold rule or the flood rule of doc/spec.rst
 holds it. The hold rule should not fire in traffic whose probes spread over
-the banks. q_ready is low during reset and init, from the edge after a
-configuration read is accepted until its beat, and while fewer than 16 entries
-of the retry queue are free.
+the banks. q_ready is low during reset and init, after a configuration read,
+and while fewer than 16 entries of the retry queue are free. For a read
+accepted at edge n, q_ready is low at edges n+1 to n+15, so the next query can
+be accepted at edge n+16 at the earliest and reads are taken at least 16 edges
+apart.
+
+A source may lower valid, or change its descriptor, before its transfer is
+taken.
 
 Configuration registers
 -----------------------

@@ -508,8 +508,8 @@ Read-back slot
 
 A configuration read accepted at edge n holds r_ready low for acceptance edge
 n+3. That edge has no probe, and its verdict slot, edge n+14, carries the
-read-back beat. q_ready is low from edge n+1 until the beat, so at most one
-read is outstanding.
+read-back beat. q_ready stays low until the beat has been given (the edges are
+in doc/interface.rst, Handshakes), so at most one read is outstanding.
 
 Reset and init
 --------------
