@@ -270,11 +270,16 @@ valid at the edge at which the matching valid is high.
    * - core_clk
      - in
      - 1
-     - the partition's gated clock
+     - the partition's gated clock. It has every edge at which core_rst_n is
+       low, the edge at which a command arrives and the edge after it, and
+       the second edge after every edge at which busy is registered high.
+       Other edges may be left out.
    * - core_rst_n
      - in
      - 1
-     - synchronous reset from the top, active low
+     - synchronous reset from the top, active low. A command that arrives
+       at an edge at which core_rst_n is low, the first such edge included,
+       leaves nothing behind once init has cleared every word.
    * - scan_en, test_mode
      - in
      - 1, 1
