@@ -144,7 +144,8 @@ Configuration registers
      - read
      - 
      - bit 0 init done, bits 2:1 current epoch slot, bit 3 sweep running,
-       bits 13:4 retry queue entries (0 to 520, saturating at 1,023)
+       bits 13:4 retry queue entries (0 to 520, saturating at 1,023),
+       bits 31:14 read 0
 
 Reads of any other address return 0, and writes to them or to STATUS have no
 effect. A write accepted at edge n is used by descriptors of either stream
