@@ -137,8 +137,8 @@ Configuration registers
      - EPOCH_LEN
      - read, write
      - 0x0010_0000
-     - epoch length in cycles; a written value below 4,096 is stored and
-       read as 4,096
+     - sets the epoch period (see Normal operation). A written value below
+       4,096 is stored and read as 4,096.
    * - 0x0005
      - STATUS
      - read
@@ -177,10 +177,12 @@ passing response decrements, in each partition, the oldest live nonzero
 counter at its index. A second copy of a response therefore drops, unless two
 queries with that key were recorded.
 
-Every EPOCH_LEN cycles (or later, if the sweep has not finished), the epoch
-rotates: the oldest live slot stops being live and is cleared in the
+The epoch rotates EPOCH_LEN edges after the edge at which the readies rise,
+and then every EPOCH_LEN + 1 edges, or later if the sweep has not finished. At
+a rotation the oldest live slot stops being live and is cleared in the
 background. A query is therefore forgotten between two and three epochs after
-it was recorded.
+it was recorded. doc/spec.rst (Epochs and the sweep) gives the edge from which
+a written EPOCH_LEN counts.
 
 Where requests meet
 -------------------

@@ -482,10 +482,17 @@ Epochs and the sweep
 
 There are four epoch slots. With current slot c, slots c, c-1 and c-2 are
 live and slot c+1 is retired: it is being swept or is clean. The epoch
-counter counts cycles after init. When it reaches EPOCH_LEN and the sweep is
-done in all four partitions, rve_epoch rotates at the next edge: c+1 becomes
-current, the old c-2 becomes the retired slot, the counter restarts at 0 and
-the sweep starts. If the sweep is still running, the rotation waits for it.
+counter counts cycles after init. When it is at or above EPOCH_LEN and the
+sweep is done in all four partitions, rve_epoch rotates at the next edge: c+1
+becomes current, the old c-2 becomes the retired slot, the counter restarts at
+0 and the sweep starts. If the sweep is still running, the rotation waits for
+it. This gives the period in doc/interface.rst, Normal operation.
+
+The counter is compared with a written EPOCH_LEN from the second edge after
+the write is accepted. For a write accepted at edge n, a count that has
+already reached the new value rotates the epoch at edge n+2, or once the
+sweep is done. The write therefore applies to the running epoch, or to the
+next one if the running epoch rotates at edge n+1.
 
 Each bank of each partition has a sweep word pointer (0 to 255), kept both
 in the partition, which takes the word address from it, and in the
