@@ -544,9 +544,10 @@ partition's clock pin, plus the top's own gated groups and its two SRAMs.
 Each partition gate's enable is computed one cycle ahead from every source of
 a command for that partition (hash stage 3 of either stream, the retry
 window, the sweep, the resolve stage) and from the partition's busy output,
-and is registered next to the gate. Inside the partition each pipeline stage
-and each bank is gated by its own valid bits. Every gate's test enable is
-scan_en.
+and is registered. The gate's enable pin takes the OR of that register and
+the reset's force register, and placement puts the OR cell next to the gate.
+Inside the partition each pipeline stage and each bank is gated by its own
+valid bits. Every gate's test enable is scan_en.
 
 The top's tree is balanced so that each partition's flops see the clock, on
 average, together with the top's own flops (the plan allows 30 ps between

@@ -308,9 +308,10 @@ module rve_top #(
     assign status = {18'd0, retry_entries, sweep_active, current_slot, init_ok};
 
     // Partition clock gates
-    // Each enable is registered beside its gate, one cycle ahead, from every
-    // source of a command for that partition, because the gate sits near the
-    // clock root and sees an early clock.
+    // Each enable is registered one cycle ahead from every source of a command
+    // for that partition, because the gate sits near the clock root and sees an
+    // early clock. The gate's enable pin takes the OR of this register and the
+    // reset's force, and that OR is the cell placed beside the gate.
     reg [3:0] gate_enable;
     wire [3:0] gate_enable_next;
     wire [3:0] slice_clk;

@@ -11,9 +11,10 @@ set density 0.60
 global_placement -timing_driven -density $density
 scan_stitch $scan_chains $scan_first $::env(STAGE_DIR)/scan_chains.tsv
 
-# Put each partition's clock gate beside the partition's clock pin, with its enable register next to it
-# Both are found from the partition's clock pin, and are fixed for the second placement, so that the rest of the
-# enable logic gathers around them, then freed for legalization.
+# Put each partition's clock gate beside the partition's clock pin, with the driver of its enable next to it
+# The driver is the OR of the enable register and the reset's force register. Both cells are found from the
+# partition's clock pin, and are fixed for the second placement, so that the rest of the enable logic gathers
+# around them, then freed for legalization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set held {}
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
         $flop setPlacementStatus FIRM
     }
     lappend held $gate {*}$enable_flop
-    puts "place: [$gate getName] and [llength $enable_flop] enable register beside [$inst getName]/core_clk"
+    puts "place: [$gate getName] and [llength $enable_flop] enable driver beside [$inst getName]/core_clk"
 }
 global_placement -timing_driven -incremental -density $density
 foreach cell $held {
