@@ -84,8 +84,11 @@ chip must deliver its inputs and take its outputs within these budgets:
      - outputs are required at most 417 ps after it
 
 Inside the block, flat timing across both levels gives the partitions'
-registers a mean clock arrival 9 to 30 ps after the top's at SS and 8 to
-23 ps after at FF (runs/flat_timing.rst).
+registers a mean clock arrival 10.1 to 14.4 ps after the top's at SS and 8.5
+to 10.9 ps after at FF in the 1.125 GHz grade (release run of release 1.4,
+commit b59c01a), and 10.9 to 13.6 ps and 10.2 to 16.3 ps in the 1.2 GHz grade
+(release run of release 1.5, commit 0f7aaaf), inside the plan's 30 ps
+(runs/flat_timing.rst).
 
 Floorplan, pins and supplies
 ----------------------------
@@ -205,10 +208,10 @@ Open items
 
 Release 1.4 gives SIGNOFF PASS at both levels, and every own script passes
 in its release run, make signoff on a clean checkout of commit b59c01a
-(runs/README.rst names the runs). The partitions' flops see the clock 10.1
-to 14.4 ps after the top's at SS and 8.5 to 10.9 ps at FF, inside the plan's
-30 ps (runs/flat_timing.rst). The top is handed on at its eco stage, with a
-hold margin of +10.5 ps and a setup margin of +81.4 ps (runs/closure.rst).
+(runs/README.rst names the runs). The partitions' flops see the clock within
+the plan's 30 ps of the top's (Clock and port budgets). The top is handed on
+at its eco stage, with a hold margin of +10.5 ps and a setup margin of
++81.4 ps (runs/closure.rst).
 Release 1.4 changed no RTL. The testbench's open points are listed in the README and in
 doc/testplan.rst and runs/mutants.rst. Among them, the top's mutant draw
 with seed 5 catches 23 of 30, under the 85 % bar.

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 rve_read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Route globally on M2 to M6, with a quarter of each layer kept back for the detailed router
+# Route globally on M2 to M7, with a quarter of each layer kept back for the detailed router
 set routing_adjustment 0.25
 set_routing_layers -signal M2-$routing_top -clock M2-$routing_top
 set_global_routing_layer_adjustment M2-$routing_top $routing_adjustment

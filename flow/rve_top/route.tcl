@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # Fill the rows ahead of the router
 rve_fill_rows
 
-# Route signals and clocks on M2 to M6, reaching the cell pins on M1
+# Route signals and clocks on M2 to M7, reaching the cell pins on M1
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 detailed_route -bottom_routing_layer M2 -top_routing_layer $routing_top -output_drc $reports/route.drc.rpt -verbose 1
