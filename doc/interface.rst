@@ -251,8 +251,12 @@ Where requests meet
      - The bank applies the access, then the decrement, and writes once.
    * - many probes
      - one bank
-     - r_ready may be held for a cycle. No decrement is lost, and an insert
-       or the sweep that waited 64 cycles for that bank gets the next hole.
+     - r_ready may be held for a cycle. No decrement is lost. Once an insert
+       or the sweep has waited 64 cycles for that bank, r_ready is held for
+       one cycle in every six while the bank stays overdue (doc/spec.rst,
+       Flood rules). Each hole's slot goes to the waiting access if the bank
+       is safe against PROBE_LIMIT with it, and otherwise drains a pending
+       write, so the access may need a second hole.
 
 Ports of rve_slice
 ------------------

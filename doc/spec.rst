@@ -370,7 +370,8 @@ c + 2.
 Slot order for one bank:
 
 1. The probe read, unless bypassed. A probe is never refused once accepted.
-2. An overdue access in an r_ready hole (see Flood rules).
+2. The waiting access of an overdue bank, in an r_ready hole or any other
+   slot without a probe read (see Flood rules).
 3. An insert: the oldest window entry that needs this partition and this
    bank, else the fresh insert.
 4. A sweep read of the bank's next word. Unlike inserts, which reach a
@@ -423,9 +424,9 @@ ends at c + 8.
 * r_ready for the next edge is high only if every bank of every partition is
   safe against PROBE_LIMIT = 6 with the candidate probe counted.
 * An access is granted only if its bank is safe against ACCESS_LIMIT = 4 with
-  the access and the candidate probe counted. The margin of two keeps inserts
-  and sweeps from driving a bank to the point where the next probe would be
-  held.
+  the access and the candidate probe counted, or against PROBE_LIMIT on an
+  overdue bank (see Flood rules). The margin of two keeps inserts and sweeps
+  from driving a bank to the point where the next probe would be held.
 
 Holding r_ready keeps a safe state safe, because the check assumed exactly
 that. The hold therefore never loses a decrement. In uniform traffic at full
@@ -469,13 +470,33 @@ Flood rules
 ~~~~~~~~~~~
 
 Traffic that reads one bank in every cycle leaves no slot for inserts and the
-sweep there. When a window entry or the sweep has waited 64 cycles for one
-bank, the scheduler holds r_ready low for one cycle (an r_ready hole), and
-the slot that the hole leaves at claim, four edges later, goes to that access
-ahead of every other, as long as the bank is safe against PROBE_LIMIT. Its
-wait count starts again once that slot has passed, granted or not. Where an
-insert and the sweep both wait on one bank, they take its free slots in turn. A replayed response at line rate needs no hole:
-after its first read, every copy is bypassed and leaves the SRAM slot free.
+sweep there. Each bank of each partition therefore has a wait count. It goes
+up by one in every claim decision in which an insert (a window entry that
+still needs the bank in that partition) or the sweep (the bank not yet swept
+while the sweep runs) waits for the bank, and it saturates at
+WAIT_LIMIT = 64. It returns to 0 when nothing waits for the bank, or when an
+access is granted in the bank while the bank is safe against ACCESS_LIMIT (an
+ordinary grant). A slot without a probe read does not restart it.
+
+A bank whose count has reached WAIT_LIMIT is overdue. It stays overdue
+through grants made against PROBE_LIMIT, until an ordinary grant or until
+nothing waits for it. While any bank is overdue, the scheduler asks for an
+r_ready hole (r_ready low for one acceptance edge) whenever it asked for none
+in the five cycles before. Holes therefore come every six cycles while a bank
+stays overdue, and never closer.
+
+The hole's slot, the claim four edges after the held acceptance edge, goes to
+the overdue bank's waiting access ahead of every other access, and so does
+any other slot of an overdue bank without a probe read, if the bank stays
+safe against PROBE_LIMIT with that access. Otherwise the slot is free and the
+bank drains a pending write. Under a flood the previous access's write is
+often still pending, so one hole only drains it and the next serves the
+access. A backlog on a flooded bank is thus served at about one slot in six
+cycles, an access or a drain, which is about one insert in twelve cycles.
+
+Where an insert and the sweep both wait on an overdue bank, they take its
+free slots in turn. A replayed response at line rate needs no hole: after its
+first read, every copy is bypassed and leaves the SRAM slot free.
 
 Epochs and the sweep
 --------------------
