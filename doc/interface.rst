@@ -108,11 +108,13 @@ Handshakes
 r_ready is high in every cycle except during reset and init, at the read-back
 hole, and when the pending-write hold rule or the flood rule of doc/spec.rst
 holds it. The hold rule should not fire in traffic whose probes spread over
-the banks. q_ready is low during reset and init, after a configuration read,
-and while fewer than 16 entries of the retry queue are free. For a read
-accepted at edge n, q_ready is low at edges n+1 to n+15, so the next query can
-be accepted at edge n+16 at the earliest and reads are taken at least 16 edges
-apart.
+the banks. q_ready is low during reset and init and after a configuration
+read. For a read accepted at edge n, q_ready is low at edges n+1 to n+15, so
+the next query can be accepted at edge n+16 at the earliest and reads are
+taken at least 16 edges apart. q_ready also falls for the retry queue: while
+fewer than 16 of its entries are free, and once an insert has waited about
+960 cycles in it, until the queue is empty again (doc/spec.rst, Insert issue
+and the retry queue).
 
 A source may lower valid, or change its descriptor, before its transfer is
 taken.
@@ -205,10 +207,10 @@ Where requests meet
        from the pipeline and does not enable the SRAM.
    * - probe and insert
      - one counter
-     - The order is free until the insert has reached every partition, which
-       is within INSERT_BOUND = 1,024 cycles of the query's acceptance while
-       q_ready stays high. A response accepted later than that sees the
-       insert.
+     - The order is free until the insert has reached every partition. A
+       response accepted more than INSERT_BOUND = 1,024 cycles after the
+       query sees the insert if q_ready did not fall for the queue in the
+       1,024 cycles after the query's acceptance.
    * - insert and insert
      - one counter
      - Both increments are applied, in any order. The result is the same.

@@ -439,7 +439,8 @@ A fresh insert reaches the scheduler at hash stage 3 with its four indices,
 and takes the current epoch slot at that point. In each partition it is issued
 if its bank is free of a probe read in that slot, safe, and not taken by an
 older window entry. An insert still needed by any partition is pushed into
-the retry queue with a 4-bit pending mask and its slot (58 bits).
+the retry queue with a 4-bit pending mask, its slot and a 6-bit push stamp
+(64 bits).
 
 The queue holds 512 entries in two fakeram_256x64 (even and odd entries) and
 keeps its eight oldest entries in flops as the issue window. Each cycle each
@@ -448,23 +449,40 @@ and safe, or else the fresh insert. An entry leaves the window when its mask
 is clear, and the window is refilled in order from the SRAMs. A push and a
 refill that need the same SRAM in one cycle are served push first, and the
 refill waits one cycle. When the SRAM part is empty and the window has room,
-a push goes straight into the window. q_ready falls while fewer than 16 SRAM
-entries are free.
+a push goes straight into the window.
 
 Increments commute, so this reordering changes no counter. An entry whose
 slot has become the retired slot (possible only after it waited three
 rotations) is dropped without an increment, because its epoch has expired.
 
+The queue lowers q_ready in two cases. It falls while fewer than 16 SRAM
+entries are free. It also falls when the oldest insert in the issue window
+has waited 60 ticks of 16 cycles since its push (960 to 976 cycles, counted
+with the 6-bit stamp), and then stays low until the queue is empty, with no
+entry left in the SRAM part, the issue window or the push stage. This second
+case, the insert bound guard, makes the Ordering bound below hold for all
+traffic.
+
 Ordering bound
 ~~~~~~~~~~~~~~
 
-At full load the queue can hold about 500 entries and drains at about 0.75
-entries a cycle, so an insert can reach its last partition about
-512 / 0.75 + 12, or about 700 cycles, after its query was accepted. A
-response that arrives within INSERT_BOUND = 1,024 cycles of its query may see
-the query recorded in some partitions only, and may drop. A response that
-arrives later than that, with the queue never above its threshold in between,
-finds its query recorded.
+Under uniform traffic at full load the queue can hold about 500 entries and
+drains at about 0.75 entries a cycle, so an insert can reach its last
+partition about 512 / 0.75 + 12, or about 700 cycles, after its query was
+accepted. The insert bound guard does not fire in that traffic.
+
+A flood on one bank can keep inserts longer. The flood rules serve that
+bank's backlog at about one insert in twelve cycles (see Flood rules), so a
+backlog of more than about 80 inserts there waits past 960 cycles. The guard
+covers that case. A query accepted at edge n whose insert has not reached
+every partition by about edge n + 1,000 lowers q_ready before edge n + 1,024.
+If q_ready does not fall for the queue, the insert has therefore reached
+every partition before a response accepted after edge n + 1,024 is claimed.
+
+A response that arrives within INSERT_BOUND = 1,024 cycles of its query may
+see the query recorded in some partitions only, and may drop. A later one
+finds its query recorded under the condition that doc/interface.rst gives
+(Where requests meet, probe and insert).
 
 Flood rules
 ~~~~~~~~~~~
