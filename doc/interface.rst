@@ -198,9 +198,11 @@ Where requests meet
    * - probe and probe
      - one counter
      - In acceptance order. A response accepted one or more cycles after a
-       passing response with the same index sees that decrement. Of two
-       copies of a response recorded once, the first passes and every later
-       one drops.
+       passing response on the same counter sees that decrement. With fewer
+       than 8 banks, two indices with equal words and groups whose bank
+       fields differ by BANKS name one counter (doc/spec.rst, Counters and
+       indices). Of two copies of a response recorded once, the first
+       passes and every later one drops.
    * - probe and probe
      - one bank slot
      - Both are served. The second copy of a word within four cycles is read

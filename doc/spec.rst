@@ -67,8 +67,9 @@ Partition p holds the counters addressed by hash p.
      - wrapper
      - clock gate with test enable
 
-BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8). Capacity
-and insert rate follow it. The rest of this document assumes 8.
+BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8), and
+rve_top passes it to its four rve_slice copies. Capacity and insert rate
+follow it. The rest of this document assumes 8.
 
 Top size
 ~~~~~~~~
@@ -349,7 +350,15 @@ computes, for each partition p and slot e::
 
     adjusted[p][e] = max(0, snapshot[p][e]
                          - count of k in 1..5 with pass[k] and
-                           index[k][p] == index[p] and slot[k][p] == e)
+                           same_counter(index[k][p], index[p]) and
+                           slot[k][p] == e)
+
+    same_counter(a, b) = (a[9:0] == b[9:0]) and
+                         (a[12:10] mod BANKS == b[12:10] mod BANKS)
+
+Two indices name one counter when their words and groups are equal and their
+banks are equal (see Counters and indices). With 8 banks this is equality of
+the whole index.
 
 With current slot c, the live slots are c, c-1 and c-2 (mod 4). Partition p
 matches if some live slot has adjusted count above 0. The probe passes if all
