@@ -108,9 +108,16 @@ Handshakes
 r_ready is high in every cycle except during reset and init, at the read-back
 hole, and when the pending-write hold rule or the flood rule of doc/spec.rst
 holds it. The hold rule should not fire in traffic whose probes spread over
-the banks. q_ready is low during reset and init, from the edge after a
-configuration read is accepted until its beat, and while fewer than 16 entries
-of the retry queue are free.
+the banks. q_ready is low during reset and init and after a configuration
+read. For a read accepted at edge n, q_ready is low at edges n+1 to n+15, so
+the next query can be accepted at edge n+16 at the earliest and reads are
+taken at least 16 edges apart. q_ready also falls for the retry queue: while
+fewer than 16 of its entries are free, and once an insert has waited about
+960 cycles in it, until the queue is empty again (doc/spec.rst, Insert issue
+and the retry queue).
+
+A source may lower valid, or change its descriptor, before its transfer is
+taken.
 
 Configuration registers
 -----------------------
@@ -132,14 +139,15 @@ Configuration registers
      - EPOCH_LEN
      - read, write
      - 0x0010_0000
-     - epoch length in cycles; a written value below 4,096 is stored and
-       read as 4,096
+     - sets the epoch period (see Normal operation). A written value below
+       4,096 is stored and read as 4,096.
    * - 0x0005
      - STATUS
      - read
      - 
      - bit 0 init done, bits 2:1 current epoch slot, bit 3 sweep running,
-       bits 13:4 retry queue entries (0 to 520, saturating at 1,023)
+       bits 13:4 retry queue entries (0 to 520, saturating at 1,023),
+       bits 31:14 read 0
 
 Reads of any other address return 0, and writes to them or to STATUS have no
 effect. A write accepted at edge n is used by descriptors of either stream
@@ -171,10 +179,12 @@ passing response decrements, in each partition, the oldest live nonzero
 counter at its index. A second copy of a response therefore drops, unless two
 queries with that key were recorded.
 
-Every EPOCH_LEN cycles (or later, if the sweep has not finished), the epoch
-rotates: the oldest live slot stops being live and is cleared in the
+The epoch rotates EPOCH_LEN edges after the edge at which the readies rise,
+and then every EPOCH_LEN + 1 edges, or later if the sweep has not finished. At
+a rotation the oldest live slot stops being live and is cleared in the
 background. A query is therefore forgotten between two and three epochs after
-it was recorded.
+it was recorded. doc/spec.rst (Epochs and the sweep) gives the edge from which
+a written EPOCH_LEN counts.
 
 Where requests meet
 -------------------
@@ -188,19 +198,21 @@ Where requests meet
    * - probe and probe
      - one counter
      - In acceptance order. A response accepted one or more cycles after a
-       passing response with the same index sees that decrement. Of two
-       copies of a response recorded once, the first passes and every later
-       one drops.
+       passing response on the same counter sees that decrement. With fewer
+       than 8 banks, two indices with equal words and groups whose bank
+       fields differ by BANKS name one counter (doc/spec.rst, Counters and
+       indices). Of two copies of a response recorded once, the first
+       passes and every later one drops.
    * - probe and probe
      - one bank slot
      - Both are served. The second copy of a word within four cycles is read
        from the pipeline and does not enable the SRAM.
    * - probe and insert
      - one counter
-     - The order is free until the insert has reached every partition, which
-       is within INSERT_BOUND = 1,024 cycles of the query's acceptance while
-       q_ready stays high. A response accepted later than that sees the
-       insert.
+     - The order is free until the insert has reached every partition. A
+       response accepted more than INSERT_BOUND = 1,024 cycles after the
+       query sees the insert if q_ready did not fall for the queue in the
+       1,024 cycles after the query's acceptance.
    * - insert and insert
      - one counter
      - Both increments are applied, in any order. The result is the same.
@@ -243,8 +255,12 @@ Where requests meet
      - The bank applies the access, then the decrement, and writes once.
    * - many probes
      - one bank
-     - r_ready may be held for a cycle. No decrement is lost, and an insert
-       or the sweep that waited 64 cycles for that bank gets the next hole.
+     - r_ready may be held for a cycle. No decrement is lost. Once an insert
+       or the sweep has waited 64 cycles for that bank, r_ready is held for
+       one cycle in every six while the bank stays overdue (doc/spec.rst,
+       Flood rules). Each hole's slot goes to the waiting access if the bank
+       is safe against PROBE_LIMIT with it, and otherwise drains a pending
+       write, so the access may need a second hole.
 
 Ports of rve_slice
 ------------------
@@ -265,11 +281,16 @@ valid at the edge at which the matching valid is high.
    * - core_clk
      - in
      - 1
-     - the partition's gated clock
+     - the partition's gated clock. It has every edge at which core_rst_n is
+       low, the edge at which a command arrives and the edge after it, and
+       the second edge after every edge at which busy is registered high.
+       Other edges may be left out.
    * - core_rst_n
      - in
      - 1
-     - synchronous reset from the top, active low
+     - synchronous reset from the top, active low. A command that arrives
+       at an edge at which core_rst_n is low, the first such edge included,
+       leaves nothing behind once init has cleared every word.
    * - scan_en, test_mode
      - in
      - 1, 1

@@ -67,8 +67,9 @@ Partition p holds the counters addressed by hash p.
      - wrapper
      - clock gate with test enable
 
-BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8). Capacity
-and insert rate follow it. The rest of this document assumes 8.
+BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8), and
+rve_top passes it to its four rve_slice copies. Capacity and insert rate
+follow it. The rest of this document assumes 8.
 
 Top size
 ~~~~~~~~
@@ -349,7 +350,15 @@ computes, for each partition p and slot e::
 
     adjusted[p][e] = max(0, snapshot[p][e]
                          - count of k in 1..5 with pass[k] and
-                           index[k][p] == index[p] and slot[k][p] == e)
+                           same_counter(index[k][p], index[p]) and
+                           slot[k][p] == e)
+
+    same_counter(a, b) = (a[9:0] == b[9:0]) and
+                         (a[12:10] mod BANKS == b[12:10] mod BANKS)
+
+Two indices name one counter when their words and groups are equal and their
+banks are equal (see Counters and indices). With 8 banks this is equality of
+the whole index.
 
 With current slot c, the live slots are c, c-1 and c-2 (mod 4). Partition p
 matches if some live slot has adjusted count above 0. The probe passes if all
@@ -370,7 +379,8 @@ c + 2.
 Slot order for one bank:
 
 1. The probe read, unless bypassed. A probe is never refused once accepted.
-2. An overdue access in an r_ready hole (see Flood rules).
+2. The waiting access of an overdue bank, in an r_ready hole or any other
+   slot without a probe read (see Flood rules).
 3. An insert: the oldest window entry that needs this partition and this
    bank, else the fresh insert.
 4. A sweep read of the bank's next word. Unlike inserts, which reach a
@@ -423,9 +433,9 @@ ends at c + 8.
 * r_ready for the next edge is high only if every bank of every partition is
   safe against PROBE_LIMIT = 6 with the candidate probe counted.
 * An access is granted only if its bank is safe against ACCESS_LIMIT = 4 with
-  the access and the candidate probe counted. The margin of two keeps inserts
-  and sweeps from driving a bank to the point where the next probe would be
-  held.
+  the access and the candidate probe counted, or against PROBE_LIMIT on an
+  overdue bank (see Flood rules). The margin of two keeps inserts and sweeps
+  from driving a bank to the point where the next probe would be held.
 
 Holding r_ready keeps a safe state safe, because the check assumed exactly
 that. The hold therefore never loses a decrement. In uniform traffic at full
@@ -438,7 +448,8 @@ A fresh insert reaches the scheduler at hash stage 3 with its four indices,
 and takes the current epoch slot at that point. In each partition it is issued
 if its bank is free of a probe read in that slot, safe, and not taken by an
 older window entry. An insert still needed by any partition is pushed into
-the retry queue with a 4-bit pending mask and its slot (58 bits).
+the retry queue with a 4-bit pending mask, its slot and a 6-bit push stamp
+(64 bits).
 
 The queue holds 512 entries in two fakeram_256x64 (even and odd entries) and
 keeps its eight oldest entries in flops as the issue window. Each cycle each
@@ -447,45 +458,89 @@ and safe, or else the fresh insert. An entry leaves the window when its mask
 is clear, and the window is refilled in order from the SRAMs. A push and a
 refill that need the same SRAM in one cycle are served push first, and the
 refill waits one cycle. When the SRAM part is empty and the window has room,
-a push goes straight into the window. q_ready falls while fewer than 16 SRAM
-entries are free.
+a push goes straight into the window.
 
 Increments commute, so this reordering changes no counter. An entry whose
 slot has become the retired slot (possible only after it waited three
 rotations) is dropped without an increment, because its epoch has expired.
 
+The queue lowers q_ready in two cases. It falls while fewer than 16 SRAM
+entries are free. It also falls when the oldest insert in the issue window
+has waited 60 ticks of 16 cycles since its push (960 to 976 cycles, counted
+with the 6-bit stamp), and then stays low until the queue is empty, with no
+entry left in the SRAM part, the issue window or the push stage. This second
+case, the insert bound guard, makes the Ordering bound below hold for all
+traffic.
+
 Ordering bound
 ~~~~~~~~~~~~~~
 
-At full load the queue can hold about 500 entries and drains at about 0.75
-entries a cycle, so an insert can reach its last partition about
-512 / 0.75 + 12, or about 700 cycles, after its query was accepted. A
-response that arrives within INSERT_BOUND = 1,024 cycles of its query may see
-the query recorded in some partitions only, and may drop. A response that
-arrives later than that, with the queue never above its threshold in between,
-finds its query recorded.
+Under uniform traffic at full load the queue can hold about 500 entries and
+drains at about 0.75 entries a cycle, so an insert can reach its last
+partition about 512 / 0.75 + 12, or about 700 cycles, after its query was
+accepted. The insert bound guard does not fire in that traffic.
+
+A flood on one bank can keep inserts longer. The flood rules serve that
+bank's backlog at about one insert in twelve cycles (see Flood rules), so a
+backlog of more than about 80 inserts there waits past 960 cycles. The guard
+covers that case. A query accepted at edge n whose insert has not reached
+every partition by about edge n + 1,000 lowers q_ready before edge n + 1,024.
+If q_ready does not fall for the queue, the insert has therefore reached
+every partition before a response accepted after edge n + 1,024 is claimed.
+
+A response that arrives within INSERT_BOUND = 1,024 cycles of its query may
+see the query recorded in some partitions only, and may drop. A later one
+finds its query recorded under the condition that doc/interface.rst gives
+(Where requests meet, probe and insert).
 
 Flood rules
 ~~~~~~~~~~~
 
 Traffic that reads one bank in every cycle leaves no slot for inserts and the
-sweep there. When a window entry or the sweep has waited 64 cycles for one
-bank, the scheduler holds r_ready low for one cycle (an r_ready hole), and
-the slot that the hole leaves at claim, four edges later, goes to that access
-ahead of every other, as long as the bank is safe against PROBE_LIMIT. Its
-wait count starts again once that slot has passed, granted or not. Where an
-insert and the sweep both wait on one bank, they take its free slots in turn. A replayed response at line rate needs no hole:
-after its first read, every copy is bypassed and leaves the SRAM slot free.
+sweep there. Each bank of each partition therefore has a wait count. It goes
+up by one in every claim decision in which an insert (a window entry that
+still needs the bank in that partition) or the sweep (the bank not yet swept
+while the sweep runs) waits for the bank, and it saturates at
+WAIT_LIMIT = 64. It returns to 0 when nothing waits for the bank, or when an
+access is granted in the bank while the bank is safe against ACCESS_LIMIT (an
+ordinary grant). A slot without a probe read does not restart it.
+
+A bank whose count has reached WAIT_LIMIT is overdue. It stays overdue
+through grants made against PROBE_LIMIT, until an ordinary grant or until
+nothing waits for it. While any bank is overdue, the scheduler asks for an
+r_ready hole (r_ready low for one acceptance edge) whenever it asked for none
+in the five cycles before. Holes therefore come every six cycles while a bank
+stays overdue, and never closer.
+
+The hole's slot, the claim four edges after the held acceptance edge, goes to
+the overdue bank's waiting access ahead of every other access, and so does
+any other slot of an overdue bank without a probe read, if the bank stays
+safe against PROBE_LIMIT with that access. Otherwise the slot is free and the
+bank drains a pending write. Under a flood the previous access's write is
+often still pending, so one hole only drains it and the next serves the
+access. A backlog on a flooded bank is thus served at about one slot in six
+cycles, an access or a drain, which is about one insert in twelve cycles.
+
+Where an insert and the sweep both wait on an overdue bank, they take its
+free slots in turn. A replayed response at line rate needs no hole: after its
+first read, every copy is bypassed and leaves the SRAM slot free.
 
 Epochs and the sweep
 --------------------
 
 There are four epoch slots. With current slot c, slots c, c-1 and c-2 are
 live and slot c+1 is retired: it is being swept or is clean. The epoch
-counter counts cycles after init. When it reaches EPOCH_LEN and the sweep is
-done in all four partitions, rve_epoch rotates at the next edge: c+1 becomes
-current, the old c-2 becomes the retired slot, the counter restarts at 0 and
-the sweep starts. If the sweep is still running, the rotation waits for it.
+counter counts cycles after init. When it is at or above EPOCH_LEN and the
+sweep is done in all four partitions, rve_epoch rotates at the next edge: c+1
+becomes current, the old c-2 becomes the retired slot, the counter restarts at
+0 and the sweep starts. If the sweep is still running, the rotation waits for
+it. This gives the period in doc/interface.rst, Normal operation.
+
+The counter is compared with a written EPOCH_LEN from the second edge after
+the write is accepted. For a write accepted at edge n, a count that has
+already reached the new value rotates the epoch at edge n+2, or once the
+sweep is done. The write therefore applies to the running epoch, or to the
+next one if the running epoch rotates at edge n+1.
 
 Each bank of each partition has a sweep word pointer (0 to 255), kept both
 in the partition, which takes the word address from it, and in the
@@ -508,8 +563,8 @@ Read-back slot
 
 A configuration read accepted at edge n holds r_ready low for acceptance edge
 n+3. That edge has no probe, and its verdict slot, edge n+14, carries the
-read-back beat. q_ready is low from edge n+1 until the beat, so at most one
-read is outstanding.
+read-back beat. q_ready stays low until the beat has been given (the edges are
+in doc/interface.rst, Handshakes), so at most one read is outstanding.
 
 Reset and init
 --------------
@@ -537,9 +592,10 @@ partition's clock pin, plus the top's own gated groups and its two SRAMs.
 Each partition gate's enable is computed one cycle ahead from every source of
 a command for that partition (hash stage 3 of either stream, the retry
 window, the sweep, the resolve stage) and from the partition's busy output,
-and is registered next to the gate. Inside the partition each pipeline stage
-and each bank is gated by its own valid bits. Every gate's test enable is
-scan_en.
+and is registered. The gate's enable pin takes the OR of that register and
+the reset's force register, and placement puts the OR cell next to the gate.
+Inside the partition each pipeline stage and each bank is gated by its own
+valid bits. Every gate's test enable is scan_en.
 
 The top's tree is balanced so that each partition's flops see the clock, on
 average, together with the top's own flops (the plan allows 30 ps between
