@@ -466,7 +466,7 @@ rotations) is dropped without an increment, because its epoch has expired.
 
 The queue lowers q_ready in two cases. It falls while fewer than 16 SRAM
 entries are free. It also falls when the oldest insert in the issue window
-has waited 60 ticks of 16 cycles since its push (960 to 976 cycles, counted
+has waited 60 ticks of 16 cycles since its push (945 to 960 cycles, counted
 with the 6-bit stamp), and then stays low until the queue is empty, with no
 entry left in the SRAM part, the issue window or the push stage. This second
 case, the insert bound guard, makes the Ordering bound below hold for all
