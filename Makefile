@@ -259,6 +259,7 @@ $(TOP_DIR)/synth/rve_top.v: $(TOP_DIR)/synth.stamp
 	@$(call synth_summary,$(@D)/synth.log)
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/rve_top.v $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/rve_top/floorplan.tcl flow/rve_top/pdn.tcl \
+  flow/rve_top/south_pins.txt \
   $(TOP_PINS_FROM) FORCE
 	$(call stamp,$(VTS) $(DONT_USE_CELLS))
 

@@ -129,13 +129,39 @@ foreach pin $north_pins {
 }
 puts "floorplan: placed $index pins on the north edge"
 
-# Put the verdict, scan and test pins on the spine's south edge
+# Put the verdict, scan and test pins on the spine's south edge where the released layout has them
+# The pin placer follows the netlist, so chip integration would see them move with every RTL change.
 set south_pins [lmap port [get_ports $south_ports] {get_name $port}]
 if {[info exists ::env(PINS_FROM)]} {
     rve_place_pins_from $::env(PINS_FROM) $south_pins
 } else {
-    set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$spine_x0 + 2.0}]-[expr {$spine_x1 - 2.0}]"
-    place_pins -hor_layers M4 -ver_layers $north_layers
+    set pin_table flow/rve_top/south_pins.txt
+    set shapes [dict create]
+    set channel [open $pin_table]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 7} {
+            error "cannot read the line '$line' of $pin_table"
+        }
+        dict set shapes [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    if {[lsort $south_pins] ne [lsort [dict keys $shapes]]} {
+        error "$pin_table does not hold exactly the south pins of the design"
+    }
+    foreach name $south_pins {
+        lassign [dict get $shapes $name] layer x0 y0 x1 y1 status
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus $status
+    }
+    puts "floorplan: placed [llength $south_pins] pins as in $pin_table"
 }
 
 # Route signals on M2 to M7, and keep M8 and M9 for power
