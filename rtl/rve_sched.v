@@ -177,6 +177,7 @@ module rve_sched #(
     reg [NB-1:0] safe_flood;
     reg [NB-1:0] safe_flood_dropped;
     reg [7*NB-1:0] wait_count;
+    reg [2*NB-1:0] read_run;
     reg [8*NB-1:0] sweep_pointer;
     reg [NB-1:0] swept;
     reg [NB-1:0] sweep_at_last;
@@ -195,6 +196,7 @@ module rve_sched #(
     wire [NB-1:0] over_access_next;
     wire [NB-1:0] over_probe_next;
     wire [7*NB-1:0] wait_next;
+    wire [2*NB-1:0] read_run_next;
     wire [8*NB-1:0] pointer_next;
     wire [NB-1:0] swept_next;
     wire [NB-1:0] last_read;
@@ -421,16 +423,18 @@ module rve_sched #(
     endgenerate
 
     // Probe hold and flood hole
-    wire overdue_any;
-    wire [NB-1:0] overdue_bits;
+    // Only an overdue bank whose last three claims all read a probe asks for holes; one that has free slots
+    // gets its grants there.
+    wire flooded_any;
+    wire [NB-1:0] flooded_bits;
     generate
         for (p = 0; p < NB; p = p + 1) begin : overdue_collect
-            assign overdue_bits[p] = wait_count[7*p + 6];
+            assign flooded_bits[p] = wait_count[7*p + 6] & (&read_run[2*p +: 2]);
         end
     endgenerate
-    assign overdue_any = |overdue_bits;
+    assign flooded_any = |flooded_bits;
 
-    wire hole_request = overdue_any & ~(|hole_line);
+    wire hole_request = flooded_any & ~(|hole_line);
 
     assign sched_r_ok = (&bank_ok) & ~hole_request;
     assign sweep_done = &swept;
@@ -614,15 +618,21 @@ module rve_sched #(
             wire restart = ~requested[p] | (granted[p] & safe_access[p]);
             // Saturate by adding nothing at the limit, so that no hold term joins the reset in a gate enable
             assign wait_next[7*p +: 7] = restart ? 7'd0 : count + {6'd0, count != WAIT_LIMIT};
+
+            // Claims in a row with a probe read, saturating at 3
+            wire [1:0] run = read_run[2*p +: 2];
+            assign read_run_next[2*p +: 2] = s3_read[p] ? run + {1'b0, run != 2'd3} : 2'd0;
         end
     endgenerate
 
     always @(posedge wait_clk) begin
         if (rst) begin
             wait_count <= {(7*NB){1'b0}};
+            read_run <= {(2*NB){1'b0}};
             sweep_turn <= {NB{1'b0}};
         end else begin
             wait_count <= wait_next;
+            read_run <= read_run_next;
             sweep_turn <= turn_next;
         end
     end
