@@ -257,8 +257,8 @@ Where requests meet
      - one bank
      - r_ready may be held for a cycle. No decrement is lost. Once an insert
        or the sweep has waited 64 cycles for that bank, r_ready is held for
-       one cycle in every six while the bank stays overdue (doc/spec.rst,
-       Flood rules). Each hole's slot goes to the waiting access if the bank
+       one cycle in every six while the bank stays overdue and the probes
+       read it in every slot (doc/spec.rst, Flood rules). Each hole's slot goes to the waiting access if the bank
        is safe against PROBE_LIMIT with it, and otherwise drains a pending
        write, so the access may need a second hole.
 

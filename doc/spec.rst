@@ -507,10 +507,12 @@ ordinary grant). A slot without a probe read does not restart it.
 
 A bank whose count has reached WAIT_LIMIT is overdue. It stays overdue
 through grants made against PROBE_LIMIT, until an ordinary grant or until
-nothing waits for it. While any bank is overdue, the scheduler asks for an
-r_ready hole (r_ready low for one acceptance edge) whenever it asked for none
-in the five cycles before. Holes therefore come every six cycles while a bank
-stays overdue, and never closer.
+nothing waits for it. While an overdue bank has had a probe read in each of
+its last three claims, the scheduler asks for an r_ready hole (r_ready low for
+one acceptance edge) whenever it asked for none in the five cycles before.
+Holes therefore come every six cycles while the probes keep such a bank busy,
+and never closer. An overdue bank that the probes leave free slots asks for
+no hole, because it is granted in those slots.
 
 The hole's slot, the claim four edges after the held acceptance edge, goes to
 the overdue bank's waiting access ahead of every other access, and so does
@@ -781,8 +783,26 @@ The RTL is frozen at commit 7821bd6, whose rtl/ folder is that of commit
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason.
 
-rtl/rve_sched.v changed once after the freeze, in commit e3edbd4, because the
-testbench's flood run failed on it (finding FR-1): the flood check of the
-r_ready hole's slot counted two writes that the Safety rule leaves out. The
-partition's RTL is unchanged, and the outline was checked again on the new
-build.
+The top's RTL changed twice after the freeze, each time because a run of the
+testbench at the ports of rve_top failed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - files
+     - reason
+   * - e3edbd4
+     - rve_sched.v
+     - finding FR-1: the flood check of the r_ready hole's slot counted two
+       writes that the Safety rule leaves out
+   * - 0a190ae, 31c8133
+     - rve_sched.v, rve_retry.v, rve_resolve.v, rve_top.v
+     - findings FR-2 to FR-5: a free slot restarted the flood rule's wait
+       count, a flooded bank's inserts waited past INSERT_BOUND with q_ready
+       high, and rve_top at fewer than 8 banks neither passed BANKS to its
+       partitions nor compared counters in the resolver
+
+The partition's RTL is unchanged, and at BANKS = 8 its synthesized netlist
+and layouts are the same, byte for byte, in both grades. The outline was
+checked again on each new build.
