@@ -52,8 +52,10 @@ First review
      - high
      - A copy of a word claimed one to four cycles earlier is taken from the
        probe word pipeline without an SRAM read. An access that waited 64
-       cycles gets an r_ready hole and the slot it leaves.
-     - test=replay; the one-bank collision run with a rotation due
+       cycles gets an r_ready hole and the slot it leaves, and holes go on
+       every six cycles while the probes keep its bank busy (FR-2, FR-3).
+     - test=replay; the one-bank collision run with a rotation due;
+       test=holes
    * - DR-5
      - The platform's SRAM model ORs writes and starts unknown, so a
        decrement from 2 stores 3 and the sweep clears nothing.
@@ -128,8 +130,10 @@ Second set of cases
        insert still starves.
      - high
      - Fixed in the plan: the slot of the hole goes to the overdue access
-       ahead of drains and inserts, if its bank is safe.
-     - the one-bank collision run
+       ahead of drains and inserts, if its bank is safe. Where the slot only
+       drains a pending write, the next hole serves the access (FR-3).
+     - the one-bank collision run; test=holes, case with every 32nd
+       response passing
    * - CR-4
      - A one-cycle reset while every partition gate is closed resets nothing
        in the partitions, and the readies rise over old counters.
@@ -181,17 +185,19 @@ Found by the models and the bench
      - After the retry queue has filled behind one flooded bank, responses
        sent 1,025 cycles after their queries drop while the queue drains.
      - low
-     - No change. The interface makes the bound hold only while q_ready
-       stays high, and those inserts pass once the queue drains.
-     - test=bound (FIGURE deep_queue_drops)
+     - The interface makes the bound hold only while q_ready stays high for
+       the queue. Since FR-3 the queue lowers q_ready once an insert has
+       waited 945 to 960 cycles, so those responses no longer drop.
+     - test=bound (FIGURE deep_queue_drops); test=late
 
 Found after RTL freeze
 ----------------------
 
 The RTL was frozen at commit 7821bd6 (specification, RTL freeze). Up to
-release 1.4 the fix of FR-1 below is its only change. A coverage probe of the
+release 1.5 the fix of FR-1 below is its only change. A coverage probe of the
 testbench, run after the freeze, found a case that the rows above count as
-covered.
+covered. FR-2 to FR-5 were found by running traffic at the ports of rve_top,
+and their fixes change only the top's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +226,58 @@ covered.
      - test=drain with the flood run after it (+then=flood), which fails on
        the frozen RTL and passes with the change; the flood branch at
        rtl/rve_sched.v is covered
+
+   * - FR-2
+     - A slot without a probe read restarts the wait count, although the
+       plain access check refuses a flooded bank there. With one free edge
+       in 40 or a STATUS read every 40 edges, a waiting insert never gets a
+       hole, and under a flood on one bank of every partition the sweep of
+       the retired slot never ends, so the epoch stops rotating.
+     - high
+     - Fixed in commit 0a190ae: the count rises in every claim in which an
+       insert or the sweep waits for the bank, and restarts only at an
+       ordinary grant (safe against ACCESS_LIMIT) or when nothing waits.
+     - test=holes (cases with a free edge in 40, STATUS reads every 40
+       edges, and the sweep under a flood across the first rotation), which
+       fails on the RTL before the fix
+
+   * - FR-3
+     - Under a flood on one bank, each insert that needs it waits for a hole
+       of its own after 64 cycles, and the first hole often only drains the
+       previous insert's write. The bank takes about one insert in 130
+       cycles, so with one such query every 32 cycles the ninth response
+       sent 1,100 cycles after its query drops while q_ready stays high.
+       Queries aimed at one bank faster than it takes inserts break the
+       bound without any flood.
+     - high
+     - Fixed in commits 0a190ae and 31c8133: an overdue bank stays overdue
+       until an ordinary grant or until nothing waits, and while the probes
+       read it in each of its last three claims it gets a hole every six
+       cycles, about one insert in twelve cycles. Each queued insert carries
+       a push stamp, and q_ready falls once the oldest has waited 945 to 960
+       cycles, until the queue is empty (specification, Ordering bound).
+     - test=holes (twelve inserts on a flooded bank, one every 32 edges);
+       test=late (queries on one bank faster than it takes inserts); both
+       fail on the RTL before the fix
+
+   * - FR-4
+     - rve_top built with BANKS = 6 keeps eight banks in every partition,
+       while the scheduler folds the bank field modulo 6 and sweeps banks 0
+       to 5 only. Responses drop for recorded queries.
+     - medium (the released block has 8 banks)
+     - Fixed in commit 0a190ae: rve_top passes BANKS to its partitions.
+     - make bench-banks (test=banks and the workload at 6 banks), which
+       fails on the RTL before the fix
+
+   * - FR-5
+     - At fewer than 8 banks the resolver compares raw indices, so a
+       response on an index whose bank field differs by BANKS, which names
+       the same counter, does not see a decrement in flight and passes.
+     - medium (the released block has 8 banks)
+     - Fixed in commit 0a190ae: the resolver compares counters (bank field
+       modulo BANKS, word and group).
+     - make bench-banks, test=banks, responses 1 to 6 edges apart; it
+       fails only on RTL that already passes BANKS to the partitions
 
 Review of the 1.2 GHz grade
 ---------------------------
