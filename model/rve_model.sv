@@ -11,6 +11,9 @@ class rve_model;
   localparam bit [15:0] ADDRESS_EPOCH_LEN = 16'h0004;
   localparam bit [15:0] ADDRESS_STATUS = 16'h0005;
 
+  // Banks of each partition, 6 to 8
+  int banks = 8;
+
   // Configuration registers and epoch state
   bit [31:0] seed [PARTITIONS];
   bit [31:0] epoch_len;
@@ -192,6 +195,13 @@ class rve_model;
     return key;
   endfunction
 
+  // Counter of an index: with fewer than 8 banks the bank field is taken modulo the bank count
+  function bit [12:0] counter(bit [12:0] index);
+    bit [2:0] bank;
+    bank = index[12:10] >= banks ? index[12:10] - 3'(banks) : index[12:10];
+    return {bank, index[9:0]};
+  endfunction
+
   // Epochs
 
   function bit live(bit [1:0] slot, bit [1:0] current_slot);
@@ -226,25 +236,29 @@ class rve_model;
   // Increment the counters of an insert; open marks it as not yet known to have landed
   function void record(bit [12:0] index [PARTITIONS], bit [1:0] slot, bit open, bit slot_uncertain);
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (count[p][index[p]][slot] == 15) begin
+      bit [12:0] i;
+      i = counter(index[p]);
+      if (count[p][i][slot] == 15) begin
         if (open)
-          saturated_pending[p][index[p]] = 1;
+          saturated_pending[p][i] = 1;
       end else
-        count[p][index[p]][slot]++;
+        count[p][i][slot]++;
       if (open)
-        pending[p][index[p]][slot]++;
+        pending[p][i][slot]++;
       if (slot_uncertain)
-        fuzzy[p][index[p]] = 1;
+        fuzzy[p][i] = 1;
     end
   endfunction
 
   // Mark an insert as landed in every partition
   function void settle(bit [12:0] index [PARTITIONS], bit [1:0] slot);
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (pending[p][index[p]][slot] > 0)
-        pending[p][index[p]][slot]--;
-      if (pending[p][index[p]][0] + pending[p][index[p]][1] + pending[p][index[p]][2] + pending[p][index[p]][3] == 0)
-        saturated_pending[p][index[p]] = 0;
+      bit [12:0] i;
+      i = counter(index[p]);
+      if (pending[p][i][slot] > 0)
+        pending[p][i][slot]--;
+      if (pending[p][i][0] + pending[p][i][1] + pending[p][i][2] + pending[p][i][3] == 0)
+        saturated_pending[p][i] = 0;
     end
   endfunction
 
@@ -252,13 +266,15 @@ class rve_model;
 
   // Oldest live slot with a count above floor, or -1
   function int oldest_live(int p, bit [12:0] index, bit [1:0] current_slot, bit lower);
+    bit [12:0] i;
+    i = counter(index);
     for (int age = 2; age >= 0; age--) begin
       bit [1:0] slot;
       int value;
       slot = current_slot - 2'(age);
-      value = count[p][index][slot];
+      value = count[p][i][slot];
       if (lower)
-        value -= pending[p][index][slot];
+        value -= pending[p][i][slot];
       if (value > 0)
         return slot;
     end
@@ -278,6 +294,8 @@ class rve_model;
     for (int p = 0; p < PARTITIONS; p++) begin
       bit upper_match;
       bit lower_match;
+      bit [12:0] i;
+      i = counter(index[p]);
       upper_match = oldest_live(p, index[p], current, 0) >= 0;
       lower_match = oldest_live(p, index[p], current, 1) >= 0;
       if (other_valid) begin
@@ -288,7 +306,7 @@ class rve_model;
         upper = 0;
       if (!lower_match)
         lower = 0;
-      if (unknown[p][index[p]])
+      if (unknown[p][i])
         touched_unknown = 1;
     end
     may_pass = upper || touched_unknown;
@@ -302,21 +320,23 @@ class rve_model;
     for (int p = 0; p < PARTITIONS; p++) begin
       int slot;
       int other_slot;
+      bit [12:0] i;
+      i = counter(index[p]);
       slot = oldest_live(p, index[p], current, 0);
       if (other_valid) begin
         other_slot = oldest_live(p, index[p], other, 0);
         if (other_slot != slot)
-          fuzzy[p][index[p]] = 1;
+          fuzzy[p][i] = 1;
         if (slot < 0)
           slot = other_slot;
       end
       if (slot < 0)
         continue;
-      if (pending[p][index[p]][slot] > 0 && slot != current)
-        fuzzy[p][index[p]] = 1;
-      if (saturated_pending[p][index[p]])
-        unknown[p][index[p]] = 1;
-      count[p][index[p]][slot]--;
+      if (pending[p][i][slot] > 0 && slot != current)
+        fuzzy[p][i] = 1;
+      if (saturated_pending[p][i])
+        unknown[p][i] = 1;
+      count[p][i][slot]--;
     end
   endfunction
 
