@@ -50,7 +50,7 @@
       "+test=gaps",
       "+test=drain +then=flood",
       "+test=bound",
-      "+test=hash",
+      "+test=hash +then=holes",
       "+test=idle +then=shift"
     ],
     "timescale": "1ns/1ps"
