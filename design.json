@@ -49,7 +49,7 @@
       "+test=reset",
       "+test=gaps",
       "+test=drain +then=flood",
-      "+test=bound",
+      "+test=bound +then=late",
       "+test=hash +then=holes",
       "+test=idle +then=shift"
     ],
