@@ -15,6 +15,6 @@ bench-banks:
 	@grep -q '^ *parameter BANKS = $(BANKS_COUNT)$$' $(BANKS_DIR)/rtl/rve_top.v \
 	  || { echo "FAIL bench-banks: rve_top has no BANKS default of 8 to set to $(BANKS_COUNT)"; exit 1; }
 	@echo "bench-banks: rve_top with BANKS = $(BANKS_COUNT) in $(BANKS_DIR)/rtl"
-	@$(CHECK_PYTHON) scripts/bench_run.py --sources $(addprefix $(BANKS_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES) \
+	@$(CHECK_PYTHON) scripts/bench_run.py --sources $(addprefix $(BANKS_DIR)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_SOURCES) \
 	  --library $(SEQ_MODEL) --tests $(foreach test,$(BANKS_TESTS),"$(test) +banks=$(BANKS_COUNT)") \
 	  --threads $(THREADS) --work $(BANKS_DIR)
