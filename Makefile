@@ -386,6 +386,7 @@ check-floorplan-faults: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 	@export SLICE_VIEWS_DIR=$(SLICE_DIR)/views; $(call fault_loop,rve_top,$(TOP_DIR),$(TOP_FAULTS))
 
 include mk/checks.mk
+include mk/workload.mk
 include mk/ci.mk
 include mk/flat_timing.mk
 include mk/ir.mk
