@@ -49,10 +49,13 @@ POWER_SPEF_rve_slice = $(POWER_SLICE_SPEF)
 POWER_SDC_rve_slice := $(SLICE_SDC)
 
 # Loads: the bench run and the two figures that open and close its window
+# The workload run stops 6,000 cycles into its sustained window, which holds the power window after the first
+# rotation. Up to there it is the same run as the sign-off bench's.
 # The quarter run ends with an idle window too (POWER_RUN_idle=quarter), which gave 6.1 % against the idle run's 6.0 %.
 POWER_LOADS := full quarter idle
 POWER_RUN_full := workload
 POWER_WINDOW_full := workload_start_ns workload_end_ns
+POWER_ARGS_workload := +workload_cycles=6000
 POWER_RUN_quarter := quarter
 POWER_WINDOW_quarter := quarter_start_ns quarter_end_ns
 POWER_RUN_idle := idle
@@ -81,7 +84,7 @@ $(POWER_DIR)/layouts.stamp: power-layouts
 # Start of the simulations: a changed seed or define reruns them
 $(POWER_DIR)/sim/start.stamp: power-start
 	@mkdir -p $(@D)
-	@echo "seed $(POWER_START_SEED), defines $(POWER_SIM_DEFINES), plusargs $(POWER_PLUSARGS)" > $@.next
+	@echo "seed $(POWER_START_SEED), defines $(POWER_SIM_DEFINES), plusargs $(POWER_PLUSARGS) $(POWER_ARGS_workload)" > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "power: simulation start changed"; fi
 
 # Netlists of the handed-on layouts, and their copies for simulation
@@ -98,8 +101,8 @@ $(POWER_SIM_NETLISTS) &: $(POWER_NETLISTS) scripts/power_per_load.py
 
 # Bench runs on the netlists: one to find the window, one from each of its ends
 $(POWER_DIR)/sim/%.log: $(POWER_SIM_NETLISTS) $(POWER_BENCH) $(POWER_MODELS) $(POWER_DIR)/sim/start.stamp
-	@echo "power: +test=$* on the final netlists, registers from seed $(or $(POWER_START_SEED),none)"
-	@$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$* $(POWER_PLUSARGS),,,$@,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
+	@echo "power: +test=$* $(POWER_ARGS_$*) on the final netlists, registers from seed $(or $(POWER_START_SEED),none)"
+	@$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$* $(POWER_ARGS_$*) $(POWER_PLUSARGS),,,$@,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
 	  || { tail -5 $@ $@.err; echo "power: +test=$* failed"; exit 1; }
 	@grep -h "^FIGURE .*_ns\|BENCH" $@
 
@@ -108,7 +111,7 @@ define power_boundary
 $(POWER_DIR)/sim/$(1).$(2).saif: $(POWER_DIR)/sim/$(1).log
 	@from=$$$$($(POWER_PYTHON) scripts/power_per_load.py figure --log $$< --name $(2)) || exit 1; \
 	echo "power: +test=$(1) with activity from $(2) ($$$$from ps)"; \
-	$$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$(1) $(POWER_PLUSARGS),$$@,$$$$from,$$@.log,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
+	$$(call power_sim_run,$(POWER_SIM_NETLISTS) $(POWER_BENCH),$(POWER_MODELS),rve_tb,+test=$(1) $(POWER_ARGS_$(1)) $(POWER_PLUSARGS),$$@,$$$$from,$$@.log,$(POWER_SIM_DEFINES),$(POWER_START_SEED)) \
 	  || { tail -5 $$@.log $$@.log.err; echo "power: +test=$(1) failed"; exit 1; }
 endef
 POWER_BOUNDARIES := $(sort $(foreach load,$(POWER_LOADS),$(foreach figure,$(POWER_WINDOW_$(load)),$(POWER_RUN_$(load)).$(figure))))
