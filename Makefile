@@ -388,6 +388,7 @@ check-floorplan-faults: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 
 include mk/bench.mk
 include mk/checks.mk
+include mk/workload.mk
 include mk/ci.mk
 include mk/flat_timing.mk
 include mk/ir.mk
