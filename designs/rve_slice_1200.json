@@ -50,8 +50,8 @@
       "+test=reset",
       "+test=gaps",
       "+test=drain +then=flood",
-      "+test=bound",
-      "+test=hash",
+      "+test=bound +then=late",
+      "+test=hash +then=holes",
       "+test=idle +then=shift"
     ],
     "timescale": "1ns/1ps"
