@@ -439,7 +439,14 @@ ends at c + 8.
 
 Holding r_ready keeps a safe state safe, because the check assumed exactly
 that. The hold therefore never loses a decrement. In uniform traffic at full
-load it should not fire at all; the workload run measures this.
+load it fires rarely, when several probes within a few cycles read one bank.
+In the 24,000-cycle window of the workload run (test=workload) r_ready fell
+outside the read-back holes twice, for one cycle each, at bench seed 2, and
+never at seeds 1, 3 and 4. Over the 120,000 cycles of make bench-sustained it
+fell 3 to 6 times in each run of seeds 1 to 4, for 1 to 5 cycles at a time,
+and each fall followed a burst in which 4 to 7 of the 8 probes before it read
+one bank of one partition. The lowest probe rate in those runs was 999.858
+probes per 1,000 cycles. These runs were made on the RTL of commit 0a190ae.
 
 Insert issue and the retry queue
 --------------------------------
