@@ -107,14 +107,18 @@ Handshakes
 
 r_ready is high in every cycle except during reset and init, at the read-back
 hole, and when the pending-write hold rule or the flood rule of doc/spec.rst
-holds it. The hold rule should not fire in traffic whose probes spread over
-the banks. q_ready is low during reset and init and after a configuration
-read. For a read accepted at edge n, q_ready is low at edges n+1 to n+15, so
-the next query can be accepted at edge n+16 at the earliest and reads are
-taken at least 16 edges apart. q_ready also falls for the retry queue: while
-fewer than 16 of its entries are free, and once an insert has waited about
-960 cycles in it, until the queue is empty again (doc/spec.rst, Insert issue
-and the retry queue).
+holds it. The hold rule can fire in traffic whose probes spread over the
+banks, when several probes within a few cycles read one bank, but rarely. At
+full load with uniform keys and bench seeds 1 to 4, r_ready fell outside the
+read-back holes at most twice in the 24,000-cycle window of the workload run,
+and 3 to 6 times in each 120,000-cycle run of make bench-sustained, for 1 to
+5 cycles at a time (doc/spec.rst, Safety rule). q_ready is low during reset
+and init and after a configuration read. For a read accepted at edge n,
+q_ready is low at edges n+1 to n+15, so the next query can be accepted at
+edge n+16 at the earliest and reads are taken at least 16 edges apart.
+q_ready also falls for the retry queue: while fewer than 16 of its entries
+are free, and once an insert has waited about 960 cycles in it, until the
+queue is empty again (doc/spec.rst, Insert issue and the retry queue).
 
 A source may lower valid, or change its descriptor, before its transfer is
 taken.
