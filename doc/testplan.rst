@@ -74,7 +74,9 @@ which the SRAM's simulation model (sim/fakeram_256x64.v) records at each of
 its edges in the package rve_sram_use. The check places each SRAM by its
 instance path (``u_sliceN`` and ``g_bank[N]``, or ``u_retry`` and
 ``u_even`` or ``u_odd``). A run fails if it does not find four partitions with
-the same number of banks (6 to 8) and both retry SRAMs.
+the same number of banks (6 to 8) and both retry SRAMs, or if that number
+differs from the bank count that the bench is given with ``+banks=N`` (8
+unless given).
 
 The check hashes every accepted descriptor with its own copy of the model,
 with the seeds written on the query stream. A response is hashed before a
@@ -209,8 +211,13 @@ stage or the SRAM part. That insert must read its word at edge c+2 if all of
 these hold:
 
 * no older insert may still need the partition, as far as the pins show,
-* no bank of the partition has had a probe read in 60 claims in a row, since
-  an overdue access would go first (Flood rules),
+* no bank of the partition may be overdue, since an overdue access would go
+  first (Flood rules). The check keeps a wait count for each bank as the
+  r_ready check does (see r_ready check below) and skips the claim once the
+  count may have reached 60, four short of WAIT_LIMIT. An insert waits there
+  from its acceptance until its read is seen, unless it has landed for
+  certain: it was accepted before a STATUS read that showed an empty queue,
+  or INSERT_BOUND edges have passed with q_ready high,
 * the word is not one that the pending writes may hold, since the bank would
   then take it from the buffer with the SRAM off,
 * the bank is safe against ACCESS_LIMIT = 4 by the Safety rule's walk, with
@@ -305,10 +312,17 @@ The rules have these limits:
   partition are not judged until it clears, so in full-load traffic the rule
   applies at few claims (test=workload: 1,288 fresh inserts and no window
   entry in run so_bench_top).
-* The interface's INSERT_BOUND does not close an open insert here. With it,
-  test=bank failed the issue rule on the frozen RTL at a window entry
-  accepted 1,031 edges earlier, behind entries that the bound had closed
-  while they still waited on a flooded bank.
+* The interface's INSERT_BOUND does not close an open insert here, and ends
+  only its wait in the flood count. With it, test=bank failed the issue rule
+  on the frozen RTL at a window entry accepted 1,031 edges earlier, behind
+  entries that the bound had closed while they still waited on a flooded
+  bank.
+* The flood count takes every open insert as waiting, also those still in
+  the retry SRAMs, so it skips more claims than the scheduler's overdue
+  banks explain. Against the count of probe reads in a row that it
+  replaced, the issue rule judged 4,846 inserts in test=replay against
+  5,526, 143 against 150 in test=bank and 898 against 915 in test=epoch, in
+  runs of the testbench merged at commit 1d4873c.
 * The sweep bit of STATUS is judged only before the first rotation after
   each reset.
 
@@ -416,14 +430,83 @@ that case. No run has shown it. The run fails:
 * at once, when r_ready is high and the lower bound puts some bank over
   PROBE_LIMIT (the direction that the rule forbids),
 * when r_ready is low and the upper bound keeps every bank safe, unless a
-  configuration read was accepted three edges earlier or some bank has had a
-  probe read in each of the last 64 claims.
+  configuration read was accepted three edges earlier or the edge can be a
+  flood-rule hole.
 
-The bench does not know which window entries wait on a bank, so it cannot
-predict a flood hole. It only excuses a low r_ready where a hole is possible,
-and the flood run checks its own holes. Where an access may be hidden, only
-the first direction is judged. Each run closes with a line such as this one
-from test=bank in run so_bench_after3::
+Where an access may be hidden, only the first direction is judged.
+
+The bench does not see which inserts are in the issue window, so it cannot
+predict a flood hole. It keeps a wait count of its own for each bank by the
+Flood rules of the specification, which is never below the scheduler's. The
+count rises in every claim in which an insert may wait for the bank, from
+the claim at its query's edge 4 until its read is seen on the pins or it is
+closed as above, or in which the sweep may still need the bank. It returns
+to 0 when nothing waits, or at a grant that was certainly ordinary: one made
+before the count can have reached WAIT_LIMIT, or one whose access walk stays
+within ACCESS_LIMIT. A low edge that the upper bound leaves unexplained is
+excused as a flood hole when some bank may be overdue after the claim before
+the decision. Two such holes fewer than six edges apart fail the run. A low
+edge while no bank can be overdue fails it too, with the message ``r_ready
+low for acceptance edge N, but every bank of every partition is safe and no
+access has waited 64 cycles for a bank``.
+
+This excuse is looser than the one that it replaced, which needed a probe
+read of one bank in each of the last 64 claims. It cannot see what it does
+not follow:
+
+* which queued inserts are in the issue window. Every insert that has not
+  been seen reading counts as waiting, including those in the retry SRAMs,
+  so a bank can be overdue by the bench's count long before it is by the
+  scheduler's,
+* the scheduler's condition that the overdue bank had a probe read in each
+  of its last three claims. Any bank that may be overdue excuses a low edge.
+
+A spurious hole in an edge with a bank that may be overdue is caught only
+if it comes within six edges of another. The share of such edges was as
+below in runs of the testbench merged at commit 1d4873c, made during the
+work on the RTL of commit 0a190ae, with test=workload still in its window
+of 768 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edges with a bank that may be overdue
+     - edges judged
+   * - test=workload
+     - 171
+     - 5,483
+   * - test=quarter
+     - 716
+     - 5,340
+   * - test=replay
+     - 3,158
+     - 16,440
+   * - test=bank
+     - 12,408
+     - 23,177
+   * - test=epoch
+     - 7,962
+     - 37,911
+   * - test=config
+     - 970
+     - 34,409
+   * - test=reset
+     - 4
+     - 6,712
+   * - test=gaps
+     - 0
+     - 10,565
+
+The check of a low edge while nothing can be overdue was seen to fail once,
+in test=holes on a copy of the RTL whose wait count rose with every probe
+read whether or not anything waited (errors at edges 344, 1,698 and 2,746).
+That copy is not kept in tests/cases/, so no make target repeats it.
+
+The flood run and test=holes check their own holes. Each run closes with a
+line of counts. In run so_bench_after3, test=bank closed with the line
+below. The line now also gives the number of edges judged while some bank
+may be overdue::
 
     ready check: 11298 r_ready edges judged, 8299 of them exactly, 812 held by the Safety rule, 425 with a bank at PROBE_LIMIT, 1 low edges excused as holes, 0 errors
 
@@ -447,7 +530,9 @@ fails at its first burst on that bank::
 Every run passes with the check on the netlists as well (the sign-off
 command's gatesim, run so_gs, 24 of 24 items). test=idle, test=quarter and
 test=workload, the power runs, also passed with it on the RTL in the power
-runs' simulator. The power runs on netlists were not repeated.
+runs' simulator. The power runs on netlists were not repeated. The check
+with its present flood excuse has not been run on the netlists or in the
+power runs' simulator.
 
 Runs
 ----
