@@ -538,8 +538,9 @@ Runs
 ----
 
 The runs are listed in design.json (the top) and designs/rve_slice.json (the
-partition), in the same order. Review rows are those of the design review
-document.
+partition), in the same order. The partition's list runs test=bound and
+test=hash without the runs chained after them there (test=late and
+test=holes). Review rows are those of the design review document.
 
 .. list-table::
    :header-rows: 1
@@ -549,13 +550,31 @@ document.
      - what the run exercises and checks
      - covers
    * - +test=workload
-     - Queries in every cycle and responses beyond INSERT_BOUND in every
-       cycle, across the first rotation with the sweep running. Measures
-       probes and inserts per 1,000 cycles in a window of 768 cycles, the
-       fixed latency, and the length of the sweep at full load, which must
-       stay below 4,096 cycles. Gives the full-load activity for power.
-     - DR-1, DR-2, DR-3, MB-2; specification, Probe pipeline and Insert
-       issue and the retry queue
+     - Random seeds and EPOCH_LEN = 4,096. After 4,500 cycles of queries
+       alone, both streams are valid in every cycle for a sustained window
+       of 24,000 acceptance edges, opened and closed by a STATUS read. Each
+       response is for the oldest unanswered key whose query is at least
+       1,100 cycles old, so every response must pass. The window holds five
+       rotations with their sweeps. STATUS reads follow each rotation and
+       then poll every 64 cycles for the end of its sweep, which must come
+       within 4,064 cycles of the rotation. The run measures probes per
+       1,000 cycles over the edges outside read-back holes, inserts per
+       1,000 cycles, the fixed latency and the longest sweep, and counts and
+       lists every r_ready fall outside the read-back holes with the bank
+       that most of the eight probes before it read (FIGURE
+       workload_window_cycles, r_ready_falls, r_ready_fall_cycles). The
+       holes and falls must account for every low r_ready edge of the
+       window. After it, an anchor key is recorded on each bank, the queue
+       drains, and 512 counters of keys answered late in the window, which
+       the model holds at 0, are probed each in its partition alone beside
+       the anchors in turn. A counter that passes there lost a decrement.
+       The power window is the 770 cycles from 40 cycles after the first
+       rotation in the window (FIGURE workload_start_ns, workload_end_ns).
+       make power stops the run 6,000 cycles into its window
+       (``+workload_cycles=6000``), after the power window. Figures are
+       under Sustained workload below.
+     - DR-1, DR-2, DR-3, MB-2; specification, Probe pipeline, Safety rule,
+       and Insert issue and the retry queue
    * - +test=quarter
      - A window of 2,048 cycles at a quarter of both rates, then an idle
        window with the retry queue empty, then a passing response out of
@@ -661,7 +680,7 @@ document.
        and its replay after 1 to 300 cycles, and a key recorded again after
        its response was used.
      - DR-6; specification, Insert issue and the retry queue
-   * - +test=drain
+   * - +test=drain +then=flood
      - Unknown responses read one bank of every partition in every cycle
        while every query needs that bank, for 190 cycles on each bank in
        turn. The query stream then stops, the retry queue drains, and every
@@ -684,31 +703,75 @@ document.
        response for its key two edges after the hole must pass. Last, for
        each issue window position from 0 to 7, that many inserts wait in the
        window for one bank each of partitions 0 to 2, and one more waits for
-       one bank of partition 3 alone. The flood reads all four banks. One
-       edge without a response restarts every wait count at the same claim,
-       so every waiting bank is overdue at the first hole, which must grant
-       the youngest entry in partition 3.
+       one bank of partition 3 alone. The flood reads all four banks. Each
+       entry starts to wait as it enters the window, one edge after the one
+       before it, so every waiting bank is overdue by the third hole. The
+       SRAM pins must show the read of the last entry in partition 3 six
+       edges after one of the first three holes, and a response for its key
+       must then pass. In the runs of the testbench merged at commit 1d4873c
+       the entries at positions 6 and 7 were granted at the second hole.
      - DR-1, DR-4, DR-6, CR-3, FR-1; interface, retry push and refill;
        specification, Flood rules
-   * - +test=bound
-     - A response just beyond INSERT_BOUND when idle and at full load, early
-       responses whose outcome is free, and a deep retry queue behind one
-       bank (FIGURE deep_queue_drops), whose inserts must pass later.
-     - DR-8, MB-3; specification, Ordering bound
-   * - +test=hash
+   * - +test=bound +then=late
+     - A response just beyond INSERT_BOUND when idle and at full load, and
+       early responses whose outcome is free. Then queries and responses on
+       one bank of partition 0 for 800 cycles fill the retry queue behind
+       that bank. Its oldest inserts wait longer than the insert bound guard
+       allows, so q_ready falls and stays low until the queue is empty, as
+       well as while fewer than 16 entries are free. The queries of the
+       1,500 cycles of uniform full load that follow are answered just
+       beyond INSERT_BOUND. Those that drop are counted (FIGURE
+       deep_queue_drops), which the interface allows, since q_ready fell
+       after their queries, and each must pass when it is answered again
+       once the queue has drained. test=late follows (``+then=late``):
+       for 600 cycles, queries on one bank of partition 0 come faster than
+       the bank takes inserts, with no flood, while responses on unknown
+       keys read that bank in every second edge. The queries pause whenever
+       the retry SRAMs hold 320 entries, which keeps q_ready up for free
+       entries, and the SRAMs must reach 320. Every eighth query is
+       answered 1,040 edges after it, and the model requires a pass of
+       every answer whose query was followed by q_ready high for
+       INSERT_BOUND cycles. On the RTL before commit 0a190ae, 30 of the 55
+       answers dropped. On the RTL of that commit, q_ready fell by the
+       insert bound guard first, and the 13 answers that still met the
+       condition passed (runs of the testbench merged at commit 1d4873c).
+     - DR-8, MB-3, FR-3; specification, Ordering bound and Insert issue
+       and the retry queue
+   * - +test=hash +then=holes
      - Known answers of the hash, the independence of the four partition
        hashes over 4,096 key pairs, a key matching four partitions passes and
        keys matching three drop, and new seeds apply from the descriptor after
-       the write.
-     - CR-2; specification, Hash function
-   * - +test=idle
+       the write. test=holes follows (``+then=holes``), at EPOCH_LEN =
+       4,096 and inside the wait for the first rotation. Dropping responses
+       flood one bank of partition 0, one word a cycle, while inserts on
+       other words of that bank wait. First, twelve inserts come one every
+       32 edges, each answered 1,100 edges after its query. Every answer
+       must pass, and q_ready must stay high throughout. Then the flood
+       leaves one free edge in 40, and then a STATUS read comes every 40
+       edges. In each, 100 edges of flood with nothing waiting may bring no
+       hole, and an insert must then get a flood-rule hole within 100 edges
+       and pass 240 edges after its query. Then every 32nd flood response is
+       a recorded key that passes, and an insert must again pass 240 edges
+       after its query. Last, from 48 edges before the first rotation, a
+       flood with one free edge in 40 reads words 128 to 255 of one bank in
+       every partition, and the sweep must read the other words of that
+       bank at least 8 times in each partition within 300 edges of the
+       rotation (23 in each in the runs on the RTL of commit 0a190ae). On
+       the RTL before that commit, the sign-off bench's run of test=hash
+       and test=holes fails with 13 errors. Among them, no hole comes within
+       100 edges of the insert in the floods with free edges and with
+       STATUS reads, the 9th to 12th answers of the backlog drop, and the
+       sweep does not read the flooded bank in any partition. The case with
+       passing responses passes on that RTL too.
+     - CR-2, FR-2, FR-3; specification, Hash function and Flood rules
+   * - +test=idle +then=shift
      - No traffic after init and no sweep (EPOCH_LEN at its reset value) for
        3,072 cycles. The readies stay high and every verdict output stays 0.
        Gives the idle window for power (FIGURE idle_start_ns, idle_end_ns).
        The shift run follows (``+then=shift``), because the sign-off command
        takes twelve runs at most.
      - power at idle
-   * - +test=shift
+   * - +then=shift
      - Shift mode. test_mode rises during a reset and stays high through
        init, 160 cycles of queries and responses on bank 0 of every
        partition, which push inserts into the retry SRAMs, 160 idle cycles
