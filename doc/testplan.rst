@@ -1020,6 +1020,187 @@ Four more sequences and checks came with the same counts:
        output high (``slice_busy_held``) and sees the run fail.
      - Gates opened by activity that ends inside the settling time.
 
+Runs outside the sign-off bench
+-------------------------------
+
+Two make targets build a bench of their own and run what the sign-off bench
+cannot: the workload over a longer window, and the design built with fewer
+banks. Neither runs in CI. Run them from the repository's root::
+
+    make bench-sustained THREADS=4
+    make bench-banks THREADS=4
+
+The figures below come from runs made during the work on the RTL of commit
+0a190ae, with the testbench branches merged at commits 1d4873c (test=banks
+and test=holes) and 265bab0 (the workload). No run on the RTL of commit
+31c8133 or in a release is recorded here yet.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+make bench-sustained runs test=workload with ``+workload_cycles=120000``
+(SUSTAINED_CYCLES) at bench seeds 1 to 4 (SUSTAINED_SEEDS). It builds its
+bench once in build/sustained and runs up to THREADS seeds at once. The
+preload of queries grows with the window, to 10,500 cycles, and the window
+holds 29 rotations with their sweeps. Every check of the workload run
+applies. The target prints each run's FIGURE lines and r_ready falls, and
+fails on any ``BENCH FAIL`` and on a run that gives no figures.
+
+The workload answers about one key in 16 more than it records (about 935
+inserts against 1,000 probes in 1,000 cycles). In the long window about
+20,700 responses (17 %) therefore answer keys whose epoch has expired, and
+drop, as the model expects. A drop there fails only where the model
+requires a pass, while in the sign-off window every response must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (cycles)
+     - seed
+     - probes per 1,000 cycles
+     - inserts per 1,000 cycles
+     - r_ready falls outside read-back holes (cycles of each)
+   * - test=workload
+     - 24,000
+     - 1
+     - 1000.000
+     - 935.6
+     - 0
+   * - test=workload
+     - 24,000
+     - 2
+     - 999.917
+     - 935.3
+     - 2 (1, 1)
+   * - test=workload
+     - 24,000
+     - 3
+     - 1000.000
+     - 936.9
+     - 0
+   * - test=workload
+     - 24,000
+     - 4
+     - 1000.000
+     - 936.3
+     - 0
+   * - make bench-sustained
+     - 120,000
+     - 1
+     - 999.950
+     - 941.2
+     - 3 (1, 4, 1)
+   * - make bench-sustained
+     - 120,000
+     - 2
+     - 999.950
+     - 941.5
+     - 3 (2, 2, 2)
+   * - make bench-sustained
+     - 120,000
+     - 3
+     - 999.858
+     - 941.0
+     - 6 (1, 1, 5, 1, 4, 5)
+   * - make bench-sustained
+     - 120,000
+     - 4
+     - 999.925
+     - 941.5
+     - 6 (2, 1, 2, 1, 2, 1)
+
+The RTL before commit 0a190ae gave the same window figures. At seed 1 the
+window of the sign-off run held 24,003 acceptance edges and five rotations
+with their sweeps, and all 23,978 of its responses passed. Every fall
+followed a burst in which 4 to 7 of the 8 probes before it read one bank of
+one partition, which the hold rule answers (specification, Safety rule). The
+full-load sweep ended at most 1,091 cycles after its rotation (1,155 in one
+long run), as seen by the poll of 64 cycles. No run gave a wrong verdict or
+lost a decrement. With ``+workload_cycles=6000``, as make power runs it, the
+power window is the same as in the full run (7,571.613 to 8,256.143 ns).
+
+The closing counter check was seen to fail on a copy of the RTL in which one
+bank drops every decrement of words 0 to 15: 5 of the 512 counters passed
+alone. That copy is not kept in tests/cases/.
+
+On the RTL of commit 0a190ae, the closing probes of the long runs drew 40 to
+85 flood-rule holes, six cycles apart, from edge 131,480 on. The sweep had
+just started, no insert waited, and the probes read one word of each bank
+every eight cycles. A bank went overdue while the sweep waited for it and was
+granted only against PROBE_LIMIT in its free slots, so nothing ended its
+overdue state before its sweep did. Since commit 31c8133 only an overdue
+bank whose last three claims all read a probe asks for holes (specification,
+Flood rules).
+
+The sign-off window is 24,000 cycles so that the twelve runs stay within the
+sign-off command's budget of 40 seconds on a shared machine. In timing runs
+of the workload branch, the workload alone took 5.4, 9.4, 11.7 and 21.1
+seconds with windows of 16,000, 24,000, 32,000 and 48,000 cycles.
+
+Designs with fewer banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition may have 6 to 8 banks. The sign-off bench runs rve_top as it
+stands, with 8 banks, and may not override a parameter of the design. make
+bench-banks copies the RTL files to build/bench_banks6/rtl, sets the default
+of rve_top's BANKS to 6 there (BANKS_COUNT), and fails if it finds no
+default of 8 to set. It builds a bench on that copy and runs test=banks and
+test=workload (BANKS_TESTS), each with ``+banks=6``. With it, the model
+takes each bank field modulo 6, so indices whose bank fields differ by 6
+name one counter, and the SRAM check expects six bank SRAMs in each
+partition. The build took about 13 minutes at THREADS=4, and the two runs
+about 4 seconds with the workload's earlier window.
+
+test=banks fails at once when it is given 8 banks. It has three parts:
+
+* Aliases. For each partition, two keys whose bank field there has an alias,
+  one at 6 or 7 and one at 0 or 1, are recorded once. Once the queue has
+  drained, each is answered by the key that differs from it only by the
+  alias, which must pass on the same four counters, and then by itself,
+  which must drop.
+* Decrements in flight. Key K is recorded once, then K's passing response
+  and, 1 to 6 edges later, the response of key J, whose index in one
+  partition is K's alias and whose other counters are held by another key.
+  J must drop, because K has used up the shared counter. At spacings 1 to
+  5, K's decrement is still in flight at J's snapshot (specification,
+  Snapshot and the resolver's adjustment). The other key must then pass.
+  All 12 cases must come at their spacing.
+* Sweep. Two keys are recorded in slot 0 on bank fields 6 and 7 in every
+  partition. The first must pass after two rotations, and the second must
+  drop once slot 0 is current again, four rotations on, because the third
+  rotation's sweep cleared it in the aliased banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - run at 6 banks
+     - RTL before commit 0a190ae
+     - RTL of commit 0a190ae
+   * - test=banks, aliases
+     - fails: the SRAM check finds 8 bank SRAMs in each partition where the
+       design is built with 6 banks, all 8 alias answers drop, and 4
+       recorded keys then pass
+     - passes
+   * - test=banks, decrements in flight
+     - passes, because the partitions keep the aliased counters apart
+     - passes
+   * - test=banks, sweep
+     - passes, for a reason that was not found
+     - passes
+   * - test=workload
+     - fails on insert claims
+     - passes, with the sweep ending 2,942 cycles after its rotation and
+       543 inserts per 1,000 cycles
+
+test=banks took 17,232 cycles and 2.2 seconds. The workload at 6 banks ran
+with its earlier window of 768 cycles. No run of make bench-banks with the
+24,000-cycle window is recorded. In a copy of the old RTL that passed BANKS
+to the partitions and left the resolver as it was, 7 of the 10 cases of
+decrements in flight that rely on the resolver's adjustment (spacings 1 to
+5) failed (``passed, but the model has no live counter``).
+
 Running the tests
 -----------------
 
