@@ -1337,6 +1337,56 @@ of test=gaps, the twelve runs took 19.6 seconds in the top's bench check
 on the same machine, the bench without and with the new rules took 24.2 and
 25.6 seconds of wall time (run so_tbchk13_time).
 
+With test=holes, test=late and the 24,000-cycle workload, the top's twelve
+runs took 32.7 seconds in all on the RTL of commit 0a190ae, in a bench built
+by the project's scripts (scripts/bench_build.py) on a shared machine. In
+the workload branch alone, the twelve runs took 26.2 seconds, of which 7.07
+for test=workload, against 20.5 seconds with the window of 768 cycles. The
+sign-off command's own build ran the testbench branch's twelve runs in 19.9
+seconds, where the project's build took 31.5. That build takes 10 to 14
+minutes, against 1.6 minutes for the sign-off command's.
+
+Known weaknesses
+----------------
+
+These weaknesses of the testbench and of the runs above are known and open:
+
+* In test=holes, the flood in which every 32nd response passes also passes
+  on the RTL before commit 0a190ae. The hold rule's free slots give the
+  insert an ordinary grant there, 70 to 130 edges after it, and no query
+  offset from 16 to 172 edges made the insert's response drop on that RTL.
+  The case only guards the repaired rule.
+* The decrements in flight of test=banks fail only on RTL that already
+  passes BANKS to the partitions. On the RTL before commit 0a190ae they pass,
+  because the partitions keep the aliased counters apart. The sweep part of
+  test=banks passes on that RTL for a reason that was not found.
+* BANKS = 7 is not tested. At 6 banks only test=banks and test=workload
+  run, since the other tests assume 8 banks.
+* The r_ready check excuses a low edge as a flood hole wherever some bank
+  may be overdue by its own count, which is looser than the scheduler's
+  rule (see r_ready check). A spurious hole there is caught only within six
+  edges of another.
+* The SRAM check's flood count makes the issue rule judge fewer inserts
+  than before (see Insert issue).
+* The check of a low r_ready while nothing can be overdue and the workload's
+  closing counter check were each seen to fail only on a copy of the RTL
+  that is not kept in tests/cases/, so no make target repeats either.
+* The closing counter check did not catch a rarer fault, a decrement lost
+  when the pending writes are nearly full. The SRAM check caught it.
+* The sign-off figure of 1000.000 probes per 1,000 cycles holds only
+  because seed 1 has no r_ready fall in its window. Seed 2 gives 999.917,
+  and every 120,000-cycle run of make bench-sustained is below 1,000
+  (999.858 to 999.950).
+* The model takes every insert older than 1,100 cycles in the workload as
+  landed. The interface guarantees that only while q_ready stays high.
+* The SRAM check keeps every insert that it cannot close under full load,
+  so the workload's run time grows faster than its window.
+* The sign-off command's power check averages the whole workload run,
+  which now includes the preload of queries alone.
+* No run of the testbench merged at commits 1d4873c and 265bab0 on
+  netlists, for coverage or mutants, in make power or the sign-off
+  command's power check, or beside make check-sram-enables is recorded.
+
 Coverage and mutants
 --------------------
 
