@@ -10,7 +10,9 @@ and then follows its own script. A run prints its steps as it goes, ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and stops at a watchdog of its own length.
 The partition rve_slice is verified inside the same testbench, as
 ``dut.u_slice0``. tb/rve_sram_check.sv, instantiated in the bench, checks
-the SRAM enables.
+the SRAM enables. ``+banks=N`` gives the model and the SRAM check the bank
+count of the design under test (8 unless given). Only make bench-banks sets
+it.
 
 Checks made in every run
 ------------------------
@@ -1461,7 +1463,8 @@ doc/design_review.rst). With it the drain run's one hole, the bank run's 6
 and 4 of the bound run's 7 are granted, and every branch at the top is
 covered. The flood run has known gaps: it takes any low r_ready 68 edges
 or more after the query for the hole, since a hold and a hole look alike at
-the ports, and it has no hole during the sweep. Its flood with a passing
+the ports, and it has no hole during the sweep, which test=holes floods
+across the first rotation. Its flood with a passing
 response places that response at the hole delay that the dropping flood
 measured (71 edges after the insert in run so_bench_after3), and fails if the
 hole moves, so it depends on both floods filling the window alike. The plain access check (access_ok) still counts the same two writes.
@@ -1538,7 +1541,10 @@ Proofs of the second draw).
        check counts. A monitor bound into the scheduler, which is not kept
        in the repository, saw no overdue bank without it in test=bank,
        test=drain with test=flood, test=bound, test=epoch, test=workload and
-       test=replay.
+       test=replay. This argument holds for the RTL of the draw. Since
+       commit 0a190ae a claim without a probe read no longer restarts the
+       count, so it does not carry over to the current RTL, and no draw on
+       that RTL is recorded.
 
 rve_top 95 shortens the stretch of the internal reset from three edges after
 the pin to one. The readies then rise two edges earlier, 261 edges after the
@@ -2332,7 +2338,10 @@ checked against that limit. A grant in a flood hole is checked against
 PROBE_LIMIT = 6, but its bank had a probe read in each of the 64 claims
 before the hole's slot. The decrements of the last two of those probes land
 two and three SRAM edges after the access, in slots that the walk counts as
-taken, so the walk allows at most 4 after the access there too.
+taken, so the walk allows at most 4 after the access there too. This holds
+for the draw's RTL. Since commit 0a190ae an overdue bank is also granted
+against PROBE_LIMIT in slots that need not follow probe reads, so the bound
+and the two arguments that rest on it were not checked for the current RTL.
 
 * rve_top 13, partition 2, bank 2. An entry that drains at an edge no longer
   counts as free at that edge, for entry 1 only. Entry 1 drains only with
@@ -2837,7 +2846,10 @@ mode.
   at that claim and safe_overdue is not read. An overdue bank has had a probe
   read in each of the 64 claims before, which keep the safe gate open and
   grant nothing there, so the register holds the plain check whenever it is
-  read.
+  read. This rests on the draw's flood rule. Since commit 0a190ae a bank
+  stays overdue through grants against PROBE_LIMIT, so the register can be
+  read in the claim after such a grant, and the argument does not hold for
+  the current RTL.
 * rve_top 105, the scheduler's claim gate held open, as for rve_top 97 of the
   fourth draw. Whenever the gate would be closed, prb_s2_valid, s3_hot and the
   probe line are 0, so s3_hot, s3_read, s3_bypass and the probe line load what
