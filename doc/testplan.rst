@@ -556,10 +556,12 @@ test=holes). Review rows are those of the design review document.
        alone, both streams are valid in every cycle for a sustained window
        of 24,000 acceptance edges, opened and closed by a STATUS read. Each
        response is for the oldest unanswered key whose query is at least
-       1,100 cycles old, so every response must pass. The window holds five
-       rotations with their sweeps. STATUS reads follow each rotation and
-       then poll every 64 cycles for the end of its sweep, which must come
-       within 4,064 cycles of the rotation. The run measures probes per
+       1,100 cycles old, so every response must pass. STATUS reads come
+       back to back across each predicted rotation and then poll every 64
+       cycles for the end of its sweep, which must come within 4,064 cycles
+       of the rotation. The window must hold at least two rotations, and
+       every sweep but the last must be seen to end (five rotations with
+       their sweeps at seed 1). The run measures probes per
        1,000 cycles over the edges outside read-back holes, inserts per
        1,000 cycles, the fixed latency and the longest sweep, and counts and
        lists every r_ready fall outside the read-back holes with the bank
@@ -748,8 +750,8 @@ test=holes). Review rows are those of the design review document.
        flood one bank of partition 0, one word a cycle, while inserts on
        other words of that bank wait. First, twelve inserts come one every
        32 edges, each answered 1,100 edges after its query. Every answer
-       must pass, and q_ready must stay high throughout. Then the flood
-       leaves one free edge in 40, and then a STATUS read comes every 40
+       must pass, and q_ready must stay high throughout. Two floods follow,
+       one with a free edge in every 40 and one with a STATUS read every 40
        edges. In each, 100 edges of flood with nothing waiting may bring no
        hole, and an insert must then get a flood-rule hole within 100 edges
        and pass 240 edges after its query. Then every 32nd flood response is
@@ -1168,8 +1170,8 @@ test=banks fails at once when it is given 8 banks. It has three parts:
   5, K's decrement is still in flight at J's snapshot (specification,
   Snapshot and the resolver's adjustment). The other key must then pass.
   All 12 cases must come at their spacing.
-* Sweep. Two keys are recorded in slot 0 on bank fields 6 and 7 in every
-  partition. The first must pass after two rotations, and the second must
+* Sweep. Two keys are recorded in slot 0, each on a bank field of 6 or 7 in
+  every partition. The first must pass after two rotations, and the second must
   drop once slot 0 is current again, four rotations on, because the third
   rotation's sweep cleared it in the aliased banks.
 
