@@ -6,7 +6,7 @@ CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lock function-slice function-top place-slice placed-slice equiv-slice early-slice floorplan-slice \
-  place-top placed-top equiv-top early-top floorplan-top grade-slice
+  place-top placed-top equiv-top early-top floorplan-top grade-slice banks
 CI_SLICE_NETLIST := $(CI_DIR)/equiv/rve_slice/rve_slice.v
 CI_TOP_NETLIST := $(CI_DIR)/equiv/rve_top/rve_top.v
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -40,11 +40,11 @@ endif
 
 # Thread counts of the sets of steps that the dependency lines let run at once: the function checks with
 # place-slice, with the partition's checks and place-top, and with the checks of both placed levels and the grade's
-# placement
+# placement; the 6-bank bench may run beside any of them
 ci_function_threads := $(CI_TOP_FUNCTION_THREADS) $(CI_SLICE_FUNCTION_THREADS)
-ci_step_sets := "$(ci_function_threads) $(THREADS)" \
-  "$(ci_function_threads) $(CI_LAYOUT_THREADS) $(foreach step,1 2 3 4,$(CI_CHECK_THREADS))" \
-  "$(ci_function_threads) $(THREADS) $(foreach step,1 2 3 4 5 6 7 8,$(CI_CHECK_THREADS))"
+ci_step_sets := "$(ci_function_threads) $(THREADS) $(CI_CHECK_THREADS)" \
+  "$(ci_function_threads) $(CI_LAYOUT_THREADS) $(foreach step,1 2 3 4 5,$(CI_CHECK_THREADS))" \
+  "$(ci_function_threads) $(THREADS) $(foreach step,1 2 3 4 5 6 7 8 9,$(CI_CHECK_THREADS))"
 
 # A step's own targets run one at a time, so that it asks for no more threads than its largest tool run
 ifdef CI_STEP
@@ -85,7 +85,7 @@ ci:
 	echo "ci: $$steps steps passed in $$seconds s, $$total s of steps"
 
 # Steps that read what others build
-ci-timed-function-slice ci-timed-function-top ci-timed-place-slice: ci-timed-lock
+ci-timed-function-slice ci-timed-function-top ci-timed-place-slice ci-timed-banks: ci-timed-lock
 ci-timed-placed-slice ci-timed-equiv-slice ci-timed-early-slice ci-timed-floorplan-slice ci-timed-place-top: ci-timed-place-slice
 ci-timed-placed-top ci-timed-equiv-top ci-timed-early-top ci-timed-floorplan-top ci-timed-grade-slice: ci-timed-place-top
 
@@ -190,6 +190,10 @@ ci-grade-slice:
 	$(CI_MAKE) GRADE=1200 place-slice
 	$(SIGNOFF) run signoff/rve_slice_1200.toml --early $(GRADE_SLICE_PLACED) -j $(CI_CHECK_THREADS) \
 	  --out $(CI_DIR)/signoff/rve_slice_1200.early
+
+# Run the testbench on the top built with 6 banks, which the sign-off bench cannot build
+ci-banks: THREADS = $(CI_CHECK_THREADS)
+ci-banks: bench-banks
 
 # Each fault must make its check fail
 # A placed-design fault is NAME:CHECK, where CHECK is the line of the check that must fail. A netlist fault is
