@@ -10,7 +10,9 @@ and then follows its own script. A run prints its steps as it goes, ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and stops at a watchdog of its own length.
 The partition rve_slice is verified inside the same testbench, as
 ``dut.u_slice0``. tb/rve_sram_check.sv, instantiated in the bench, checks
-the SRAM enables.
+the SRAM enables. ``+banks=N`` gives the model and the SRAM check the bank
+count of the design under test (8 unless given). Only make bench-banks sets
+it.
 
 Checks made in every run
 ------------------------
@@ -74,7 +76,9 @@ which the SRAM's simulation model (sim/fakeram_256x64.v) records at each of
 its edges in the package rve_sram_use. The check places each SRAM by its
 instance path (``u_sliceN`` and ``g_bank[N]``, or ``u_retry`` and
 ``u_even`` or ``u_odd``). A run fails if it does not find four partitions with
-the same number of banks (6 to 8) and both retry SRAMs.
+the same number of banks (6 to 8) and both retry SRAMs, or if that number
+differs from the bank count that the bench is given with ``+banks=N`` (8
+unless given).
 
 The check hashes every accepted descriptor with its own copy of the model,
 with the seeds written on the query stream. A response is hashed before a
@@ -209,8 +213,13 @@ stage or the SRAM part. That insert must read its word at edge c+2 if all of
 these hold:
 
 * no older insert may still need the partition, as far as the pins show,
-* no bank of the partition has had a probe read in 60 claims in a row, since
-  an overdue access would go first (Flood rules),
+* no bank of the partition may be overdue, since an overdue access would go
+  first (Flood rules). The check keeps a wait count for each bank as the
+  r_ready check does (see r_ready check below) and skips the claim once the
+  count may have reached 60, four short of WAIT_LIMIT. An insert waits there
+  from its acceptance until its read is seen, unless it has landed for
+  certain: it was accepted before a STATUS read that showed an empty queue,
+  or INSERT_BOUND edges have passed with q_ready high,
 * the word is not one that the pending writes may hold, since the bank would
   then take it from the buffer with the SRAM off,
 * the bank is safe against ACCESS_LIMIT = 4 by the Safety rule's walk, with
@@ -305,10 +314,17 @@ The rules have these limits:
   partition are not judged until it clears, so in full-load traffic the rule
   applies at few claims (test=workload: 1,288 fresh inserts and no window
   entry in run so_bench_top).
-* The interface's INSERT_BOUND does not close an open insert here. With it,
-  test=bank failed the issue rule on the frozen RTL at a window entry
-  accepted 1,031 edges earlier, behind entries that the bound had closed
-  while they still waited on a flooded bank.
+* The interface's INSERT_BOUND does not close an open insert here, and ends
+  only its wait in the flood count. With it, test=bank failed the issue rule
+  on the frozen RTL at a window entry accepted 1,031 edges earlier, behind
+  entries that the bound had closed while they still waited on a flooded
+  bank.
+* The flood count takes every open insert as waiting, also those still in
+  the retry SRAMs, so it skips more claims than the scheduler's overdue
+  banks explain. Against the count of probe reads in a row that it
+  replaced, the issue rule judged 4,846 inserts in test=replay against
+  5,526, 143 against 150 in test=bank and 898 against 915 in test=epoch, in
+  runs of the testbench merged at commit 1d4873c.
 * The sweep bit of STATUS is judged only before the first rotation after
   each reset.
 
@@ -416,14 +432,83 @@ that case. No run has shown it. The run fails:
 * at once, when r_ready is high and the lower bound puts some bank over
   PROBE_LIMIT (the direction that the rule forbids),
 * when r_ready is low and the upper bound keeps every bank safe, unless a
-  configuration read was accepted three edges earlier or some bank has had a
-  probe read in each of the last 64 claims.
+  configuration read was accepted three edges earlier or the edge can be a
+  flood-rule hole.
 
-The bench does not know which window entries wait on a bank, so it cannot
-predict a flood hole. It only excuses a low r_ready where a hole is possible,
-and the flood run checks its own holes. Where an access may be hidden, only
-the first direction is judged. Each run closes with a line such as this one
-from test=bank in run so_bench_after3::
+Where an access may be hidden, only the first direction is judged.
+
+The bench does not see which inserts are in the issue window, so it cannot
+predict a flood hole. It keeps a wait count of its own for each bank by the
+Flood rules of the specification, which is never below the scheduler's. The
+count rises in every claim in which an insert may wait for the bank, from
+the claim at its query's edge 4 until its read is seen on the pins or it is
+closed as above, or in which the sweep may still need the bank. It returns
+to 0 when nothing waits, or at a grant that was certainly ordinary: one made
+before the count can have reached WAIT_LIMIT, or one whose access walk stays
+within ACCESS_LIMIT. A low edge that the upper bound leaves unexplained is
+excused as a flood hole when some bank may be overdue after the claim before
+the decision. Two such holes fewer than six edges apart fail the run. A low
+edge while no bank can be overdue fails it too, with the message ``r_ready
+low for acceptance edge N, but every bank of every partition is safe and no
+access has waited 64 cycles for a bank``.
+
+This excuse is looser than the one that it replaced, which needed a probe
+read of one bank in each of the last 64 claims. It cannot see what it does
+not follow:
+
+* which queued inserts are in the issue window. Every insert that has not
+  been seen reading counts as waiting, including those in the retry SRAMs,
+  so a bank can be overdue by the bench's count long before it is by the
+  scheduler's,
+* the scheduler's condition that the overdue bank had a probe read in each
+  of its last three claims. Any bank that may be overdue excuses a low edge.
+
+A spurious hole in an edge with a bank that may be overdue is caught only
+if it comes within six edges of another. The share of such edges was as
+below in runs of the testbench merged at commit 1d4873c, made during the
+work on the RTL of commit 0a190ae, with test=workload still in its window
+of 768 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edges with a bank that may be overdue
+     - edges judged
+   * - test=workload
+     - 171
+     - 5,483
+   * - test=quarter
+     - 716
+     - 5,340
+   * - test=replay
+     - 3,158
+     - 16,440
+   * - test=bank
+     - 12,408
+     - 23,177
+   * - test=epoch
+     - 7,962
+     - 37,911
+   * - test=config
+     - 970
+     - 34,409
+   * - test=reset
+     - 4
+     - 6,712
+   * - test=gaps
+     - 0
+     - 10,565
+
+The check of a low edge while nothing can be overdue was seen to fail once,
+in test=holes on a copy of the RTL whose wait count rose with every probe
+read whether or not anything waited (errors at edges 344, 1,698 and 2,746).
+That copy is not kept in tests/cases/, so no make target repeats it.
+
+The flood run and test=holes check their own holes. Each run closes with a
+line of counts. In run so_bench_after3, test=bank closed with the line
+below. The line now also gives the number of edges judged while some bank
+may be overdue::
 
     ready check: 11298 r_ready edges judged, 8299 of them exactly, 812 held by the Safety rule, 425 with a bank at PROBE_LIMIT, 1 low edges excused as holes, 0 errors
 
@@ -447,14 +532,17 @@ fails at its first burst on that bank::
 Every run passes with the check on the netlists as well (the sign-off
 command's gatesim, run so_gs, 24 of 24 items). test=idle, test=quarter and
 test=workload, the power runs, also passed with it on the RTL in the power
-runs' simulator. The power runs on netlists were not repeated.
+runs' simulator. The power runs on netlists were not repeated. The check
+with its present flood excuse has not been run on the netlists or in the
+power runs' simulator.
 
 Runs
 ----
 
 The runs are listed in design.json (the top) and designs/rve_slice.json (the
-partition), in the same order. Review rows are those of the design review
-document.
+partition), in the same order. The partition's list runs test=bound and
+test=hash without the runs chained after them there (test=late and
+test=holes). Review rows are those of the design review document.
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +552,33 @@ document.
      - what the run exercises and checks
      - covers
    * - +test=workload
-     - Queries in every cycle and responses beyond INSERT_BOUND in every
-       cycle, across the first rotation with the sweep running. Measures
-       probes and inserts per 1,000 cycles in a window of 768 cycles, the
-       fixed latency, and the length of the sweep at full load, which must
-       stay below 4,096 cycles. Gives the full-load activity for power.
-     - DR-1, DR-2, DR-3, MB-2; specification, Probe pipeline and Insert
-       issue and the retry queue
+     - Random seeds and EPOCH_LEN = 4,096. After 4,500 cycles of queries
+       alone, both streams are valid in every cycle for a sustained window
+       of 24,000 acceptance edges, opened and closed by a STATUS read. Each
+       response is for the oldest unanswered key whose query is at least
+       1,100 cycles old, so every response must pass. STATUS reads come
+       back to back across each predicted rotation and then poll every 64
+       cycles for the end of its sweep, which must come within 4,064 cycles
+       of the rotation. The window must hold at least two rotations, and
+       every sweep but the last must be seen to end (five rotations with
+       their sweeps at seed 1). The run measures probes per
+       1,000 cycles over the edges outside read-back holes, inserts per
+       1,000 cycles, the fixed latency and the longest sweep, and counts and
+       lists every r_ready fall outside the read-back holes with the bank
+       that most of the eight probes before it read (FIGURE
+       workload_window_cycles, r_ready_falls, r_ready_fall_cycles). The
+       holes and falls must account for every low r_ready edge of the
+       window. After it, an anchor key is recorded on each bank, the queue
+       drains, and 512 counters of keys answered late in the window, which
+       the model holds at 0, are probed each in its partition alone beside
+       the anchors in turn. A counter that passes there lost a decrement.
+       The power window is the 770 cycles from 40 cycles after the first
+       rotation in the window (FIGURE workload_start_ns, workload_end_ns).
+       make power stops the run 6,000 cycles into its window
+       (``+workload_cycles=6000``), after the power window. Figures are
+       under Sustained workload below.
+     - DR-1, DR-2, DR-3, MB-2; specification, Probe pipeline, Safety rule,
+       and Insert issue and the retry queue
    * - +test=quarter
      - A window of 2,048 cycles at a quarter of both rates, then an idle
        window with the retry queue empty, then a passing response out of
@@ -576,7 +684,7 @@ document.
        and its replay after 1 to 300 cycles, and a key recorded again after
        its response was used.
      - DR-6; specification, Insert issue and the retry queue
-   * - +test=drain
+   * - +test=drain +then=flood
      - Unknown responses read one bank of every partition in every cycle
        while every query needs that bank, for 190 cycles on each bank in
        turn. The query stream then stops, the retry queue drains, and every
@@ -599,31 +707,75 @@ document.
        response for its key two edges after the hole must pass. Last, for
        each issue window position from 0 to 7, that many inserts wait in the
        window for one bank each of partitions 0 to 2, and one more waits for
-       one bank of partition 3 alone. The flood reads all four banks. One
-       edge without a response restarts every wait count at the same claim,
-       so every waiting bank is overdue at the first hole, which must grant
-       the youngest entry in partition 3.
+       one bank of partition 3 alone. The flood reads all four banks. Each
+       entry starts to wait as it enters the window, one edge after the one
+       before it, so every waiting bank is overdue by the third hole. The
+       SRAM pins must show the read of the last entry in partition 3 six
+       edges after one of the first three holes, and a response for its key
+       must then pass. In the runs of the testbench merged at commit 1d4873c
+       the entries at positions 6 and 7 were granted at the second hole.
      - DR-1, DR-4, DR-6, CR-3, FR-1; interface, retry push and refill;
        specification, Flood rules
-   * - +test=bound
-     - A response just beyond INSERT_BOUND when idle and at full load, early
-       responses whose outcome is free, and a deep retry queue behind one
-       bank (FIGURE deep_queue_drops), whose inserts must pass later.
-     - DR-8, MB-3; specification, Ordering bound
-   * - +test=hash
+   * - +test=bound +then=late
+     - A response just beyond INSERT_BOUND when idle and at full load, and
+       early responses whose outcome is free. Then queries and responses on
+       one bank of partition 0 for 800 cycles fill the retry queue behind
+       that bank. Its oldest inserts wait longer than the insert bound guard
+       allows, so q_ready falls and stays low until the queue is empty, as
+       well as while fewer than 16 entries are free. The queries of the
+       1,500 cycles of uniform full load that follow are answered just
+       beyond INSERT_BOUND. Those that drop are counted (FIGURE
+       deep_queue_drops), which the interface allows, since q_ready fell
+       after their queries, and each must pass when it is answered again
+       once the queue has drained. test=late follows (``+then=late``):
+       for 600 cycles, queries on one bank of partition 0 come faster than
+       the bank takes inserts, with no flood, while responses on unknown
+       keys read that bank in every second edge. The queries pause whenever
+       the retry SRAMs hold 320 entries, which keeps q_ready up for free
+       entries, and the SRAMs must reach 320. Every eighth query is
+       answered 1,040 edges after it, and the model requires a pass of
+       every answer whose query was followed by q_ready high for
+       INSERT_BOUND cycles. On the RTL before commit 0a190ae, 30 of the 55
+       answers dropped. On the RTL of that commit, q_ready fell by the
+       insert bound guard first, and the 13 answers that still met the
+       condition passed (runs of the testbench merged at commit 1d4873c).
+     - DR-8, MB-3, FR-3; specification, Ordering bound and Insert issue
+       and the retry queue
+   * - +test=hash +then=holes
      - Known answers of the hash, the independence of the four partition
        hashes over 4,096 key pairs, a key matching four partitions passes and
        keys matching three drop, and new seeds apply from the descriptor after
-       the write.
-     - CR-2; specification, Hash function
-   * - +test=idle
+       the write. test=holes follows (``+then=holes``), at EPOCH_LEN =
+       4,096 and inside the wait for the first rotation. Dropping responses
+       flood one bank of partition 0, one word a cycle, while inserts on
+       other words of that bank wait. First, twelve inserts come one every
+       32 edges, each answered 1,100 edges after its query. Every answer
+       must pass, and q_ready must stay high throughout. Two floods follow,
+       one with a free edge in every 40 and one with a STATUS read every 40
+       edges. In each, 100 edges of flood with nothing waiting may bring no
+       hole, and an insert must then get a flood-rule hole within 100 edges
+       and pass 240 edges after its query. Then every 32nd flood response is
+       a recorded key that passes, and an insert must again pass 240 edges
+       after its query. Last, from 48 edges before the first rotation, a
+       flood with one free edge in 40 reads words 128 to 255 of one bank in
+       every partition, and the sweep must read the other words of that
+       bank at least 8 times in each partition within 300 edges of the
+       rotation (23 in each in the runs on the RTL of commit 0a190ae). On
+       the RTL before that commit, the sign-off bench's run of test=hash
+       and test=holes fails with 13 errors. Among them, no hole comes within
+       100 edges of the insert in the floods with free edges and with
+       STATUS reads, the 9th to 12th answers of the backlog drop, and the
+       sweep does not read the flooded bank in any partition. The case with
+       passing responses passes on that RTL too.
+     - CR-2, FR-2, FR-3; specification, Hash function and Flood rules
+   * - +test=idle +then=shift
      - No traffic after init and no sweep (EPOCH_LEN at its reset value) for
        3,072 cycles. The readies stay high and every verdict output stays 0.
        Gives the idle window for power (FIGURE idle_start_ns, idle_end_ns).
        The shift run follows (``+then=shift``), because the sign-off command
        takes twelve runs at most.
      - power at idle
-   * - +test=shift
+   * - +then=shift
      - Shift mode. test_mode rises during a reset and stays high through
        init, 160 cycles of queries and responses on bank 0 of every
        partition, which push inserts into the retry SRAMs, 160 idle cycles
@@ -872,6 +1024,187 @@ Four more sequences and checks came with the same counts:
        output high (``slice_busy_held``) and sees the run fail.
      - Gates opened by activity that ends inside the settling time.
 
+Runs outside the sign-off bench
+-------------------------------
+
+Two make targets build a bench of their own and run what the sign-off bench
+cannot: the workload over a longer window, and the design built with fewer
+banks. Neither runs in CI. Run them from the repository's root::
+
+    make bench-sustained THREADS=4
+    make bench-banks THREADS=4
+
+The figures below come from runs made during the work on the RTL of commit
+0a190ae, with the testbench branches merged at commits 1d4873c (test=banks
+and test=holes) and 265bab0 (the workload). No run on the RTL of commit
+31c8133 or in a release is recorded here yet.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+make bench-sustained runs test=workload with ``+workload_cycles=120000``
+(SUSTAINED_CYCLES) at bench seeds 1 to 4 (SUSTAINED_SEEDS). It builds its
+bench once in build/sustained and runs up to THREADS seeds at once. The
+preload of queries grows with the window, to 10,500 cycles, and the window
+holds 29 rotations with their sweeps. Every check of the workload run
+applies. The target prints each run's FIGURE lines and r_ready falls, and
+fails on any ``BENCH FAIL`` and on a run that gives no figures.
+
+The workload answers about one key in 16 more than it records (about 935
+inserts against 1,000 probes in 1,000 cycles). In the long window about
+20,700 responses (17 %) therefore answer keys whose epoch has expired, and
+drop, as the model expects. A drop there fails only where the model
+requires a pass, while in the sign-off window every response must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (cycles)
+     - seed
+     - probes per 1,000 cycles
+     - inserts per 1,000 cycles
+     - r_ready falls outside read-back holes (cycles of each)
+   * - test=workload
+     - 24,000
+     - 1
+     - 1000.000
+     - 935.6
+     - 0
+   * - test=workload
+     - 24,000
+     - 2
+     - 999.917
+     - 935.3
+     - 2 (1, 1)
+   * - test=workload
+     - 24,000
+     - 3
+     - 1000.000
+     - 936.9
+     - 0
+   * - test=workload
+     - 24,000
+     - 4
+     - 1000.000
+     - 936.3
+     - 0
+   * - make bench-sustained
+     - 120,000
+     - 1
+     - 999.950
+     - 941.2
+     - 3 (1, 4, 1)
+   * - make bench-sustained
+     - 120,000
+     - 2
+     - 999.950
+     - 941.5
+     - 3 (2, 2, 2)
+   * - make bench-sustained
+     - 120,000
+     - 3
+     - 999.858
+     - 941.0
+     - 6 (1, 1, 5, 1, 4, 5)
+   * - make bench-sustained
+     - 120,000
+     - 4
+     - 999.925
+     - 941.5
+     - 6 (2, 1, 2, 1, 2, 1)
+
+The RTL before commit 0a190ae gave the same window figures. At seed 1 the
+window of the sign-off run held 24,003 acceptance edges and five rotations
+with their sweeps, and all 23,978 of its responses passed. Every fall
+followed a burst in which 4 to 7 of the 8 probes before it read one bank of
+one partition, which the hold rule answers (specification, Safety rule). The
+full-load sweep ended at most 1,091 cycles after its rotation (1,155 in one
+long run), as seen by the poll of 64 cycles. No run gave a wrong verdict or
+lost a decrement. With ``+workload_cycles=6000``, as make power runs it, the
+power window is the same as in the full run (7,571.613 to 8,256.143 ns).
+
+The closing counter check was seen to fail on a copy of the RTL in which one
+bank drops every decrement of words 0 to 15: 5 of the 512 counters passed
+alone. That copy is not kept in tests/cases/.
+
+On the RTL of commit 0a190ae, the closing probes of the long runs drew 40 to
+85 flood-rule holes, six cycles apart, from edge 131,480 on. The sweep had
+just started, no insert waited, and the probes read one word of each bank
+every eight cycles. A bank went overdue while the sweep waited for it and was
+granted only against PROBE_LIMIT in its free slots, so nothing ended its
+overdue state before its sweep did. Since commit 31c8133 only an overdue
+bank whose last three claims all read a probe asks for holes (specification,
+Flood rules).
+
+The sign-off window is 24,000 cycles so that the twelve runs stay within the
+sign-off command's budget of 40 seconds on a shared machine. In timing runs
+of the workload branch, the workload alone took 5.4, 9.4, 11.7 and 21.1
+seconds with windows of 16,000, 24,000, 32,000 and 48,000 cycles.
+
+Designs with fewer banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition may have 6 to 8 banks. The sign-off bench runs rve_top as it
+stands, with 8 banks, and may not override a parameter of the design. make
+bench-banks copies the RTL files to build/bench_banks6/rtl, sets the default
+of rve_top's BANKS to 6 there (BANKS_COUNT), and fails if it finds no
+default of 8 to set. It builds a bench on that copy and runs test=banks and
+test=workload (BANKS_TESTS), each with ``+banks=6``. With it, the model
+takes each bank field modulo 6, so indices whose bank fields differ by 6
+name one counter, and the SRAM check expects six bank SRAMs in each
+partition. The build took about 13 minutes at THREADS=4, and the two runs
+about 4 seconds with the workload's earlier window.
+
+test=banks fails at once when it is given 8 banks. It has three parts:
+
+* Aliases. For each partition, two keys whose bank field there has an alias,
+  one at 6 or 7 and one at 0 or 1, are recorded once. Once the queue has
+  drained, each is answered by the key that differs from it only by the
+  alias, which must pass on the same four counters, and then by itself,
+  which must drop.
+* Decrements in flight. Key K is recorded once, then K's passing response
+  and, 1 to 6 edges later, the response of key J, whose index in one
+  partition is K's alias and whose other counters are held by another key.
+  J must drop, because K has used up the shared counter. At spacings 1 to
+  5, K's decrement is still in flight at J's snapshot (specification,
+  Snapshot and the resolver's adjustment). The other key must then pass.
+  All 12 cases must come at their spacing.
+* Sweep. Two keys are recorded in slot 0, each on a bank field of 6 or 7 in
+  every partition. The first must pass after two rotations, and the second must
+  drop once slot 0 is current again, four rotations on, because the third
+  rotation's sweep cleared it in the aliased banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - run at 6 banks
+     - RTL before commit 0a190ae
+     - RTL of commit 0a190ae
+   * - test=banks, aliases
+     - fails: the SRAM check finds 8 bank SRAMs in each partition where the
+       design is built with 6 banks, all 8 alias answers drop, and 4
+       recorded keys then pass
+     - passes
+   * - test=banks, decrements in flight
+     - passes, because the partitions keep the aliased counters apart
+     - passes
+   * - test=banks, sweep
+     - passes, for a reason that was not found
+     - passes
+   * - test=workload
+     - fails on insert claims
+     - passes, with the sweep ending 2,942 cycles after its rotation and
+       543 inserts per 1,000 cycles
+
+test=banks took 17,232 cycles and 2.2 seconds. The workload at 6 banks ran
+with its earlier window of 768 cycles. No run of make bench-banks with the
+24,000-cycle window is recorded. In a copy of the old RTL that passed BANKS
+to the partitions and left the resolver as it was, 7 of the 10 cases of
+decrements in flight that rely on the resolver's adjustment (spacings 1 to
+5) failed (``passed, but the model has no live counter``).
+
 Running the tests
 -----------------
 
@@ -1008,6 +1341,56 @@ of test=gaps, the twelve runs took 19.6 seconds in the top's bench check
 on the same machine, the bench without and with the new rules took 24.2 and
 25.6 seconds of wall time (run so_tbchk13_time).
 
+With test=holes, test=late and the 24,000-cycle workload, the top's twelve
+runs took 32.7 seconds in all on the RTL of commit 0a190ae, in a bench built
+by the project's scripts (scripts/bench_build.py) on a shared machine. In
+the workload branch alone, the twelve runs took 26.2 seconds, of which 7.07
+for test=workload, against 20.5 seconds with the window of 768 cycles. The
+sign-off command's own build ran the testbench branch's twelve runs in 19.9
+seconds, where the project's build took 31.5. That build takes 10 to 14
+minutes, against 1.6 minutes for the sign-off command's.
+
+Known weaknesses
+----------------
+
+These weaknesses of the testbench and of the runs above are known and open:
+
+* In test=holes, the flood in which every 32nd response passes also passes
+  on the RTL before commit 0a190ae. The hold rule's free slots give the
+  insert an ordinary grant there, 70 to 130 edges after it, and no query
+  offset from 16 to 172 edges made the insert's response drop on that RTL.
+  The case only guards the repaired rule.
+* The decrements in flight of test=banks fail only on RTL that already
+  passes BANKS to the partitions. On the RTL before commit 0a190ae they pass,
+  because the partitions keep the aliased counters apart. The sweep part of
+  test=banks passes on that RTL for a reason that was not found.
+* BANKS = 7 is not tested. At 6 banks only test=banks and test=workload
+  run, since the other tests assume 8 banks.
+* The r_ready check excuses a low edge as a flood hole wherever some bank
+  may be overdue by its own count, which is looser than the scheduler's
+  rule (see r_ready check). A spurious hole there is caught only within six
+  edges of another.
+* The SRAM check's flood count makes the issue rule judge fewer inserts
+  than before (see Insert issue).
+* The check of a low r_ready while nothing can be overdue and the workload's
+  closing counter check were each seen to fail only on a copy of the RTL
+  that is not kept in tests/cases/, so no make target repeats either.
+* The closing counter check did not catch a rarer fault, a decrement lost
+  when the pending writes are nearly full. The SRAM check caught it.
+* The sign-off figure of 1000.000 probes per 1,000 cycles holds only
+  because seed 1 has no r_ready fall in its window. Seed 2 gives 999.917,
+  and every 120,000-cycle run of make bench-sustained is below 1,000
+  (999.858 to 999.950).
+* The model takes every insert older than 1,100 cycles in the workload as
+  landed. The interface guarantees that only while q_ready stays high.
+* The SRAM check keeps every insert that it cannot close under full load,
+  so the workload's run time grows faster than its window.
+* The sign-off command's power check averages the whole workload run,
+  which now includes the preload of queries alone.
+* No run of the testbench merged at commits 1d4873c and 265bab0 on
+  netlists, for coverage or mutants, in make power or the sign-off
+  command's power check, or beside make check-sram-enables is recorded.
+
 Coverage and mutants
 --------------------
 
@@ -1082,7 +1465,8 @@ doc/design_review.rst). With it the drain run's one hole, the bank run's 6
 and 4 of the bound run's 7 are granted, and every branch at the top is
 covered. The flood run has known gaps: it takes any low r_ready 68 edges
 or more after the query for the hole, since a hold and a hole look alike at
-the ports, and it has no hole during the sweep. Its flood with a passing
+the ports, and it has no hole during the sweep, which test=holes floods
+across the first rotation. Its flood with a passing
 response places that response at the hole delay that the dropping flood
 measured (71 edges after the insert in run so_bench_after3), and fails if the
 hole moves, so it depends on both floods filling the window alike. The plain access check (access_ok) still counts the same two writes.
@@ -1159,7 +1543,10 @@ Proofs of the second draw).
        check counts. A monitor bound into the scheduler, which is not kept
        in the repository, saw no overdue bank without it in test=bank,
        test=drain with test=flood, test=bound, test=epoch, test=workload and
-       test=replay.
+       test=replay. This argument holds for the RTL of the draw. Since
+       commit 0a190ae a claim without a probe read no longer restarts the
+       count, so it does not carry over to the current RTL, and no draw on
+       that RTL is recorded.
 
 rve_top 95 shortens the stretch of the internal reset from three edges after
 the pin to one. The readies then rise two edges earlier, 261 edges after the
@@ -1953,7 +2340,10 @@ checked against that limit. A grant in a flood hole is checked against
 PROBE_LIMIT = 6, but its bank had a probe read in each of the 64 claims
 before the hole's slot. The decrements of the last two of those probes land
 two and three SRAM edges after the access, in slots that the walk counts as
-taken, so the walk allows at most 4 after the access there too.
+taken, so the walk allows at most 4 after the access there too. This holds
+for the draw's RTL. Since commit 0a190ae an overdue bank is also granted
+against PROBE_LIMIT in slots that need not follow probe reads, so the bound
+and the two arguments that rest on it were not checked for the current RTL.
 
 * rve_top 13, partition 2, bank 2. An entry that drains at an edge no longer
   counts as free at that edge, for entry 1 only. Entry 1 drains only with
@@ -2458,7 +2848,10 @@ mode.
   at that claim and safe_overdue is not read. An overdue bank has had a probe
   read in each of the 64 claims before, which keep the safe gate open and
   grant nothing there, so the register holds the plain check whenever it is
-  read.
+  read. This rests on the draw's flood rule. Since commit 0a190ae a bank
+  stays overdue through grants against PROBE_LIMIT, so the register can be
+  read in the claim after such a grant, and the argument does not hold for
+  the current RTL.
 * rve_top 105, the scheduler's claim gate held open, as for rve_top 97 of the
   fourth draw. Whenever the gate would be closed, prb_s2_valid, s3_hot and the
   probe line are 0, so s3_hot, s3_read, s3_bypass and the probe line load what
