@@ -95,7 +95,9 @@ Floorplan, pins and supplies
 
 The die is 436.21 x 246.78 um. Descriptor and clock pins sit on the north
 edge of the central spine (M3 and M5), and verdict, scan and test pins on its
-south edge. The block routes signals on M2 to M7, and M8 and M9 carry power
+south edge. Every pin stands where it stood in releases 1.4 and 1.5: the north
+pins are placed by rule, and the south pins come from a table written from the
+release 1.5 floorplan (flow/rve_top/south_pins.txt). The block routes signals on M2 to M7, and M8 and M9 carry power
 only. The thermal and process monitor's 30 x 30 um keep-out lies in the
 spine with its south edge 21 um north of the die's centre, and blocks M1 to
 M7; power straps cross it.
