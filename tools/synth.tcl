@@ -52,18 +52,3 @@ report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
 write_hints $out/hints
 write_netlist $out/$top.v
-
-# Drop the default BANKS that the top passes to its partitions, since the layout's netlist reader takes no
-# parameters on a hardened block; any other value needs a partition hardened for it, so stop there.
-set handle [open $out/$top.v]
-set netlist [read $handle]
-close $handle
-set kept [regsub -all {(\n\s*rve_slice) #\(\.BANKS\(32'sh00000008\)\)} $netlist {\1} netlist]
-if {[regexp {\n\s*[A-Za-z_][A-Za-z_0-9]* #\(} $netlist line]} {
-    puts "Error: a black box instance keeps a parameter: [string trim $line]"
-    exit 1
-}
-set handle [open $out/$top.v w]
-puts -nonewline $handle $netlist
-close $handle
-puts "synth: $kept partition instances take the default BANKS = 8"
