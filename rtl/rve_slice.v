@@ -1,6 +1,10 @@
 // Counter partition
+`ifndef RVE_BANKS
+`define RVE_BANKS 8
+`endif
+
 module rve_slice #(
-    parameter BANKS = 8
+    parameter BANKS = `RVE_BANKS
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,

@@ -1,7 +1,9 @@
 // Maipu-RVE top
-module rve_top #(
-    parameter BANKS = 8
-) (
+`ifndef RVE_BANKS
+`define RVE_BANKS 8
+`endif
+
+module rve_top (
     input wire core_clk,
     input wire core_rst_n,
 
@@ -23,6 +25,10 @@ module rve_top #(
     input wire [19:0] scan_in,
     output wire [19:0] scan_out
 );
+
+    // Banks per partition, the same RVE_BANKS that sets each partition's BANKS
+    // A hardened partition takes no parameter override, so one macro sets the count for both levels.
+    localparam BANKS = `RVE_BANKS;
 
     // Reset
     wire rst;
@@ -344,9 +350,7 @@ module rve_top #(
         .gclk(slice_clk[0])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice0 (
+    rve_slice u_slice0 (
         .core_clk(slice_clk[0]),
         .core_rst_n(slice_rst_n[0]),
         .scan_en(scan_en),
@@ -375,9 +379,7 @@ module rve_top #(
         .gclk(slice_clk[1])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice1 (
+    rve_slice u_slice1 (
         .core_clk(slice_clk[1]),
         .core_rst_n(slice_rst_n[1]),
         .scan_en(scan_en),
@@ -406,9 +408,7 @@ module rve_top #(
         .gclk(slice_clk[2])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice2 (
+    rve_slice u_slice2 (
         .core_clk(slice_clk[2]),
         .core_rst_n(slice_rst_n[2]),
         .scan_en(scan_en),
@@ -437,9 +437,7 @@ module rve_top #(
         .gclk(slice_clk[3])
     );
 
-    rve_slice #(
-        .BANKS(BANKS)
-    ) u_slice3 (
+    rve_slice u_slice3 (
         .core_clk(slice_clk[3]),
         .core_rst_n(slice_rst_n[3]),
         .scan_en(scan_en),
