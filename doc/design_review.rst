@@ -265,7 +265,9 @@ and their fixes change only the top's RTL.
        while the scheduler folds the bank field modulo 6 and sweeps banks 0
        to 5 only. Responses drop for recorded queries.
      - medium (the released block has 8 banks)
-     - Fixed in commit 0a190ae: rve_top passes BANKS to its partitions.
+     - Fixed in commits 0a190ae and a4f2215: one macro, RVE_BANKS, sets the
+       bank count of rve_top and of its partitions, which take no parameter
+       override.
      - make bench-banks (test=banks and the workload at 6 banks), which
        fails on the RTL before the fix
 
@@ -277,7 +279,7 @@ and their fixes change only the top's RTL.
      - Fixed in commit 0a190ae: the resolver compares counters (bank field
        modulo BANKS, word and group).
      - make bench-banks, test=banks, responses 1 to 6 edges apart; it
-       fails only on RTL that already passes BANKS to the partitions
+       fails only on RTL whose partitions already have the top's bank count
 
 Review of the 1.2 GHz grade
 ---------------------------

@@ -67,8 +67,11 @@ Partition p holds the counters addressed by hash p.
      - wrapper
      - clock gate with test enable
 
-BANKS is a parameter of rve_slice and rve_top (6 to 8, default 8), and
-rve_top passes it to its four rve_slice copies. Capacity and insert rate
+BANKS, the number of banks in each partition (6 to 8, default 8), is set once
+for both levels by the macro RVE_BANKS. It is the default of rve_slice's BANKS
+parameter and the value of rve_top's local BANKS. A hardened partition takes
+no parameter override, so you build a block with fewer banks by defining
+RVE_BANKS, for example +define+RVE_BANKS=6. Capacity and insert rate
 follow it. The rest of this document assumes 8.
 
 Top size
@@ -803,13 +806,14 @@ testbench at the ports of rve_top failed on it:
      - rve_sched.v
      - finding FR-1: the flood check of the r_ready hole's slot counted two
        writes that the Safety rule leaves out
-   * - 0a190ae, 31c8133
-     - rve_sched.v, rve_retry.v, rve_resolve.v, rve_top.v
+   * - 0a190ae, 31c8133, a4f2215
+     - rve_sched.v, rve_retry.v, rve_resolve.v, rve_top.v, and in
+       rve_slice.v only the macro RVE_BANKS that sets its BANKS default
      - findings FR-2 to FR-5: a free slot restarted the flood rule's wait
        count, a flooded bank's inserts waited past INSERT_BOUND with q_ready
        high, and rve_top at fewer than 8 banks neither passed BANKS to its
        partitions nor compared counters in the resolver
 
-The partition's RTL is unchanged, and at BANKS = 8 its synthesized netlist
-and layouts are the same, byte for byte, in both grades. The outline was
+The partition's logic is unchanged, and at 8 banks its synthesized netlist and
+layouts are the same, byte for byte, in both grades. The outline was
 checked again on each new build.

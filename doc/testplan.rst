@@ -1360,8 +1360,8 @@ These weaknesses of the testbench and of the runs above are known and open:
   insert an ordinary grant there, 70 to 130 edges after it, and no query
   offset from 16 to 172 edges made the insert's response drop on that RTL.
   The case only guards the repaired rule.
-* The decrements in flight of test=banks fail only on RTL that already
-  passes BANKS to the partitions. On the RTL before commit 0a190ae they pass,
+* The decrements in flight of test=banks fail only on RTL whose partitions
+  already have the top's bank count. On the RTL before commit 0a190ae they pass,
   because the partitions keep the aliased counters apart. The sweep part of
   test=banks passes on that RTL for a reason that was not found.
 * BANKS = 7 is not tested. At 6 banks only test=banks and test=workload
