@@ -185,9 +185,11 @@ Found by the models and the bench
      - After the retry queue has filled behind one flooded bank, responses
        sent 1,025 cycles after their queries drop while the queue drains.
      - low
-     - The interface makes the bound hold only while q_ready stays high for
-       the queue. Since FR-3 the queue lowers q_ready once an insert has
-       waited 945 to 960 cycles, so those responses no longer drop.
+     - No change to the bound, which holds only if q_ready did not fall for
+       the queue in the 1,024 cycles after the query. Since FR-3 the queue
+       lowers q_ready once an insert has waited 945 to 960 cycles, so a
+       response whose query met that condition finds it recorded, and
+       fewer drop (19 in the sign-off run of a4f2215, against 361).
      - test=bound (FIGURE deep_queue_drops); test=late
 
 Found after RTL freeze
