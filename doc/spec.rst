@@ -449,7 +449,7 @@ never at seeds 1, 3 and 4. Over the 120,000 cycles of make bench-sustained it
 fell 3 to 6 times in each run of seeds 1 to 4, for 1 to 5 cycles at a time,
 and each fall followed a burst in which 4 to 7 of the 8 probes before it read
 one bank of one partition. The lowest probe rate in those runs was 999.858
-probes per 1,000 cycles. These runs were made on the RTL of commit 0a190ae.
+probes per 1,000 cycles. These runs were made on the RTL of commit a4f2215.
 
 Insert issue and the retry queue
 --------------------------------

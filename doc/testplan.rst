@@ -1034,10 +1034,10 @@ banks. Neither runs in CI. Run them from the repository's root::
     make bench-sustained THREADS=4
     make bench-banks THREADS=4
 
-The figures below come from runs made during the work on the RTL of commit
-0a190ae, with the testbench branches merged at commits 1d4873c (test=banks
-and test=holes) and 265bab0 (the workload). No run on the RTL of commit
-31c8133 or in a release is recorded here yet.
+The figures of make bench-sustained below come from its run on the RTL of
+commit a4f2215, which gave the same figures as the runs on the RTL of commit
+0a190ae during the work. The figures of make bench-banks come from runs on
+the RTL of commit 0a190ae with the testbench merged at commit 1d4873c.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
