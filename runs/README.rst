@@ -403,6 +403,45 @@ output folder under build/.
      - every CI step, the grade's step included
      - PASS, 14 steps in 874 s of wall time under load (ci_time.rst,
        Release 1.5)
+   * - flow, both grades
+     - 0a190ae
+     - rve_top to eco, 889 and 833 ps
+     - 0 router violations; flow eco +34.8 / +10.2 ps and +50.0 / +9.4 ps;
+       57 of the 93 south pins moved by the pin placer (rtl_repair.rst)
+   * - so_top1125_timing, so_top1200_timing
+     - 0a190ae
+     - rve_top eco, --only timing, both grades
+     - PASS: setup +67.7 and +54.6 ps, hold +10.2 ps
+   * - so_top1125_layout
+     - 0a190ae
+     - rve_top eco, layout, decks, logic and power checks
+     - PASS, 13 checks, drc in 2,142 s
+   * - flow, both grades
+     - 3651d02 with the RTL of 31c8133
+     - rve_top to eco, south pins from the table
+     - 0 router violations, no pin moved; flow eco +47.4 / +10.4 ps and
+       +25.9 / +9.4 ps (rtl_repair.rst)
+   * - signoff/rve_slice, first try
+     - 815aeca
+     - rve_slice eco, whole run
+     - FAIL: design, bench/parameters (four overrides of the partition's
+       BANKS in rve_top); stopped and mended by a4f2215
+   * - signoff/rve_slice, signoff/rve_slice_1200
+     - a4f2215
+     - both partitions, whole runs
+     - SIGNOFF PASS, 28 checks each; setup +58.6 and +56.2 ps, hold +8.5
+       and +8.6 ps, mutants 28/17 (rtl_repair.rst, Sign-off)
+   * - signoff/rve_top, signoff/rve_top_1200
+     - a4f2215
+     - both tops, whole runs
+     - SIGNOFF PASS, 29 checks each; setup +67.8 and +35.3 ps, hold +10.3
+       and +10.1 ps, mutants 28/17
+   * - own scripts, both grades
+     - a4f2215
+     - make power, ir-maps, flat-timing, checks, bench-sustained, bench-banks
+     - PASS, but bench-banks fails its workload run at 6 banks
+       (rtl_repair.rst; power.rst, ir_maps.rst and flat_timing.rst, After the
+       top's RTL repair)
 
 Layout runs
 -----------
@@ -532,8 +571,26 @@ standard-cell area without fill (scripts/area_growth.py).
      - 42 tracks
      - 0
      - not recorded
+   * - 31c8133, pins from 3651d02
+     - rve_top
+     - eco
+     - +47.4 ps
+     - 0
+     - +10.4 ps
+     - 35 tracks
+     - 0
+     - not recorded
+   * - 31c8133, pins from 3651d02 (GRADE=1200)
+     - rve_top
+     - eco
+     - +25.9 ps
+     - 0
+     - +9.4 ps
+     - 26 tracks
+     - 0
+     - not recorded
 
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
 flat_timing.rst, power.rst, ir_maps.rst, mutants.rst, equivalence.rst,
-ci_time.rst and grade_1200.rst.
+ci_time.rst, grade_1200.rst and rtl_repair.rst.
