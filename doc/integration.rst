@@ -84,10 +84,10 @@ chip must deliver its inputs and take its outputs within these budgets:
      - outputs are required at most 417 ps after it
 
 Inside the block, flat timing across both levels gives the partitions'
-registers a mean clock arrival 10.1 to 14.4 ps after the top's at SS and 8.5
-to 10.9 ps after at FF in the 1.125 GHz grade (release run of release 1.4,
-commit b59c01a), and 10.9 to 13.6 ps and 10.2 to 16.3 ps in the 1.2 GHz grade
-(release run of release 1.5, commit 0f7aaaf), inside the plan's 30 ps
+registers a mean clock arrival 8.4 to 13.0 ps after the top's at SS and 6.2
+to 14.5 ps after at FF in the 1.125 GHz grade, and -0.2 to 9.4 ps and 7.0 to
+12.6 ps in the 1.2 GHz grade (make flat-timing on the layouts of commit
+a4f2215, runs/flat_timing.rst), inside the plan's 30 ps
 (runs/flat_timing.rst).
 
 Floorplan, pins and supplies
@@ -186,8 +186,9 @@ returns high, once every partition has cleared its counters.
 Power per load
 --------------
 
-Standard-cell power from the testbench's activity on the routed netlists
-(``make power``, runs/power.rst), typical corner, SRAMs apart:
+Standard-cell power of the 1.125 GHz grade from the testbench's activity on
+the routed netlists (``make power`` on the layouts of commit a4f2215,
+runs/power.rst), typical corner, SRAMs apart:
 
 .. list-table::
    :header-rows: 1
@@ -196,24 +197,26 @@ Standard-cell power from the testbench's activity on the routed netlists
      - standard cells
      - SRAMs, by the specification's 2.0 / 0.05 mW
    * - full
-     - 53.6 mW
-     - 66.9 mW
+     - 54.3 mW
+     - 67.0 mW
    * - quarter
-     - 20.4 mW (38.1 %)
+     - 20.2 mW (37.3 %)
      - 9.4 mW
    * - idle
-     - 3.5 mW (6.5 %)
+     - 3.9 mW (7.1 %)
      - 1.7 mW
 
 Open items
 ----------
 
-Release 1.4 gives SIGNOFF PASS at both levels, and every own script passes
-in its release run, make signoff on a clean checkout of commit b59c01a
-(runs/README.rst names the runs). The partitions' flops see the clock within
-the plan's 30 ps of the top's (Clock and port budgets). The top is handed on
-at its eco stage, with a hold margin of +10.5 ps and a setup margin of
-+81.4 ps (runs/closure.rst).
-Release 1.4 changed no RTL. The testbench's open points are listed in the README and in
+After the top's RTL repair (runs/rtl_repair.rst), every level of both grades
+gives SIGNOFF PASS in the working build on the layouts of commit a4f2215, and
+the own scripts of power, IR, flat timing and checks pass on them. No release
+run from a clean checkout has been made of it. The partitions' flops see the
+clock within the plan's 30 ps of the top's (Clock and port budgets). The top
+is handed on at its eco stage, with a hold margin of +10.3 ps and a setup
+margin of +67.8 ps at 1.125 GHz, and +10.1 ps and +35.3 ps at 1.2 GHz. Its
+pins have not moved since release 1.4, and the partition's layout is that
+of release 1.5. The testbench's open points are listed in the README and in
 doc/testplan.rst and runs/mutants.rst. Among them, the top's mutant draw
 with seed 5 catches 23 of 30, under the 85 % bar.

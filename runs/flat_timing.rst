@@ -529,3 +529,88 @@ The top's own flops have a mean late arrival of 421.5 ps at SS and the
 partitions' 432.4 to 435.1 ps. Shift mode keeps at least 5.5 ns of setup.
 ``make flat-timing-fault GRADE=1200`` caught its four planted faults, the
 period cut to nine tenths of 833 ps among them.
+
+After the top's RTL repair
+--------------------------
+
+``make flat-timing`` and ``make GRADE=1200 flat-timing`` ran in the working
+build on the eco layouts of commit a4f2215, with the top rebuilt in both
+grades and the partition's layouts of release 1.5 (runs/rtl_repair.rst).
+Both pass in both modes at both corners, with every loaded driver annotated
+and no warning from the reader. The top now has 4,762 flops. At 1.125 GHz, in
+func mode at SS::
+
+    check: setup WNS 52.2 ps, TNS 0.0 ps; hold WNS 26.4 ps, TNS 0.0 ps
+    check: worst setup path through the commands: 257.4 ps, u_sched.cmd_access_valid[0]$_SDFF_PP0_/QN -> u_slice0/busy$_SDFF_PP1_/D
+    check: clock arrival top flops           4762     432.9     519.7      86.8     474.2
+    check: clock arrival u_slice0 flops      4889     437.8     529.1      91.3     483.5
+    PASS flat timing func SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz, release 1.4
+     - 1.125 GHz, after
+     - 1.2 GHz, release 1.5
+     - 1.2 GHz, after
+   * - func setup, SS / FF
+     - +70.4 / +240.2 ps
+     - +52.2 / +234.6 ps
+     - +50.8 / +207.9 ps
+     - +32.5 / +213.9 ps
+   * - func hold, SS / FF
+     - +25.2 / +8.5 ps
+     - +26.4 / +8.5 ps
+     - +17.4 / +8.6 ps
+     - +16.6 / +8.6 ps
+   * - commands into the partitions, setup at SS / worst hold
+     - +213.0 / +56.3 ps
+     - +257.4 / +62.2 ps
+     - +237.1 / +49.7 ps
+     - +247.4 / +58.2 ps
+   * - snapshots out of the partitions, setup at SS / worst hold
+     - +468.1 / +59.5 ps
+     - +423.0 / +70.0 ps
+     - +397.7 / +72.3 ps
+     - +433.6 / +54.2 ps
+   * - partition flop means after the top's flop mean, SS
+     - +10 to +14 ps
+     - +8.4 to +13.0 ps
+     - +10.9 to +13.6 ps
+     - -0.2 to +9.4 ps
+   * - partition flop means after the top's flop mean, FF
+     - +8.5 to +10.9 ps
+     - +6.2 to +14.5 ps
+     - +10.2 to +16.3 ps
+     - +7.0 to +12.6 ps
+   * - shift setup, SS
+     - at least 5.5 ns
+     - +5527.3 ps
+     - at least 5.5 ns
+     - +5572.5 ps
+
+The release 1.4 column is run flat_eco13 (Top ECO round, release 1.3),
+whose layouts release 1.4 kept. That record gives neither the FF clock
+means nor a shift figure, so those two come from run flat_clk1 and Run of
+release 1.2, on the layouts before that round. Worst hold is the
+lower of the two corners, which is FF for every boundary figure here.
+
+The mean clock arrival of the top's flops is 474.2 ps at SS and 276.8 ps at
+FF at 1.125 GHz (partitions 482.6 to 487.2 ps and 283.0 to 291.3 ps), and
+437.6 ps and 256.2 ps at 1.2 GHz (partitions 437.4 to 447.0 ps and 263.2 to
+268.8 ps). Every partition stays within the plan's 30 ps at both corners. At
+1.2 GHz u_slice3's flops are now 0.2 ps ahead of the top's at SS on average,
+after the top's clock tree was built again with its layout.
+
+The worst setup path at SS lies inside the top in both grades, through the
+scheduler's flood check that the repair changed (u_sched.probe_line[51] to
+u_sched.safe_flood_dropped[19] at 1.125 GHz, probe_line[61] to
+safe_flood_dropped[29] at 1.2 GHz). The worst setup slack at SS fell by
+18.2 ps in the released grade and by 18.3 ps in the 1.2 GHz grade. The worst
+hold at FF lies inside a partition in both grades and keeps the release
+figure, since the partition is unchanged. At 1.2 GHz the worst hold at SS
+(+16.6 ps) runs from u_sched.walk_taken[27] to u_sched.read_run[20], one of
+the new probe-read run registers.
+
+``make flat-timing-fault`` was not run on these layouts in either grade.

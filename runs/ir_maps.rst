@@ -227,3 +227,80 @@ and clockgate$_160), and the partition's at a leaf clock buffer
 (clkbuf_leaf_69_core_clk). ``make
 ir-maps-fault GRADE=1200`` fails on its weak grid (4.51 % VDD and 5.24 % VSS
 of the top's share). The maps are runs/ir_rve_top_1200_VDD.png and the like.
+
+After the top's RTL repair
+--------------------------
+
+``make ir-maps`` and ``make GRADE=1200 ir-maps`` ran in the working build on
+the eco layouts of commit a4f2215, with the top rebuilt in both grades and
+the partition's layouts of release 1.5 (runs/rtl_repair.rst). Each took the
+load of its own grade's ``make power`` on the same layouts (runs/power.rst,
+After the top's RTL repair). Both pass. At 1.125 GHz::
+
+    ir: rve_slice full load from build/power/power.json: cells 8.117 mW, SRAMs 15.858 mW
+    ir: rve_top full load from build/power/power.json: cells 21.841 mW, SRAMs 3.524 mW
+    rail  level       worst mV  worst %     x um     y um  limit %  share at 1x %  result
+    VDD   rve_top         8.12    1.160   201.99   108.81    2.375           1.90  PASS
+    VDD   rve_slice       2.15    0.307   122.42    61.83    0.625           0.50  PASS
+    VDD   sum            10.27    1.468                      3.000           2.40  PASS
+    VSS   rve_top         8.03    1.147   233.66   147.96    2.375           1.90  PASS
+    VSS   rve_slice       2.18    0.311    19.82    55.62    0.625           0.50  PASS
+    VSS   sum            10.21    1.458                      3.000           2.40  PASS
+
+At 1.2 GHz the loads are 8.846 mW of cells and 15.878 mW of SRAMs in the
+partition (u_slice0, the busiest), and 23.101 mW and 3.524 mW at the top.
+The drops at 1.25 times full load, against the release figures that this
+file holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail, level
+     - 1.125 GHz, release 1.4
+     - 1.125 GHz, after
+     - 1.2 GHz, release 1.5
+     - 1.2 GHz, after
+   * - VDD, rve_top
+     - 7.73 mV (1.104 %)
+     - 8.12 mV (1.160 %)
+     - 8.82 mV (1.260 %)
+     - 7.85 mV (1.122 %)
+   * - VDD, rve_slice
+     - 2.11 mV (0.301 %)
+     - 2.15 mV (0.307 %)
+     - 2.06 mV (0.295 %)
+     - 2.11 mV (0.301 %)
+   * - VDD, sum
+     - 9.84 mV (1.405 %)
+     - 10.27 mV (1.468 %)
+     - 10.88 mV (1.555 %)
+     - 9.96 mV (1.423 %)
+   * - VSS, rve_top
+     - 7.08 mV (1.012 %)
+     - 8.03 mV (1.147 %)
+     - 7.97 mV (1.139 %)
+     - 7.25 mV (1.036 %)
+   * - VSS, rve_slice
+     - 2.13 mV (0.305 %)
+     - 2.18 mV (0.311 %)
+     - 2.18 mV (0.311 %)
+     - 2.22 mV (0.317 %)
+   * - VSS, sum
+     - 9.21 mV (1.316 %)
+     - 10.21 mV (1.458 %)
+     - 10.15 mV (1.450 %)
+     - 9.47 mV (1.353 %)
+
+The 1.125 GHz figures before the change are those of Run of release 1.2,
+which the README gives for release 1.4. The partition's grid and layout are
+those of release 1.5, so its drop follows its load alone. The top's layout
+was rebuilt with its 129 new registers, and its worst nodes moved. At
+1.125 GHz they are a clock gate in the spine's centre on VDD
+(clockgate$_136) and a clock buffer at (233.66, 147.96) um on VSS
+(clkbuf_5_7_0_core_clk). At 1.2 GHz they lie about 10 um south of the
+release 1.5 nodes, at a register of u_resolve on VDD and a leaf clock buffer
+on VSS. There the top's drop fell by 0.97 mV and 0.72 mV although its cell
+load rose by 0.59 mW, and that fall was not traced further. The maps in
+runs/ are of these two runs.
+
+``make ir-maps-fault`` was not run on these layouts in either grade.

@@ -385,3 +385,87 @@ rose 10.4 %, mostly in the top's own cells, whose quarter share is 43.6 %.
 The margin to the 40 % limit is 0.5 point (doc/design_review.rst, GR-2).
 ``make power-fault GRADE=1200`` fails both planted cases as it must (idle at
 114.4 %, and 14.99 % of net time at X).
+
+After the top's RTL repair
+--------------------------
+
+``make power`` and ``make GRADE=1200 power`` ran in the working build on the
+RTL, testbench and flow of commit a4f2215, with the top's layouts rebuilt in
+both grades and the partition's layouts of release 1.5 (runs/rtl_repair.rst).
+Both pass. Every pin of every level was annotated from the bench, and no net
+spent any time at X in any window::
+
+    PASS power quarter/full: 37.3 % of the block's standard-cell power (20.240 of 54.296 mW), limit 40 %
+    PASS power idle/full: 7.1 % of the block's standard-cell power (3.860 of 54.296 mW), limit 15 %
+    PASS power quarter/full: 38.2 % of the block's standard-cell power (22.342 of 58.469 mW), limit 40 %
+    PASS power idle/full: 6.4 % of the block's standard-cell power (3.746 of 58.469 mW), limit 15 %
+
+The first two lines are of the 1.125 GHz grade and the last two of the
+1.2 GHz grade. The 1.125 GHz figures before the change are those of Run of
+release 1.2, the last that this file holds for that grade, which the README
+gives for release 1.4. This file holds no figures per level for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard cells, typical corner
+     - 1.125 GHz, release 1.4
+     - 1.125 GHz, after
+     - 1.2 GHz, release 1.5
+     - 1.2 GHz, after
+   * - full load, block
+     - 53.570 mW
+     - 54.296 mW
+     - 57.024 mW
+     - 58.469 mW
+   * - full load, top's own cells
+     - not recorded
+     - 21.841 mW
+     - 22.509 mW
+     - 23.101 mW
+   * - full load, four partitions
+     - not recorded
+     - 32.455 mW
+     - 34.515 mW
+     - 35.367 mW
+   * - quarter load, block
+     - 20.393 mW (38.1 %)
+     - 20.240 mW (37.3 %)
+     - 22.507 mW (39.5 %)
+     - 22.342 mW (38.2 %)
+   * - quarter load, top's own cells
+     - not recorded
+     - 9.340 mW (42.8 %)
+     - 43.6 %
+     - 9.640 mW (41.7 %)
+   * - idle, block
+     - 3.463 mW (6.5 %)
+     - 3.860 mW (7.1 %)
+     - 3.773 mW (6.6 %)
+     - 3.746 mW (6.4 %)
+   * - SRAMs at full load, by the specification's figures
+     - 66.868 mW
+     - 66.990 mW
+     - 66.868 mW
+     - 66.990 mW
+
+The top gained 129 registers and its layout was rebuilt. The workload also
+changed. Its power window still holds 770 cycles after the first rotation,
+but it now opens 40 cycles after that rotation inside a sustained window of
+24,000 cycles (doc/testplan.rst, Runs, test=workload), in which the bench
+issues about 935 inserts per 1,000 cycles, against 751.6 in the old window
+of 768 cycles. The partition's layouts are unchanged, so its rise at 1.2 GHz
+(34.515 to 35.367 mW for the four) comes from the bench's activity and not
+from the layout. The top's change mixes its new logic, its new layout and
+the new activity, and these were not separated. The retry queue's SRAMs were
+enabled in 87.8 % of the full-load window's cycles and the partitions' in
+99.1 to 99.2 %.
+
+Idle load at 1.125 GHz rose by 0.397 mW to 3.860 mW (7.1 %), and the top's
+own cells draw 3.585 mW of it. The top's own idle share is 16.4 % of its
+full load at 1.125 GHz and 15.1 % at 1.2 GHz. The target applies to the
+whole block, which keeps 7.9 points of margin at 1.125 GHz and 8.6 at
+1.2 GHz. The rise was not traced to a unit, since the files of the release
+1.4 run were not kept (runs/grade_1200.rst, The released grade's layouts).
+
+``make power-fault`` was not run on these layouts in either grade.
