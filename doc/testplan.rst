@@ -1139,7 +1139,7 @@ Flood rules).
 
 The sign-off window is 24,000 cycles so that the twelve runs stay within the
 sign-off command's budget of 40 seconds on a shared machine. In timing runs
-of the workload branch, the workload alone took 5.4, 9.4, 11.7 and 21.1
+made while the window was chosen, the workload alone took 5.4, 9.4, 11.7 and 21.1
 seconds with windows of 16,000, 24,000, 32,000 and 48,000 cycles.
 
 Designs with fewer banks
@@ -1356,10 +1356,10 @@ on the same machine, the bench without and with the new rules took 24.2 and
 
 With test=holes, test=late and the 24,000-cycle workload, the top's twelve
 runs took 32.7 seconds in all on the RTL of commit 0a190ae, in a bench built
-by the project's scripts (scripts/bench_build.py) on a shared machine. In
-the workload branch alone, the twelve runs took 26.2 seconds, of which 7.07
+by the project's scripts (scripts/bench_build.py) on a shared machine. With
+the new workload window alone, the twelve runs took 26.2 seconds, of which 7.07
 for test=workload, against 20.5 seconds with the window of 768 cycles. The
-sign-off command's own build ran the testbench branch's twelve runs in 19.9
+sign-off command's own build ran the twelve runs with the new tests in 19.9
 seconds, where the project's build took 31.5. That build takes 10 to 14
 minutes, against 1.6 minutes for the sign-off command's.
 
