@@ -351,3 +351,58 @@ of the 1.2 GHz grade and a build of the released grade beside it.
      - 1
    * - grade-slice
      - 429
+
+After the top's RTL repair
+--------------------------
+
+Two steps changed. early-top now runs the top's early sign-off on the DEF
+that place-top writes, as early-slice does for the partition, in place of
+the synthesized netlist, so taps, scan inputs and the scan outputs' delays
+are judged. The new step banks builds the testbench on a copy of the RTL
+with 6 banks and runs test=banks (``make bench-banks BANKS_TESTS=banks``),
+on one thread of the checks' share. It starts after lock, beside the
+function checks, and its bench build on one thread is now the longest step.
+While it runs it holds one of the four step slots, so place-top started
+only when function-slice ended.
+
+The CI check was ``.ci/run`` on a fresh clone of commit 183b293 in
+/var/cache/ci-run with an empty HOME. It passed its 15 steps in 1,405 s of
+wall time (``time``: real 23 min 25 s, user 124 min 32 s), with the
+1.2 GHz grade's ``make checks`` and the released grade's fault targets
+running beside it. That is over the aim of 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 183b293 (s)
+   * - lock
+     - 0
+   * - function-slice
+     - 734
+   * - function-top
+     - 781
+   * - banks
+     - 1,111
+   * - place-slice
+     - 16
+   * - placed-slice
+     - 2
+   * - equiv-slice
+     - 8
+   * - early-slice
+     - 308
+   * - floorplan-slice
+     - 0
+   * - place-top
+     - 319
+   * - placed-top
+     - 3
+   * - equiv-top
+     - 16
+   * - early-top
+     - 144
+   * - floorplan-top
+     - 1
+   * - grade-slice
+     - 312
