@@ -225,6 +225,8 @@ and their fixes change only the top's RTL.
        second, and the drop picks. With responses that pass, the rule never
        grants the hole's slot (8 decrements and the write), and the r_ready
        hold frees slots instead, as the specification's Flood rules allow.
+       Since FR-2 and FR-3 the same check also grants an overdue bank's
+       other free slots, and the bank stays overdue through such grants.
      - test=drain with the flood run after it (+then=flood), which fails on
        the frozen RTL and passes with the change; the flood branch at
        rtl/rve_sched.v is covered
