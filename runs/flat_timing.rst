@@ -613,4 +613,5 @@ figure, since the partition is unchanged. At 1.2 GHz the worst hold at SS
 (+16.6 ps) runs from u_sched.walk_taken[27] to u_sched.read_run[20], one of
 the new probe-read run registers.
 
-``make flat-timing-fault`` was not run on these layouts in either grade.
+``make flat-timing-fault`` was run afterwards on the 1.125 GHz layouts and
+caught its four planted faults. It was not run at 1.2 GHz.

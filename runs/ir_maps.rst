@@ -303,4 +303,6 @@ on VSS. There the top's drop fell by 0.97 mV and 0.72 mV although its cell
 load rose by 0.59 mW, and that fall was not traced further. The maps in
 runs/ are of these two runs.
 
-``make ir-maps-fault`` was not run on these layouts in either grade.
+``make ir-maps-fault`` was run afterwards on the 1.125 GHz layouts and passed:
+the weak grid fails on its drop (VSS sum 5.307 % over 3.000 %). It was not
+run at 1.2 GHz.

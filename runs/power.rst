@@ -468,4 +468,6 @@ whole block, which keeps 7.9 points of margin at 1.125 GHz and 8.6 at
 1.2 GHz. The rise was not traced to a unit, since the files of the release
 1.4 run were not kept (runs/grade_1200.rst, The released grade's layouts).
 
-``make power-fault`` was not run on these layouts in either grade.
+``make power-fault`` was run afterwards on the 1.125 GHz layouts and passed:
+the ungated idle activity (122.4 % of full load) and the idle activity with
+registers at X both fail as they must. It was not run at 1.2 GHz.
