@@ -386,8 +386,8 @@ check-floorplan-faults: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 	@$(call fault_loop,rve_slice,$(SLICE_DIR),$(SLICE_FAULTS))
 	@export SLICE_VIEWS_DIR=$(SLICE_DIR)/views; $(call fault_loop,rve_top,$(TOP_DIR),$(TOP_FAULTS))
 
-include mk/bench.mk
 include mk/checks.mk
+include mk/bench.mk
 include mk/workload.mk
 include mk/ci.mk
 include mk/flat_timing.mk

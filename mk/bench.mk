@@ -5,9 +5,15 @@
 BANKS_COUNT ?= 6
 BANKS_DIR ?= build/bench_banks$(BANKS_COUNT)
 BANKS_TESTS ?= banks workload
+BANKS_BENCH := $(BANKS_DIR)/obj/bench
 
 .PHONY: bench-banks
-bench-banks:
+
+# Build again only when the RTL, the bench or the bank count changes in content
+$(BANKS_DIR)/bench.stamp: $(RTL_FILES) $(BENCH_SOURCES) $(SEQ_MODEL) mk/bench.mk FORCE
+	$(call stamp,$(BANKS_COUNT))
+
+$(BANKS_BENCH): $(BANKS_DIR)/bench.stamp
 	@rm -rf $(BANKS_DIR)/rtl
 	@mkdir -p $(BANKS_DIR)/rtl
 	@cp $(RTL_FILES) $(BANKS_DIR)/rtl/
@@ -17,6 +23,10 @@ bench-banks:
 	    || { echo "FAIL bench-banks: $$file has no RVE_BANKS default of 8 to set to $(BANKS_COUNT)"; exit 1; }; \
 	done
 	@echo "bench-banks: rve_top with BANKS = $(BANKS_COUNT) in $(BANKS_DIR)/rtl"
-	@$(CHECK_PYTHON) scripts/bench_run.py --sources $(addprefix $(BANKS_DIR)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_SOURCES) \
-	  --library $(SEQ_MODEL) --tests $(foreach test,$(BANKS_TESTS),"$(test) +banks=$(BANKS_COUNT)") \
-	  --threads $(THREADS) --work $(BANKS_DIR)
+	@$(CHECK_PYTHON) scripts/bench_run.py --build-only --sources $(addprefix $(BANKS_DIR)/rtl/,$(notdir $(RTL_FILES))) \
+	  $(BENCH_SOURCES) --library $(SEQ_MODEL) --threads $(THREADS) --work $(BANKS_DIR)
+	@touch $@
+
+bench-banks: $(BANKS_BENCH)
+	@$(CHECK_PYTHON) scripts/bench_run.py --binary $(BANKS_BENCH) \
+	  --tests $(foreach test,$(BANKS_TESTS),"$(test) +banks=$(BANKS_COUNT)") --work $(BANKS_DIR)

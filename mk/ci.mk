@@ -191,10 +191,8 @@ ci-grade-slice:
 	$(SIGNOFF) run signoff/rve_slice_1200.toml --early $(GRADE_SLICE_PLACED) -j $(CI_CHECK_THREADS) \
 	  --out $(CI_DIR)/signoff/rve_slice_1200.early
 
-# Run the testbench on the top built with 6 banks, which the sign-off bench cannot build
-# The workload run fails at 6 banks (doc/testplan.rst, Known weaknesses), so CI runs test=banks alone.
+# Run the testbench's banks and workload tests on the top built with 6 banks, which the sign-off bench cannot build
 ci-banks: THREADS = $(CI_CHECK_THREADS)
-ci-banks: BANKS_TESTS = banks
 ci-banks: bench-banks
 
 # Each fault must make its check fail
