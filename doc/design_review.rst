@@ -53,7 +53,7 @@ First review
      - A copy of a word claimed one to four cycles earlier is taken from the
        probe word pipeline without an SRAM read. An access that waited 64
        cycles gets an r_ready hole and the slot it leaves, and holes go on
-       every six cycles while the probes keep its bank busy (FR-2, FR-3).
+       nine cycles apart while the probes keep its bank busy (FR-2, FR-3).
      - test=replay; the one-bank collision run with a rotation due;
        test=holes
    * - DR-5
@@ -256,8 +256,9 @@ and their fixes change only the top's RTL.
      - high
      - Fixed in commits 0a190ae and 31c8133: an overdue bank stays overdue
        until an ordinary grant or until nothing waits, and while the probes
-       read it in each of its last three claims it gets a hole every six
-       cycles, about one insert in twelve cycles. Each queued insert carries
+       read it in each of its last three claims it gets a hole nine cycles
+       apart, and it takes inserts at about one in six cycles at most
+       (specification, Flood rules). Each queued insert carries
        a push stamp, and q_ready falls once the oldest has waited 945 to 960
        cycles, until the queue is empty (specification, Ordering bound).
      - test=holes (twelve inserts on a flooded bank, one every 32 edges);

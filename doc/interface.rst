@@ -107,12 +107,10 @@ Handshakes
 
 r_ready is high in every cycle except during reset and init, at the read-back
 hole, and when the pending-write hold rule or the flood rule of doc/spec.rst
-holds it. The hold rule can fire in traffic whose probes spread over the
-banks, when several probes within a few cycles read one bank, but rarely. At
-full load with uniform keys and bench seeds 1 to 4, r_ready fell outside the
-read-back holes at most twice in the 24,000-cycle window of the workload run,
-and 3 to 6 times in each 120,000-cycle run of make bench-sustained, for 1 to
-5 cycles at a time (doc/spec.rst, Safety rule). q_ready is low during reset
+holds it. The hold rule fires when several probes within a few cycles read
+one bank, and lasts until that bank is safe again (doc/spec.rst, Safety
+rule); the flood rule takes a share of the response stream while probes
+flood one bank that inserts wait for (doc/spec.rst, Flood rules). q_ready is low during reset
 and init and after a configuration read. For a read accepted at edge n,
 q_ready is low at edges n+1 to n+15, so the next query can be accepted at
 edge n+16 at the earliest and reads are taken at least 16 edges apart.
@@ -259,12 +257,17 @@ Where requests meet
      - The bank applies the access, then the decrement, and writes once.
    * - many probes
      - one bank
-     - r_ready may be held for a cycle. No decrement is lost. Once an insert
-       or the sweep has waited 64 cycles for that bank, r_ready is held for
-       one cycle in every six while the bank stays overdue and the probes
-       read it in every slot (doc/spec.rst, Flood rules). Each hole's slot goes to the waiting access if the bank
-       is safe against PROBE_LIMIT with it, and otherwise drains a pending
-       write, so the access may need a second hole.
+     - r_ready is held while the bank is unsafe. No decrement is lost. Once
+       an insert or the sweep has waited 64 cycles for that bank, r_ready is
+       held for one cycle in every nine while the bank stays overdue and the
+       probes read it in every slot but the holes', and the hold rule adds
+       runs of up to about 8 cycles. Each hole's slot goes to the waiting access if the
+       bank is safe against PROBE_LIMIT with it, and otherwise drains a
+       pending write, so the access may need a second hole. The bank then
+       takes inserts at about one in six cycles at most, and with 8
+       banks the backlog took 8.5 % of the response stream's cycles at one
+       query on that bank in 32 cycles and 39 % at one in six; faster
+       queries fire the insert bound guard (doc/spec.rst, Flood rules).
 
 Ports of rve_slice
 ------------------

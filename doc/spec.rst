@@ -72,7 +72,14 @@ for both levels by the macro RVE_BANKS. It is the default of rve_slice's BANKS
 parameter and the value of rve_top's local BANKS. A hardened partition takes
 no parameter override, so you build a block with fewer banks by defining
 RVE_BANKS, for example +define+RVE_BANKS=6. Capacity and insert rate
-follow it. The rest of this document assumes 8.
+follow it, and so does the sustained probe rate: with fewer than 8 banks the
+bank fields 6 and 7 name banks 0 and 1, which then take twice the probes of
+the others, so the Safety rule's hold fires more often. Under uniform full
+load over 120,000 cycles the block takes 999.858 to 999.950 probes per 1,000
+cycles at 8 banks and 995.136 to 995.705 at 6 banks (make bench-sustained
+and make bench-sustained-banks, bench seeds 1 to 4), short of one probe per
+cycle at both counts; both are listed misses (signoff/pending). BANKS = 7 is
+not tested. The rest of this document assumes 8.
 
 Top size
 ~~~~~~~~
@@ -441,15 +448,15 @@ ends at c + 8.
   from driving a bank to the point where the next probe would be held.
 
 Holding r_ready keeps a safe state safe, because the check assumed exactly
-that. The hold therefore never loses a decrement. In uniform traffic at full
-load it fires rarely, when several probes within a few cycles read one bank.
-In the 24,000-cycle window of the workload run (test=workload) r_ready fell
-outside the read-back holes twice, for one cycle each, at bench seed 2, and
-never at seeds 1, 3 and 4. Over the 120,000 cycles of make bench-sustained it
-fell 3 to 6 times in each run of seeds 1 to 4, for 1 to 5 cycles at a time,
-and each fall followed a burst in which 4 to 7 of the 8 probes before it read
-one bank of one partition. The lowest probe rate in those runs was 999.858
-probes per 1,000 cycles. These runs were made on the RTL of commit a4f2215.
+that. The hold therefore never loses a decrement. It lasts until every bank
+is safe again with the next probe counted, that is until the bank has
+drained enough of its pending writes. It fires when several probes within a few cycles read one bank: in
+uniform traffic at full load with 8 banks, rarely; with 6 banks, whose banks
+0 and 1 take the bank fields 6 and 7 as well and so twice the probes of the
+others, more often; and under a flood (see Flood rules), in runs beside the
+holes. The falls measured in the project's runs, up to 8 cycles long, and
+the probe rates are in doc/testplan.rst (Sustained workload, Designs with
+fewer banks, Flood cost); they are measurements of those runs, not bounds.
 
 Insert issue and the retry queue
 --------------------------------
@@ -490,9 +497,9 @@ drains at about 0.75 entries a cycle, so an insert can reach its last
 partition about 512 / 0.75 + 12, or about 700 cycles, after its query was
 accepted. The insert bound guard does not fire in that traffic.
 
-A flood on one bank can keep inserts longer. The flood rules serve that
-bank's backlog at about one insert in twelve cycles (see Flood rules), so a
-backlog of more than about 80 inserts there waits past 960 cycles. The guard
+A flood on one bank can keep inserts longer. A flooded bank takes inserts
+at about one in six cycles at most (see Flood rules), so queries on that
+bank that come faster build a backlog that waits past 960 cycles. The guard
 covers that case. A query accepted at edge n whose insert has not reached
 every partition by about edge n + 1,000 lowers q_ready before edge n + 1,024.
 If q_ready does not fall for the queue, the insert has therefore reached
@@ -520,9 +527,11 @@ through grants made against PROBE_LIMIT, until an ordinary grant or until
 nothing waits for it. While an overdue bank has had a probe read in each of
 its last three claims, the scheduler asks for an r_ready hole (r_ready low for
 one acceptance edge) whenever it asked for none in the five cycles before.
-Holes therefore come every six cycles while the probes keep such a bank busy,
-and never closer. An overdue bank that the probes leave free slots asks for
-no hole, because it is granted in those slots.
+The hole's own slot has no probe read, so the bank meets the three-claim
+condition again only three claims after that slot: while the probes read
+such a bank in every slot but the holes', holes come nine cycles apart. An overdue
+bank that the probes leave free slots asks for no hole, because it is
+granted in those slots.
 
 The hole's slot, the claim four edges after the held acceptance edge, goes to
 the overdue bank's waiting access ahead of every other access, and so does
@@ -530,8 +539,63 @@ any other slot of an overdue bank without a probe read, if the bank stays
 safe against PROBE_LIMIT with that access. Otherwise the slot is free and the
 bank drains a pending write. Under a flood the previous access's write is
 often still pending, so one hole only drains it and the next serves the
-access. A backlog on a flooded bank is thus served at about one slot in six
-cycles, an access or a drain, which is about one insert in twelve cycles.
+access. Grants made against PROBE_LIMIT leave the bank near that limit, so
+the Safety rule's hold also lowers r_ready there, in runs of up to about
+8 cycles beside the holes.
+
+A flood thus takes a share of the response stream that grows with the rate
+of the queries on the flooded bank, and the bank takes inserts no faster
+than about one in six cycles. The table gives what make bench-flood
+(test=flood_cost, doc/testplan.rst, Flood cost) measures with 8 banks:
+dropping responses read one bank of partition 0 in every cycle, queries
+whose partition-0 index is in that bank come one every N cycles for 4,000
+cycles, and each is answered 1,100 cycles after its acceptance in place of a
+flood response. Counts run from the first query's acceptance to the last
+answer's, over bench seeds 1 to 4 (runs/bench_repair.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - N
+     - r_ready low
+     - q_ready low (insert bound guard)
+     - answers that passed
+   * - 32
+     - 8.5 to 8.6 % of 5,070 cycles
+     - never
+     - all 125
+   * - 16
+     - 14.8 to 15.2 % of 5,086 cycles
+     - never
+     - all 250
+   * - 8
+     - 30.8 to 30.9 % of 5,094 cycles
+     - never
+     - all 500
+   * - 6
+     - 38.9 to 39.1 % of about 5,094 cycles
+     - never
+     - all 666
+   * - 5
+     - 29.8 to 30.5 % of 6,664 to 6,798 cycles
+     - 2,921 to 2,983 cycles
+     - 461 to 472 of 800
+   * - 4
+     - 31.6 % of 7,063 to 7,117 cycles
+     - 3,764 to 3,815 cycles
+     - 427 to 436 of 1,000
+   * - 2
+     - 34.7 to 35.4 % of 11,851 to 12,209 cycles
+     - 8,664 to 9,018 cycles
+     - 818 to 880 of 2,000
+
+Up to one query on the flooded bank in six cycles, every insert lands
+before its answer and q_ready stays high, but up to two fifths of the response stream's
+cycles go to the backlog. Faster queries on that bank build a backlog that
+fires the insert bound guard, and answers to queries accepted before it
+fired may drop, which the Ordering bound allows. Every verdict in these runs
+agreed with the testbench's model.
 
 Where an insert and the sweep both wait on an overdue bank, they take its
 free slots in turn. A replayed response at line rate needs no hole: after its

@@ -1027,17 +1027,22 @@ Four more sequences and checks came with the same counts:
 Runs outside the sign-off bench
 -------------------------------
 
-Two make targets build a bench of their own and run what the sign-off bench
-cannot: the workload over a longer window, and the design built with fewer
-banks. Neither runs in CI. Run them from the repository's root::
+Four make targets build a bench of their own and run what the sign-off bench
+cannot: the workload over a longer window, the design built with fewer banks
+(its tests, and its workload over the longer window), and the cost of a flood
+on one bank. CI runs make bench-banks; the others do not run in CI. Run them
+from the repository's root::
 
     make bench-sustained THREADS=4
     make bench-banks THREADS=4
+    make bench-sustained-banks THREADS=4
+    make bench-flood THREADS=4
 
-The figures of make bench-sustained below come from its run on the RTL of
-commit a4f2215, which gave the same figures as the runs on the RTL of commit
-0a190ae during the work. The figures of make bench-banks come from runs on
-the RTL of commit 0a190ae with the testbench merged at commit 1d4873c.
+Each bench is built once in its folder under build/ and built again only when
+the content of the RTL, the bench sources or the cell model changes. The
+figures below come from runs on the RTL of commit a4f2215 with the testbench
+of commit 0ad9752 (make bench-sustained gave the same figures on the
+testbench before it).
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -1050,8 +1055,12 @@ holds 29 rotations with their sweeps. Every check of the workload run
 applies. The target prints each run's FIGURE lines and r_ready falls, and
 fails on any ``BENCH FAIL`` and on a run that gives no figures.
 
-The workload answers about one key in 16 more than it records (about 935
-inserts against 1,000 probes in 1,000 cycles). In the long window about
+With the window open, each cycle in which no recorded key is old enough to
+answer gets a response of a key that was never recorded (a fill response),
+so that both streams stay busy; at 8 banks the preload's stock of keys lasts
+the window and no fill response is sent. The workload answers about one key
+in 16 more than it records (about 935 inserts against 1,000 probes in 1,000
+cycles). In the long window about
 20,700 responses (17 %) therefore answer keys whose epoch has expired, and
 drop, as the model expects. A drop there fails only where the model
 requires a pass, while in the sign-off window every response must pass.
@@ -1149,12 +1158,14 @@ A partition may have 6 to 8 banks. The sign-off bench runs rve_top as it
 stands, with 8 banks, and may not override a parameter of the design. make
 bench-banks copies the RTL files to build/bench_banks6/rtl, sets the macro
 RVE_BANKS to 6 there (BANKS_COUNT) in rve_top.v and rve_slice.v, and fails
-if it finds no default of 8 to set in either. It builds a bench on that copy and runs test=banks and
-test=workload (BANKS_TESTS), each with ``+banks=6``. With it, the model
+if it finds no default of 8 to set in either. It builds a bench on that copy
+(build/bench_banks6/obj/bench) and runs test=banks and test=workload
+(BANKS_TESTS), each with ``+banks=6``; CI runs both. With it, the model
 takes each bank field modulo 6, so indices whose bank fields differ by 6
 name one counter, and the SRAM check expects six bank SRAMs in each
-partition. The build took about 13 minutes at THREADS=4, and the two runs
-about 4 seconds with the workload's earlier window.
+partition. make bench-sustained-banks runs the workload over 120,000 cycles
+on the same bench at bench seeds 1 to 4. The build takes 10 to 15 minutes at
+THREADS=4; test=banks takes about 2 seconds and test=workload about 7.
 
 test=banks fails at once when it is given 8 banks. It has three parts:
 
@@ -1195,28 +1206,155 @@ test=banks fails at once when it is given 8 banks. It has three parts:
      - passes
    * - test=workload
      - fails on insert claims
-     - passes, with the sweep ending 2,942 cycles after its rotation and
-       543 inserts per 1,000 cycles
+     - passes (the columns' runs used the workload's earlier window of 768
+       cycles)
 
-test=banks took 17,232 cycles and 2.2 seconds. The workload at 6 banks
-passed above with its earlier window of 768 cycles. With the 24,000-cycle
-window, in the run of make bench-banks on the RTL of commit a4f2215,
-test=banks passes and test=workload fails with 197 errors, so that run and
-the target fail. The first errors come from the SRAM check during the third
-sweep, which finds reads of partition 2, bank 0 below the word that it takes
-the sweep to have reached::
+In a copy of the old RTL that passed BANKS to the partitions and left the
+resolver as it was, 7 of the 10 cases of decrements in flight that rely on
+the resolver's adjustment (spacings 1 to 5) failed (``passed, but the model
+has no live counter``).
 
-    BENCH FAIL [12852] sram check: partition 2 bank 0 SRAM enabled at edge 12852 for a read of word 17 that no probe, insert or sweep asked for
+At 6 banks, bank fields 6 and 7 name banks 0 and 1, which therefore take
+twice the probes and inserts of banks 2 to 5. The workload's preload of
+queries does not last its window there, since the design takes about 660 to
+690 inserts per 1,000 cycles, so fill responses of keys never recorded keep
+the response stream busy once the stock of recorded keys is used up
+(Sustained workload). The runs below, on the RTL of commit a4f2215 with the
+testbench of commit 4119b86, all pass:
 
-The run also left a stream idle in 3,203 window cycles, because 6 banks take
-fewer inserts than the window's answers need, and in the closing counter
-check three responses passed that the model holds at 0. Whether these come
-from the design at 6 banks or from the bench's and model's tracking there was
-not found. CI therefore runs make bench-banks with ``BANKS_TESTS=banks``, and
-the workload at 6 banks stays a listed miss. In a copy of the old RTL that passed BANKS
-to the partitions and left the resolver as it was, 7 of the 10 cases of
-decrements in flight that rely on the resolver's adjustment (spacings 1 to
-5) failed (``passed, but the model has no live counter``).
+.. list-table::
+   :header-rows: 1
+
+   * - run at 6 banks
+     - window (cycles)
+     - seed
+     - probes per 1,000 cycles
+     - inserts per 1,000 cycles
+     - r_ready falls outside read-back holes (cycles, longest)
+     - fill responses
+   * - test=workload
+     - 24,000
+     - 1
+     - 995.052
+     - 662.7
+     - 47 (118, 8)
+     - 3,886
+   * - test=workload
+     - 24,000
+     - 2
+     - 996.019
+     - 667.2
+     - 36 (95, 6)
+     - 3,832
+   * - test=workload
+     - 24,000
+     - 3
+     - 994.635
+     - 663.7
+     - 48 (128, 7)
+     - 3,863
+   * - test=workload
+     - 24,000
+     - 4
+     - 995.721
+     - 663.8
+     - 41 (102, 7)
+     - 3,835
+   * - make bench-sustained-banks
+     - 120,000
+     - 1
+     - 995.136
+     - 685.7
+     - 200 (580, 8)
+     - 26,797
+   * - make bench-sustained-banks
+     - 120,000
+     - 2
+     - 995.430
+     - 687.1
+     - 198 (545, 8)
+     - 26,706
+   * - make bench-sustained-banks
+     - 120,000
+     - 3
+     - 995.705
+     - 688.7
+     - 189 (512, 8)
+     - 26,433
+   * - make bench-sustained-banks
+     - 120,000
+     - 4
+     - 995.345
+     - 690.5
+     - 192 (555, 8)
+     - 26,186
+
+The full-load sweep ended at most 2,755 to 3,267 cycles after its rotation,
+against 1,091 to 1,155 at 8 banks. The closing counter check found its 512
+counters held at 0 in every run, but passed over 277 to 359 counters that
+the model no longer knows in the short window and 9,925 to 10,690 in the
+long one, against 25 and 109 to 132 at 8 banks (Known weaknesses). The
+160 falls that the eight runs list (the first 20 of each) all followed a
+burst on bank 0 or 1 of one partition. The probe rate at 6 banks is listed as
+a miss in signoff/pending.
+
+Flood cost
+~~~~~~~~~~
+
+make bench-flood runs test=flood_cost on the bench of make bench-sustained,
+once for each query spacing N of FLOOD_PERIODS (32, 16, 8, 6, 5, 4 and 2) at
+bench seed FLOOD_SEED (1 unless given), and prints each run's counts. The
+test floods bank B of partition 0 (B at random) with dropping responses, one
+in every cycle at a new word of the bank. Each flood key has an odd index in
+partition 1 and each query an even one, so no flood response can pass on
+counters that the queries hold. Queries whose partition-0 index is in bank B
+come one every N cycles for 4,000 cycles, random elsewhere, and each is
+answered 1,100 cycles after its acceptance in place of one flood response.
+From the first query's acceptance to the last answer's, the run counts the
+cycles in which r_ready and q_ready are low (no register is read, so every
+r_ready low belongs to the flood rule or the hold rule), the single-cycle
+r_ready lows and the spacing between them, and the longer runs. Every check
+of the bench applies; the run fails if an answer is not sent within 60,000
+cycles. It makes no pass or fail judgement of the counts.
+
+At bench seeds 1 to 4 (``make bench-flood FLOOD_SEED=S FLOOD_DIR=...``, RTL
+of commit a4f2215, testbench of commit 0ad9752) the runs gave the shares of
+r_ready and q_ready and the answers that passed that the specification's
+table gives (Flood rules), and these counts of r_ready lows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - single-cycle lows nine edges apart
+     - longest run of lows
+   * - 32
+     - 240 to 252
+     - 4
+   * - 16
+     - 377 to 466
+     - 7
+   * - 8
+     - 124 to 130
+     - 7
+   * - 6
+     - 122
+     - 7
+   * - 5
+     - 313 to 346
+     - 8
+   * - 4
+     - 346
+     - 8
+   * - 2
+     - 461
+     - 8
+
+Nine edges is the commonest spacing of single-cycle lows in every run. At
+N = 5, 4 and 2 q_ready fell for the insert bound guard and some answers
+dropped, which the ordering bound allows once q_ready has fallen for the
+queue (which answers dropped was not listed); in the other runs every answer
+passed. No run gave a verdict that the model contradicts. These counts are measurements of these runs, not limits.
 
 Running the tests
 -----------------
@@ -1368,9 +1506,20 @@ Known weaknesses
 
 These weaknesses of the testbench and of the runs above are known and open:
 
-* test=workload fails at 6 banks with the 24,000-cycle window (Designs with
-  fewer banks), so make bench-banks fails as it stands and CI runs test=banks
-  alone there.
+* At 6 banks the model loses track of most counters over a long window
+  (Designs with fewer banks): by the end of the 120,000-cycle runs the
+  closing check passed over about 10,000 unknown counters, against about 120
+  at 8 banks. A decrement of a pass may fall in one of two slots while
+  inserts are still pending, and the model then marks the counter unknown at
+  the next sweep and never learns it again, so later verdicts on it are not
+  judged. Inserts wait longer at 6 banks, so this happens far more often.
+* The SRAM check takes a read beyond the sweep's next word as the sweep's
+  when no insert read is owed on the word, so a sweep that skipped a word
+  would not be caught there; the model's counters catch it only if the
+  skipped word held live counts of the retired slot.
+* At 6 banks, the workload's fill responses take about a sixth of the
+  24,000-cycle window and most of the 120,000-cycle one, so fewer of its
+  responses decrement counters than at 8 banks.
 * In test=holes, the flood in which every 32nd response passes also passes
   on the RTL before commit 0a190ae. The hold rule's free slots give the
   insert an ordinary grant there, 70 to 130 edges after it, and no query

@@ -442,6 +442,26 @@ output folder under build/.
      - PASS, but bench-banks fails its workload run at 6 banks
        (rtl_repair.rst; power.rst, ir_maps.rst and flat_timing.rst, After the
        top's RTL repair)
+   * - make bench-banks, first of the testbench repair
+     - a4f2215
+     - rve_top at 6 banks, test=banks and test=workload
+     - FAIL: workload, 197 errors, all from the bench (bench_repair.rst)
+   * - make bench-sustained-banks, first
+     - 0ad9752
+     - rve_top at 6 banks, 120,000 cycles, seeds 1 to 4
+     - FAIL at every seed: the bench's rotation tracking stalled (seeds 1
+       and 3), the closing check found too few known counters (2 and 4)
+   * - make bench-banks, bench-sustained-banks, bench-sustained
+     - 4119b86
+     - both bank counts, seeds 1 to 4
+     - PASS; 6 banks 994.635 to 996.019 (24,000 cycles) and 995.136 to
+       995.705 (120,000 cycles) probes per 1,000 cycles; 8 banks unchanged
+       (bench_repair.rst)
+   * - make bench-flood, FLOOD_SEED 1 to 4
+     - 0ad9752
+     - rve_top, flood on one bank, query spacings 32 to 2
+     - PASS; r_ready low 8.5 to 39.1 %, holes nine edges apart, the insert
+       bound guard at spacings 5 and below (doc/testplan.rst, Flood cost)
 
 Layout runs
 -----------
