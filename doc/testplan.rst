@@ -1040,9 +1040,10 @@ from the repository's root::
 
 Each bench is built once in its folder under build/ and built again only when
 the content of the RTL, the bench sources or the cell model changes. The
-figures below come from runs on the RTL of commit a4f2215 with the testbench
-of commit 0ad9752 (make bench-sustained gave the same figures on the
-testbench before it).
+figures below come from runs on the RTL of commit a4f2215. Those of make
+bench-sustained were the same on the testbench of commit 4119b86 and on the
+testbench before commit 292603c; those at 6 banks come from the testbench
+of commit 4119b86, and those of make bench-flood from commit 0ad9752.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
