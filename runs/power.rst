@@ -329,7 +329,7 @@ printed a summary of warnings about the testbench's new loops over one row
 of a two-level array, and the script takes a run as passed only when its
 last line is ``BENCH PASS``::
 
-    FAIL power: build/power/sim/workload.log: the run did not end with BENCH PASS (last line: poppy: warning: 2 more like [row 505])
+    FAIL power: build/power/sim/workload.log: the run did not end with BENCH PASS (last line: <the simulator's name>: warning: 2 more like [row 505])
 
 Commit 55a4496 writes those loops as plain for loops, and the simulator
 gives no warning. Both targets then ran on the same layouts (the DEFs of the
