@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-against the requirements alone. A second set of cases was raised later by
-reading the plan. Each row gives the failing case, its severity, the fix in
+The first findings were raised on the plan before design work, against the
+requirements alone. A second set of cases was raised later from the plan. Each row gives the failing case, its severity, the fix in
 doc/spec.rst and the test or run that covers it. Bench runs are named by
 their plusargs (tb/rve_tb.sv), and model runs by their file (doc/models.rst).
 
@@ -289,10 +288,10 @@ and their fixes change only the top's RTL.
 Review of the 1.2 GHz grade
 ---------------------------
 
-The grade (specification, Speed grades) was reviewed against the
-requirements, the plan and its constraints by a reviewer who had no part in
-it, with the grade's first sign-off timing runs, flat timing, power and IR
-maps on commit 79caa5d as figures. The budget split across the partition
+The findings on the grade (specification, Speed grades) were raised against
+the requirements, the plan and its constraints, with the grade's first
+sign-off timing runs, flat timing, power and IR maps on commit 79caa5d as
+figures. The budget split across the partition
 boundary, the IR drop and scan shift showed no fault: commands take 416 ps
 plus the top's 417 ps less setup, snapshots 500 ps plus the top's 333 ps,
 each summing to 833 ps with the uncertainty charged once.
