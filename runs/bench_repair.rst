@@ -129,7 +129,7 @@ Sign-off
 --------
 
 ``signoff run signoff/rve_top.toml --only lock,design,bench,coverage,mutants``
-and the same for signoff/rve_slice.toml, each with its own --out, on the
+and the same for the other three levels, each with its own --out, on the
 testbench of 4119b86 (RTL and layouts of a4f2215), as CI's function steps
 run them:
 
@@ -146,10 +146,15 @@ run them:
    * - rve_slice
      - lock, design, bench (15 of 15), coverage and mutants PASS; the same
        five survivors (16, 26, 93, 100, 103)
+   * - rve_top_1200
+     - lock, design, bench (15 of 15), coverage and mutants PASS; the same
+       five survivors as its whole sign-off of a4f2215 (14, 17, 94, 96, 100)
+   * - rve_slice_1200
+     - lock, design, bench (15 of 15), coverage and mutants PASS; the same
+       five survivors (16, 26, 93, 100, 103)
 
 The sign-off command reports these runs as SIGNOFF PARTIAL (five checks
 run). The whole sign-off of every level was not run again: the RTL, the
 layouts and the sign-off configurations are unchanged since a4f2215, whose
 whole runs gave SIGNOFF PASS (runs/rtl_repair.rst), and only the testbench
-changed. The 1.2 GHz levels' function checks were not run on this
-testbench.
+changed.
