@@ -457,6 +457,13 @@ output folder under build/.
      - PASS; 6 banks 994.635 to 996.019 (24,000 cycles) and 995.136 to
        995.705 (120,000 cycles) probes per 1,000 cycles; 8 banks unchanged
        (bench_repair.rst)
+   * - release run, make signoff (1.125 GHz)
+     - 078c091, clean clone
+     - both levels from synthesis, whole sign-off, own scripts
+     - rve_slice and rve_top SIGNOFF PASS (27 and 28 checks, lock not
+       applicable outside the project's folder), same databases and GDS as
+       the working build; own scripts PASS, checks-faults not run
+       (bench_repair.rst, Release run)
    * - make bench-flood, FLOOD_SEED 1 to 4
      - 0ad9752
      - rve_top, flood on one bank, query spacings 32 to 2

@@ -107,6 +107,18 @@ RTL of a4f2215, bench builds at THREADS=4.
 
 doc/testplan.rst (Designs with fewer banks) gives each run's figures.
 
+At 8 banks the closing counter check now checks other counters than it did
+before 292603c. It walks the list of keys answered, from the newest back,
+and before that commit its own responses joined that list while it walked
+it, and the list's cap of 2,048 then moved the entries under the walk; the
+list now holds only keys that the window's generator answered. The FIGURE
+lines of every run are unchanged, but the sign-off power figures, whose
+workload runs to the end of the test, moved by about 0.1 % (Release run
+below). That the moved walk is the cause is reasoned, not shown by a run;
+the other change that can alter the 8-bank traffic, the STATUS reads that
+4119b86 adds while a read has not yet shown a rotation, was not counted
+separately.
+
 The sign-off command's function checks (lock, design, bench, coverage and
 mutants, as CI runs them) were run on both levels of the released grade with
 this testbench, each with its own --out: see Sign-off below.
@@ -158,3 +170,48 @@ run). The whole sign-off of every level was not run again: the RTL, the
 layouts and the sign-off configurations are unchanged since a4f2215, whose
 whole runs gave SIGNOFF PASS (runs/rtl_repair.rst), and only the testbench
 changed.
+
+Release run
+-----------
+
+``make signoff`` on a clean clone of commit 078c091 (the testbench of
+4119b86, the RTL of a4f2215), with an empty build/ and an empty HOME, at the
+default THREADS=4, ROUTE_THREADS=8 and SIGNOFF_THREADS=8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - both levels, synthesis to GDS, views, pictures
+     - done; the ECO databases and the GDS of both levels have the same
+       SHA-256 digests as those of the working build that was signed off on
+       a4f2215
+   * - signoff rve_slice, whole run
+     - SIGNOFF PASS, 27 checks; lock not applicable there ("there is no
+       ../shared/lock, so nothing was compared", since the clone stood
+       outside the project's folder); setup +58.6 ps, hold +8.5 ps, power
+       31.823 mW (31.786 in the working build)
+   * - signoff rve_top, whole run
+     - SIGNOFF PASS, 28 checks; lock not applicable, as above; setup
+       +67.8 ps, hold +10.3 ps, IR 1.08 %, power 151.64 mW (151.48)
+   * - make checks
+     - PASS (area growth, clock gating, SLVT share 9.86 %, SRAM enables,
+       four-state reset, scan shift of both levels)
+   * - make checks-faults
+     - not run: make signoff was stopped at its first case, since its dozen
+       bench builds take about three hours one after another
+   * - make flat-timing, flat-timing-fault
+     - PASS; setup +52.2 ps, hold +26.4 ps (SS) and +8.5 ps (FF), as in the
+       working build
+   * - make power, power-fault
+     - PASS; 54.296 mW at full load, quarter 37.3 %, idle 7.1 %
+   * - make ir-maps, ir-maps-fault
+     - PASS; sums 1.468 % (VDD) and 1.458 % (VSS), as in the working build
+
+The last three pairs were run by hand in the clone after make signoff was
+stopped, side by side. make ir-maps ran before make power had written its
+power.json and so took its estimated load (cells at activity 0.1; sums
+1.368 % and 1.345 %); it and ir-maps-fault were run again once the power run
+had ended, and gave the figures above, which make signoff, running the own
+scripts one after another, would have given.
