@@ -1041,9 +1041,9 @@ from the repository's root::
 Each bench is built once in its folder under build/ and built again only when
 the content of the RTL, the bench sources or the cell model changes. The
 figures below come from runs on the RTL of commit a4f2215. Those of make
-bench-sustained were the same on the testbench of commit 4119b86 and on the
+bench-sustained were the same on the testbench of commit df6e896 and on the
 testbench before commit 292603c; those at 6 banks come from the testbench
-of commit 4119b86, and those of make bench-flood from commit 0ad9752.
+of commit df6e896, and those of make bench-flood from commit 0ad9752.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -1221,7 +1221,7 @@ queries does not last its window there, since the design takes about 660 to
 690 inserts per 1,000 cycles, so fill responses of keys never recorded keep
 the response stream busy once the stock of recorded keys is used up
 (Sustained workload). The runs below, on the RTL of commit a4f2215 with the
-testbench of commit 4119b86, all pass:
+testbench of commit df6e896, all pass:
 
 .. list-table::
    :header-rows: 1

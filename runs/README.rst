@@ -452,13 +452,13 @@ output folder under build/.
      - FAIL at every seed: the bench's rotation tracking stalled (seeds 1
        and 3), the closing check found too few known counters (2 and 4)
    * - make bench-banks, bench-sustained-banks, bench-sustained
-     - 4119b86
+     - df6e896
      - both bank counts, seeds 1 to 4
      - PASS; 6 banks 994.635 to 996.019 (24,000 cycles) and 995.136 to
        995.705 (120,000 cycles) probes per 1,000 cycles; 8 banks unchanged
        (bench_repair.rst)
    * - release run, make signoff (1.125 GHz)
-     - 078c091, clean clone
+     - fb76463, clean clone
      - both levels from synthesis, whole sign-off, own scripts
      - rve_slice and rve_top SIGNOFF PASS (27 and 28 checks, lock not
        applicable outside the project's folder), same databases and GDS as

@@ -2,7 +2,7 @@ The testbench at 6 banks, and the flood-cost runs
 =================================================
 
 This record follows the testbench's repair at 6 banks (commits 292603c and
-4119b86), the make targets that came with it (96a06bd, 0ad9752) and the runs
+df6e896), the make targets that came with it (96a06bd, 0ad9752) and the runs
 that measure the sustained probe rate at 6 banks and the cost of a flood on
 one bank. The RTL, the layouts and the sign-off runs of every level are
 those of commit a4f2215 (runs/rtl_repair.rst): nothing here changed the
@@ -74,11 +74,11 @@ make bench-sustained-banks (commit 0ad9752) failed at all four seeds:
   the window are held at 0 by the model, fewer than 512"; 7,711 of the
   8,192 counters looked at were unknown to the model.
 
-Commit 4119b86 keeps the workload reading STATUS while the model has
+Commit df6e896 keeps the workload reading STATUS while the model has
 rotated and no read has shown it, and makes the closing check look at the
 last 8,192 keys answered instead of 2,048. The runs then pass.
 
-Runs on the testbench of 4119b86
+Runs on the testbench of df6e896
 --------------------------------
 
 RTL of a4f2215, bench builds at THREADS=4.
@@ -116,7 +116,7 @@ lines of every run are unchanged, but the sign-off power figures, whose
 workload runs to the end of the test, moved by about 0.1 % (Release run
 below). That the moved walk is the cause is reasoned, not shown by a run;
 the other change that can alter the 8-bank traffic, the STATUS reads that
-4119b86 adds while a read has not yet shown a rotation, was not counted
+df6e896 adds while a read has not yet shown a rotation, was not counted
 separately.
 
 The sign-off command's function checks (lock, design, bench, coverage and
@@ -126,7 +126,7 @@ this testbench, each with its own --out: see Sign-off below.
 Flood cost
 ----------
 
-make bench-flood (commit 0ad9752; test=flood_cost is unchanged by 4119b86)
+make bench-flood (commit 0ad9752; test=flood_cost is unchanged by df6e896)
 at FLOOD_SEED 1 to 4, each into a folder of its own, on the 8-bank bench.
 The counts are in doc/testplan.rst (Flood cost), and doc/spec.rst (Flood
 rules) gives them as the design's behaviour. Two more spacings, N = 7 at
@@ -142,7 +142,7 @@ Sign-off
 
 ``signoff run signoff/rve_top.toml --only lock,design,bench,coverage,mutants``
 and the same for the other three levels, each with its own --out, on the
-testbench of 4119b86 (RTL and layouts of a4f2215), as CI's function steps
+testbench of df6e896 (RTL and layouts of a4f2215), as CI's function steps
 run them:
 
 .. list-table::
@@ -174,8 +174,10 @@ changed.
 Release run
 -----------
 
-``make signoff`` on a clean clone of commit 078c091 (the testbench of
-4119b86, the RTL of a4f2215), with an empty build/ and an empty HOME, at the
+``make signoff`` on a clean clone of commit fb76463 (cloned under an
+earlier hash of the same tree, before a commit message below it was
+reworded; the testbench of
+df6e896, the RTL of a4f2215), with an empty build/ and an empty HOME, at the
 default THREADS=4, ROUTE_THREADS=8 and SIGNOFF_THREADS=8.
 
 .. list-table::
