@@ -406,3 +406,52 @@ running beside it. That is over the aim of 20 minutes.
      - 1
    * - grade-slice
      - 312
+
+After the testbench repair at 6 banks
+-------------------------------------
+
+The banks step now runs the whole ``make bench-banks``, test=banks and
+test=workload at 6 banks, on one thread of the checks' share as before.
+
+The CI check was ``.ci/run`` on a fresh clone of commit dbe1969 in
+/var/cache/ciclone2, run with an environment holding only PATH and an empty
+HOME. It passed its 15 steps in 1,224 s of wall time (3,488 s of steps),
+with no other run on the machine. That is over the aim of 20 minutes by 24
+seconds; the banks step, nearly all of it the bench build on one thread, is
+the longest and ends the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+   * - lock
+     - 0
+   * - function-slice
+     - 621
+   * - function-top
+     - 666
+   * - banks
+     - 1,223
+   * - place-slice
+     - 16
+   * - placed-slice
+     - 3
+   * - equiv-slice
+     - 8
+   * - early-slice
+     - 262
+   * - floorplan-slice
+     - 0
+   * - place-top
+     - 262
+   * - placed-top
+     - 3
+   * - equiv-top
+     - 13
+   * - early-top
+     - 131
+   * - floorplan-top
+     - 1
+   * - grade-slice
+     - 279
