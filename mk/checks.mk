@@ -135,7 +135,8 @@ checks-faults-rtl:
 	for case in slice_bypass_reads_sram:hash:"which a bypassed probe takes" bank_reads_pending_word:replay:"which the pending writes hold" \
 	  epoch_early_sweep:idle:"no rotation allows sweep" sched_fresh_refused:gaps:"which must be issued fresh" \
 	  retry_push_stored:gaps:"so the push goes straight into the window" status_queue_high:gaps:"where the issue rule leaves at most" \
-	  slice_busy_held:idle:"where its gate must be closed"; do \
+	  slice_busy_held:idle:"where its gate must be closed" sched_hole_doubled:holes:"flood-rule holes fewer than" \
+	  retry_push_issued:gaps:"which every partition issued at its claim"; do \
 	  name=$${case%%:*}; test=$${case#*:}; words=$${test#*:}; test=$${test%%:*}; \
 	  rm -rf $(FAULT_DIR)/$$name; mkdir -p $(FAULT_DIR)/$$name; cp -r rtl $(FAULT_DIR)/$$name/; \
 	  patch -s -p1 -d $(FAULT_DIR)/$$name < tests/cases/$$name.patch || exit 1; \

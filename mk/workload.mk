@@ -92,7 +92,7 @@ $(PASSING_BANKS_RUNS): bench-passing-banks-seed-%: $(BANKS_BENCH)
 
 # Cost of a flood on one bank (test=flood_cost), one run for each spacing of the queries on that bank and each seed
 FLOOD_DIR ?= build/flood_cost
-FLOOD_PERIODS ?= 32 28 24 22 21 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 2
+FLOOD_PERIODS ?= 32 28 24 22 21 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 3 2
 FLOOD_SEEDS ?= 1 2 3 4 5 6 7 8
 FLOOD_RUNS := $(addprefix bench-flood-seed-,$(FLOOD_SEEDS))
 
