@@ -256,8 +256,8 @@ and their fixes change only the top's RTL.
      - Fixed in commits 0a190ae and 31c8133: an overdue bank stays overdue
        until an ordinary grant or until nothing waits, and while the probes
        read it in each of its last three claims it gets a hole nine cycles
-       apart, and it takes inserts at about one in six cycles at most
-       (specification, Flood rules). Each queued insert carries
+       apart, and it takes one insert in 18 cycles while it holds a pending
+       write, faster where the hold frees it (specification, Flood rules). Each queued insert carries
        a push stamp, and q_ready falls once the oldest has waited 945 to 960
        cycles, until the queue is empty (specification, Ordering bound).
      - test=holes (twelve inserts on a flooded bank, one every 32 edges);

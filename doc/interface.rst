@@ -263,11 +263,14 @@ Where requests meet
        probes read it in every slot but the holes', and the hold rule adds
        runs of up to about 8 cycles. Each hole's slot goes to the waiting access if the
        bank is safe against PROBE_LIMIT with it, and otherwise drains a
-       pending write, so the access may need a second hole. The bank then
-       takes inserts at about one in six cycles at most, and with 8
+       pending write, so the access may need a second hole, and the bank
+       takes one insert in 18 cycles while it holds a pending write. With 8
        banks the backlog took 8.5 % of the response stream's cycles at one
-       query on that bank in 32 cycles and 39 % at one in six; faster
-       queries fire the insert bound guard (doc/spec.rst, Flood rules).
+       query on that bank in 32 cycles and 39 % at one in six. Whether the
+       queries fire the insert bound guard depends on the traffic, not on
+       their rate alone: in the measured runs it fired at some spacings of
+       19 cycles and less, and in none at 6 to 8, 11 to 16 and 20 or more
+       (doc/spec.rst, Flood rules).
 
 Ports of rve_slice
 ------------------

@@ -75,11 +75,18 @@ RVE_BANKS, for example +define+RVE_BANKS=6. Capacity and insert rate
 follow it, and so does the sustained probe rate: with fewer than 8 banks the
 bank fields 6 and 7 name banks 0 and 1, which then take twice the probes of
 the others, so the Safety rule's hold fires more often. Under uniform full
-load over 120,000 cycles the block takes 999.858 to 999.950 probes per 1,000
-cycles at 8 banks and 995.136 to 995.705 at 6 banks (make bench-sustained
-and make bench-sustained-banks, bench seeds 1 to 4), short of one probe per
-cycle at both counts; both are listed misses (signoff/pending). BANKS = 7 is
-not tested. The rest of this document assumes 8.
+load with every response passing, over a window of 24,000 cycles, the block
+takes 999.583 to 1,000.000 probes per 1,000 cycles at 8 banks (999.900 to
+999.958 over 120,000 cycles) and 990.974 to 994.771 at 6 banks (make
+bench-passing and make bench-passing-banks, bench seeds 1 to 16), short of
+one probe per cycle at both counts; both are listed misses
+(signoff/pending). At 6 banks the block takes about 650 inserts per
+1,000 cycles, so a window in which every response passes needs about a third
+of its length in keys recorded before it, and it cannot be much longer
+before those keys fill counters to 15. Windows in which some responses drop
+give higher rates, listed with their passing shares in doc/testplan.rst
+(Sustained workload, Designs with fewer banks). BANKS = 7 is not tested. The
+rest of this document assumes 8.
 
 Top size
 ~~~~~~~~
@@ -426,9 +433,12 @@ this by stepping OCC forward from now to SRAM edge c + 8, with the worst case
 for what it does not know:
 
 * the two probes whose bank is not yet known (at the ingress register and at
-  the coming edge, counted whether or not they were accepted) and the
-  candidate probe, which the r_ready being decided would admit and which
-  reads at SRAM edge c + 7, take this bank's slot;
+  the coming edge) and the candidate probe, which the r_ready being decided
+  would admit and which reads at SRAM edge c + 7, take this bank's slot. The
+  check of r_ready counts the two whether or not they were accepted. An
+  access check is made a cycle before its claim, and it leaves the slot of
+  the probe at the ingress register free where r_ready was low at that
+  probe's acceptance edge, since no probe can be there;
 * every claimed probe on this bank passes unless it has resolved as a drop,
   and a probe whose bank is known from hash stage 1 or 2 takes the slot even
   if it will be bypassed;
@@ -497,11 +507,12 @@ drains at about 0.75 entries a cycle, so an insert can reach its last
 partition about 512 / 0.75 + 12, or about 700 cycles, after its query was
 accepted. The insert bound guard does not fire in that traffic.
 
-A flood on one bank can keep inserts longer. A flooded bank takes inserts
-at about one in six cycles at most (see Flood rules), so queries on that
-bank that come faster build a backlog that waits past 960 cycles. The guard
-covers that case. A query accepted at edge n whose insert has not reached
-every partition by about edge n + 1,000 lowers q_ready before edge n + 1,024.
+A flood on one bank can keep inserts longer. A flooded bank takes one insert
+in 18 cycles while it holds a pending write, and otherwise at a rate that
+depends on the traffic (see Flood rules), so queries on that bank can build a
+backlog that waits past 960 cycles, as they did there at some spacings of one
+query in 19 cycles and less. The guard covers that case. A query accepted at
+edge n whose insert has not reached every partition by about edge n + 1,000 lowers q_ready before edge n + 1,024.
 If q_ready does not fall for the queue, the insert has therefore reached
 every partition before a response accepted after edge n + 1,024 is claimed.
 
@@ -539,63 +550,107 @@ any other slot of an overdue bank without a probe read, if the bank stays
 safe against PROBE_LIMIT with that access. Otherwise the slot is free and the
 bank drains a pending write. Under a flood the previous access's write is
 often still pending, so one hole only drains it and the next serves the
-access. Grants made against PROBE_LIMIT leave the bank near that limit, so
-the Safety rule's hold also lowers r_ready there, in runs of up to about
-8 cycles beside the holes.
+access. While it holds a pending write, the bank therefore takes one insert
+per two holes, one in 18 cycles, and fewer once passing answers on the bank
+add decrements that wait for the same slots. Grants made against
+PROBE_LIMIT leave the bank near that limit, so the Safety rule's hold also
+lowers r_ready there, in runs of up to about 8 cycles beside the holes, and
+each such run drains writes and frees slots for the waiting inserts.
 
-A flood thus takes a share of the response stream that grows with the rate
-of the queries on the flooded bank, and the bank takes inserts no faster
-than about one in six cycles. The table gives what make bench-flood
-(test=flood_cost, doc/testplan.rst, Flood cost) measures with 8 banks:
-dropping responses read one bank of partition 0 in every cycle, queries
-whose partition-0 index is in that bank come one every N cycles for 4,000
-cycles, and each is answered 1,100 cycles after its acceptance in place of a
-flood response. Counts run from the first query's acceptance to the last
-answer's, over bench seeds 1 to 4 (runs/bench_repair.rst).
+A flood thus takes a share of the response stream, and how fast the bank
+takes inserts depends on how often the hold frees it, which depends on the
+traffic and not on the query rate alone. The table gives what make
+bench-flood (test=flood_cost, doc/testplan.rst, Flood cost) measures with 8
+banks: dropping responses read one bank of partition 0 in every cycle,
+queries whose partition-0 index is in that bank come one every N cycles for
+4,000 cycles, and each is answered 1,100 cycles after its acceptance in
+place of a flood response. Counts run from the first query's acceptance to
+the last answer's (about 5,100 cycles, and up to 12,209 where the guard
+fired), over bench seeds 1 to 8 (runs/bench_load.rst). They are
+measurements of these runs, not bounds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 30 32
+   :widths: 10 22 22 20 26
 
    * - N
+     - runs in which the insert bound guard fired
+     - q_ready low for the guard (cycles)
      - r_ready low
-     - q_ready low (insert bound guard)
      - answers that passed
-   * - 32
-     - 8.5 to 8.6 % of 5,070 cycles
-     - never
-     - all 125
-   * - 16
-     - 14.8 to 15.2 % of 5,086 cycles
-     - never
-     - all 250
-   * - 8
-     - 30.8 to 30.9 % of 5,094 cycles
-     - never
-     - all 500
-   * - 6
-     - 38.9 to 39.1 % of about 5,094 cycles
-     - never
-     - all 666
+   * - 20 to 32 (20, 21, 22, 24, 28, 32)
+     - none
+     -
+     - 8.5 to 13.1 %
+     - all
+   * - 19
+     - 3 of 8
+     - 44 to 350
+     - 12.4 to 13.2 %
+     - all 211
+   * - 18
+     - 3 of 8
+     - 674 to 1,374
+     - 11.2 to 14.7 %
+     - 176 to 209 of 223 where it fired, else all
+   * - 17
+     - 3 of 8
+     - 154 to 897
+     - 13.1 to 14.4 %
+     - 206 to 236 of 236 where it fired, else all
+   * - 11 to 16
+     - none
+     -
+     - 14.8 to 22.8 %
+     - all
+   * - 10
+     - 4 of 8
+     - 987 to 2,550
+     - 15.1 to 25.1 %
+     - 161 to 357 of 400 where it fired, else all
+   * - 9
+     - 7 of 8
+     - 637 to 2,620
+     - 13.7 to 27.7 %
+     - 165 to 445 of 445 where it fired, else all
+   * - 6 to 8
+     - none
+     -
+     - 30.8 to 39.1 %
+     - all
    * - 5
-     - 29.8 to 30.5 % of 6,664 to 6,798 cycles
-     - 2,921 to 2,983 cycles
-     - 461 to 472 of 800
+     - 8 of 8
+     - 2,921 to 2,988
+     - 29.8 to 30.5 %
+     - 461 to 474 of 800
    * - 4
-     - 31.6 % of 7,063 to 7,117 cycles
-     - 3,764 to 3,815 cycles
-     - 427 to 436 of 1,000
+     - 8 of 8
+     - 3,764 to 3,904
+     - 31.1 to 31.6 %
+     - 422 to 436 of 1,000
+   * - 3
+     - 8 of 8
+     - 4,910 to 5,043
+     - 32.3 to 32.8 %
+     - 502 to 527 of 1,334
    * - 2
-     - 34.7 to 35.4 % of 11,851 to 12,209 cycles
-     - 8,664 to 9,018 cycles
+     - 8 of 8
+     - 8,664 to 9,018
+     - 34.7 to 35.4 %
      - 818 to 880 of 2,000
 
-Up to one query on the flooded bank in six cycles, every insert lands
-before its answer and q_ready stays high, but up to two fifths of the response stream's
-cycles go to the backlog. Faster queries on that bank build a backlog that
-fires the insert bound guard, and answers to queries accepted before it
-fired may drop, which the Ordering bound allows. Every verdict in these runs
-agreed with the testbench's model.
+At one query on the flooded bank in 6 to 8 cycles every answer passed and
+q_ready stayed high, so the bank kept up with the queries, at a cost of up to
+two fifths of the response stream's cycles: the inserts bring the bank to the
+hold often enough that its runs of lows free slots for them. Where the hold
+fires less often, the bank falls back towards one insert per two holes and a
+backlog can build. The guard fired in 7 of 8 runs at one query in 9 cycles, 4
+at 10, 3 at each of 17, 18 and 19, and every run at 5 or faster. It fired in
+no run at 6 to 8, 11 to 16 and 20 or more. Where it fired, answers to queries
+accepted before it may drop, which the Ordering bound allows. At 19 every
+answer still passed. The runs do not count the bank's own insert rate, so
+this account of the pattern follows from the rule above and is not a
+measurement. Every verdict in these runs agreed with the testbench's model.
 
 Where an insert and the sweep both wait on an overdue bank, they take its
 free slots in turn. A replayed response at line rate needs no hole: after its

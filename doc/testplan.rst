@@ -158,8 +158,10 @@ adds the SRAMs clocked and enabled there.
 A read that fits an open insert is matched to the insert first. If a sweep
 could also read that word, the next read of that word that fits nothing else
 is taken as the insert's, because the sweep may read a word while an insert
-on it still waits. A partition's clock is gated at the top, so an SRAM that
-takes no edge in a cycle is not judged in that cycle. The pending-write rule
+on it still waits. While such a read is owed on a word, a later read of the
+word is not taken as a younger insert's for certain, because it may be the
+owed read of the older one. A partition's clock is gated at the top, so an
+SRAM that takes no edge in a cycle is not judged in that cycle. The pending-write rule
 is not applied while core_rst_n is low, since the reset reaches the banks a
 few edges after the pin. The pin is registered at the top at its first low
 edge, which clears the partition commands from the next edge, so a probe or
@@ -314,6 +316,12 @@ The rules have these limits:
   partition are not judged until it clears, so in full-load traffic the rule
   applies at few claims (test=workload: 1,288 fresh inserts and no window
   entry in run so_bench_top).
+* A word keeps an owed read until a read that fits nothing else pays it, even
+  where the insert made the read itself, so after the first sweep many words
+  hold one and their reads no longer close an insert for certain. In the
+  120,000-cycle passing workload (12,000 preloaded keys, EPOCH_LEN 8,192) at
+  bench seeds 1 and 2, the issue rule judged 3 window entries in each run,
+  against 49 and 66 when such reads counted as certain.
 * The interface's INSERT_BOUND does not close an open insert here, and ends
   only its wait in the flood count. With it, test=bank failed the issue rule
   on the frozen RTL at a window entry accepted 1,031 edges earlier, behind
@@ -379,6 +387,16 @@ against about 17 before:
      - test=gaps
      - all 16 STATUS reads of the bursts (``a retry queue count of 1, where
        the issue rule leaves at most 0 entries``)
+   * - retry_push_issued.patch (an insert that every partition issued is
+       pushed as well, with an empty mask)
+     - test=gaps
+     - 43 errors, the first ``retry SRAM written at edge 8751 for the insert
+       accepted at 8746, which every partition issued at its claim``
+   * - sched_hole_doubled.patch (a flood hole lasts two acceptance edges; an
+       r_ready check fault, listed here with the rest)
+     - test=holes
+     - 17 errors, the first ``r_ready low for acceptance edges 660 and 661,
+       flood-rule holes fewer than 6 edges apart``
 
 r_ready check
 ~~~~~~~~~~~~~
@@ -419,15 +437,17 @@ The bench cannot see an access that reads its word from the pending writes,
 because the bank then leaves the SRAM off. The check therefore keeps a
 lower and an upper bound of OCC. A slot with no SRAM activity counts as an
 access in the upper bound when an insert on that bank has not yet been seen
-reading its word, or the sweep may run, and the lower bound or a write at
-that edge shows pending writes. An insert counts as open until a read of its
+reading its word and that word may be pending or is written at that edge, or
+when the sweep may run and some word may be pending or is written there. The
+words that may be pending are kept as in the SRAM check above, except that a
+drained word stays in the set while such a slot of the two edges before may
+still write it back. An insert counts as open until a read of its
 word, until INSERT_BOUND edges have passed with q_ready high, or until a
 STATUS read shows an empty queue. The sweep may run from 8 edges before the
 earliest predicted rotation until every bank has read word 255 or a STATUS
-read shows the new slot and no sweep, for at most 8,192 edges. An access
-that hits only the pending entry of another unseen access is not counted in
-the upper bound, so a correct design could fail the second rule below in
-that case. No run has shown it. The run fails:
+read shows the new slot and no sweep, for at most 8,192 edges. The lower
+bound is not used for this, because it falls below the real count after
+every unseen access. The run fails:
 
 * at once, when r_ready is high and the lower bound puts some bank over
   PROBE_LIMIT (the direction that the rule forbids),
@@ -575,7 +595,10 @@ test=holes). Review rows are those of the design review document.
        The power window is the 770 cycles from 40 cycles after the first
        rotation in the window (FIGURE workload_start_ns, workload_end_ns).
        make power stops the run 6,000 cycles into its window
-       (``+workload_cycles=6000``), after the power window. Figures are
+       (``+workload_cycles=6000``), after the power window. With
+       ``+preload_keys=K`` the preload ends after K accepted queries that
+       land before the window, and every response of the window is a
+       recorded key; ``+epoch_len=N`` writes N in place of 4,096. Figures are
        under Sustained workload below.
      - DR-1, DR-2, DR-3, MB-2; specification, Probe pipeline, Safety rule,
        and Insert issue and the retry queue
@@ -1027,23 +1050,26 @@ Four more sequences and checks came with the same counts:
 Runs outside the sign-off bench
 -------------------------------
 
-Four make targets build a bench of their own and run what the sign-off bench
-cannot: the workload over a longer window, the design built with fewer banks
-(its tests, and its workload over the longer window), and the cost of a flood
-on one bank. CI runs make bench-banks; the others do not run in CI. Run them
-from the repository's root::
+Six make targets build a bench of their own, or use one of these, and run
+what the sign-off bench cannot: the workload over a longer window, the
+workload with every response passing, the design built with fewer banks (its
+tests, and both workloads), and the cost of a flood on one bank. CI runs
+make bench-banks; the others do not run in CI. Run them from the
+repository's root::
 
     make bench-sustained THREADS=4
+    make bench-passing THREADS=4
     make bench-banks THREADS=4
     make bench-sustained-banks THREADS=4
+    make bench-passing-banks THREADS=4
     make bench-flood THREADS=4
 
 Each bench is built once in its folder under build/ and built again only when
 the content of the RTL, the bench sources or the cell model changes. The
-figures below come from runs on the RTL of commit a4f2215. Those of make
-bench-sustained were the same on the testbench of commit df6e896 and on the
-testbench before commit 292603c; those at 6 banks come from the testbench
-of commit df6e896, and those of make bench-flood from commit 0ad9752.
+figures below come from runs on the RTL of commit a4f2215 with the
+testbench of commit 71d983e. Those of make bench-sustained, bench-banks and
+bench-sustained-banks were the same on the testbench of commit df6e896, and
+those of make bench-sustained also on the testbench before commit 292603c.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -1152,6 +1178,60 @@ sign-off command's budget of 40 seconds on a shared machine. In timing runs
 made while the window was chosen, the workload alone took 5.4, 9.4, 11.7 and 21.1
 seconds with windows of 16,000, 24,000, 32,000 and 48,000 cycles.
 
+Full load with every response passing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+make bench-passing runs test=workload with ``+preload_keys=12000
++epoch_len=8192`` (PASSING_KEYS, PASSING_EPOCH_LEN) over a window of 24,000
+cycles (PASSING_CYCLES) at bench seeds 1 to 16 (PASSING_SEEDS), on the bench
+of make bench-sustained; make bench-passing-banks runs the same on the
+6-bank bench (Designs with fewer banks). The preload sends 12,000 queries
+alone and waits until a STATUS read shows the retry queue empty. In the
+window both streams are valid in every cycle, each query is a new random
+key, and each response is the oldest recorded key not yet answered whose
+query is at least 1,100 cycles old. No fill response is sent, so a cycle
+without such a key fails the run (``the bench left a stream idle``). At
+EPOCH_LEN = 8,192 no key expires before its response, and the window holds
+three rotations with their sweeps, so every response must pass, and the
+model holds each one to it. Every other check of the workload run applies.
+
+On the RTL of commit a4f2215 with the testbench of commit 71d983e (runs
+passing and passing_banks6, runs/bench_load.rst), every run passed and every
+response of the window passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - banks
+     - probes per 1,000 cycles
+     - inserts per 1,000 cycles
+     - r_ready falls outside read-back holes (cycles, longest)
+   * - make bench-passing
+     - 8
+     - 999.583 to 1,000.000 (1,000.000 at 9 of 16 seeds)
+     - 953.9 to 957.0
+     - 0 to 2 (up to 10 cycles, longest 7)
+   * - make bench-passing PASSING_CYCLES=120000 PASSING_SEEDS="1 2 3 4"
+     - 8
+     - 999.900 to 999.958
+     - 954.5 to 955.5
+     - 3 to 6 (up to 12 cycles, longest 5)
+   * - make bench-passing-banks
+     - 6
+     - 990.974 to 994.771
+     - 648.1 to 664.5
+     - 46 to 74 (125 to 216 cycles, longest 8)
+
+The 120,000-cycle runs use the same 12,000 keys, which last the window at 8
+banks, and hold 15 rotations with their sweeps. The workload runs of the
+sign-off window and of make bench-sustained are
+full load in the same sense only where every response passes. In the
+sign-off window at seed 1 all 23,978 responses passed. Over 120,000 cycles
+at 8 banks 82.7 to 82.8 % passed, since the answered keys of the longer
+preload expire, so those runs leave the hold less to do. At 6 banks the
+share in the workload's windows is lower still (Designs with fewer banks).
+
 Designs with fewer banks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1221,7 +1301,7 @@ queries does not last its window there, since the design takes about 660 to
 690 inserts per 1,000 cycles, so fill responses of keys never recorded keep
 the response stream busy once the stock of recorded keys is used up
 (Sustained workload). The runs below, on the RTL of commit a4f2215 with the
-testbench of commit df6e896, all pass:
+testbenches of commits df6e896 and 71d983e (the same figures), all pass:
 
 .. list-table::
    :header-rows: 1
@@ -1296,32 +1376,55 @@ counters held at 0 in every run, but passed over 277 to 359 counters that
 the model no longer knows in the short window and 9,925 to 10,690 in the
 long one, against 25 and 109 to 132 at 8 banks (Known weaknesses). The
 160 falls that the eight runs list (the first 20 of each) all followed a
-burst on bank 0 or 1 of one partition. The probe rate at 6 banks is listed as
-a miss in signoff/pending.
+burst on bank 0 or 1 of one partition.
+
+Not every response of these runs passes. In the 24,000-cycle window 83.6 to
+83.9 % passed and the fill responses were about 16 %. Over 120,000 cycles
+70.9 to 71.2 % passed, with fill responses about 22 % and the rest keys
+whose epoch had expired. Dropping responses write no decrement, so they
+leave the hold less to do. With every response passing (make
+bench-passing-banks, Full load with every response passing above) the
+probe rate is 990.974 to 994.771, and that figure is listed as a miss in
+signoff/pending.
+
+A passing window much longer than 24,000 cycles was not reached at 6 banks.
+A window of W cycles needs about W / 3 keys recorded before it, and a run
+with 44,000 keys at EPOCH_LEN = 32,768 over 120,000 cycles (PASSING_KEYS,
+PASSING_EPOCH_LEN and PASSING_CYCLES given to make bench-passing-banks,
+seeds 1 to 4) failed at every seed: 21 responses a run dropped, from about
+29,000 cycles into the window on, which the workload's own condition of
+every response passing fails. The model allowed each of those drops. By
+reasoning they are counters filled to 15: the preload's first epoch put
+about 32,800 keys into one slot, about 8 a counter in banks 0 and 1 and
+more than 15 in about 70 counters, and the drops came as the last keys of
+that slot were answered. This was not traced.
 
 Flood cost
 ~~~~~~~~~~
 
 make bench-flood runs test=flood_cost on the bench of make bench-sustained,
-once for each query spacing N of FLOOD_PERIODS (32, 16, 8, 6, 5, 4 and 2) at
-bench seed FLOOD_SEED (1 unless given), and prints each run's counts. The
-test floods bank B of partition 0 (B at random) with dropping responses, one
-in every cycle at a new word of the bank. Each flood key has an odd index in
-partition 1 and each query an even one, so no flood response can pass on
-counters that the queries hold. Queries whose partition-0 index is in bank B
-come one every N cycles for 4,000 cycles, random elsewhere, and each is
-answered 1,100 cycles after its acceptance in place of one flood response.
-From the first query's acceptance to the last answer's, the run counts the
-cycles in which r_ready and q_ready are low (no register is read, so every
-r_ready low belongs to the flood rule or the hold rule), the single-cycle
-r_ready lows and the spacing between them, and the longer runs. Every check
-of the bench applies; the run fails if an answer is not sent within 60,000
-cycles. It makes no pass or fail judgement of the counts.
+once for each query spacing N of FLOOD_PERIODS (32, 28, 24, 22, 21, and 20
+down to 2) and each bench seed of FLOOD_SEEDS (1 to 8),
+THREADS seeds at once, and prints each run's counts. The test floods bank B
+of partition 0 (B at random) with dropping responses, one in every cycle at
+a new word of the bank, for 200 cycles before the first query and then
+throughout. Each flood key has an odd index in partition 1 and each query an
+even one, so no flood response can pass on counters that the queries hold.
+Queries whose partition-0 index is in bank B, at any word, come one every N
+cycles for 4,000 cycles (4,000 / N of them, rounded up), random elsewhere,
+and the run ends once each is answered. Each is answered 1,100
+cycles after its acceptance in place of one flood response. From the first
+query's acceptance to the last answer's, the run counts the cycles in which
+r_ready and q_ready are low (no register is read, so every r_ready low
+belongs to the flood rule or the hold rule), the answers that passed, the
+single-cycle r_ready lows and the spacing between them, and the longer runs.
+Every check of the bench applies; the run fails if an answer is not sent
+within 60,000 cycles. It makes no pass or fail judgement of the counts.
 
-At bench seeds 1 to 4 (``make bench-flood FLOOD_SEED=S FLOOD_DIR=...``, RTL
-of commit a4f2215, testbench of commit 0ad9752) the runs gave the shares of
-r_ready and q_ready and the answers that passed that the specification's
-table gives (Flood rules), and these counts of r_ready lows:
+At bench seeds 1 to 8 (RTL of commit a4f2215, testbench of commit 71d983e,
+runs/bench_load.rst) the runs gave the shares of r_ready
+and q_ready and the answers that passed that the specification's table
+gives (Flood rules), and these counts of r_ready lows over the eight seeds:
 
 .. list-table::
    :header-rows: 1
@@ -1332,30 +1435,83 @@ table gives (Flood rules), and these counts of r_ready lows:
    * - 32
      - 240 to 252
      - 4
-   * - 16
-     - 377 to 466
+   * - 28
+     - 147 to 345
+     - 3 to 5
+   * - 24
+     - 184 to 193
+     - 4 to 5
+   * - 22
+     - 202 to 215
+     - 5
+   * - 21
+     - 200 to 212
+     - 5
+   * - 20
+     - 164 to 384
+     - 5
+   * - 19
+     - 302 to 518
+     - 3 to 7
+   * - 18
+     - 150 to 495
+     - 6 to 8
+   * - 17
+     - 355 to 516
      - 7
+   * - 16
+     - 332 to 466
+     - 7
+   * - 15
+     - 230 to 243
+     - 7
+   * - 14
+     - 183 to 250
+     - 7
+   * - 13
+     - 164 to 247
+     - 7
+   * - 12
+     - 168 to 177
+     - 7
+   * - 11
+     - 192 to 219
+     - 7
+   * - 10
+     - 140 to 487
+     - 7 to 8
+   * - 9
+     - 120 to 508
+     - 7 to 8
    * - 8
-     - 124 to 130
+     - 122 to 130
+     - 7
+   * - 7
+     - 115 to 124
      - 7
    * - 6
-     - 122
+     - 118 to 122
      - 7
    * - 5
-     - 313 to 346
+     - 300 to 346
      - 8
    * - 4
+     - 346
+     - 8
+   * - 3
      - 346
      - 8
    * - 2
      - 461
      - 8
 
-Nine edges is the commonest spacing of single-cycle lows in every run. At
-N = 5, 4 and 2 q_ready fell for the insert bound guard and some answers
-dropped, which the ordering bound allows once q_ready has fallen for the
-queue (which answers dropped was not listed); in the other runs every answer
-passed. No run gave a verdict that the model contradicts. These counts are measurements of these runs, not limits.
+Nine edges is the commonest spacing of single-cycle lows in every run. The
+insert bound guard fired in every run at N = 2 to 5, in 7 of 8 at 9, in
+4 at 10 and in 3 at each of 17, 18 and 19, and some answers dropped in all
+of those but the three at 19, one at 17 and one at 9. The Ordering bound allows those
+drops once q_ready has fallen for the queue; which answers dropped was not
+listed. No run gave a verdict that the model contradicts. These counts are
+measurements of these runs, not limits.
 
 Running the tests
 -----------------
@@ -1519,8 +1675,9 @@ These weaknesses of the testbench and of the runs above are known and open:
   would not be caught there; the model's counters catch it only if the
   skipped word held live counts of the retired slot.
 * At 6 banks, the workload's fill responses take about a sixth of the
-  24,000-cycle window and most of the 120,000-cycle one, so fewer of its
-  responses decrement counters than at 8 banks.
+  24,000-cycle window and about a fifth of the 120,000-cycle one, so fewer
+  of its responses decrement counters than at 8 banks. The passing window
+  of make bench-passing-banks has none, but runs for 24,000 cycles only.
 * In test=holes, the flood in which every 32nd response passes also passes
   on the RTL before commit 0a190ae. The hold rule's free slots give the
   insert an ordinary grant there, 70 to 130 edges after it, and no query
@@ -1538,6 +1695,15 @@ These weaknesses of the testbench and of the runs above are known and open:
   edges of another.
 * The SRAM check's flood count makes the issue rule judge fewer inserts
   than before (see Insert issue).
+* No check judges an access grant against the Safety rule. The r_ready check
+  follows grants only as reads on the pins, and the SRAM check only the issue
+  order. An access check that grants too often would show only where it
+  overfills the pending writes or holds r_ready where the rule does not.
+* The r_ready check takes an idle slot as a possible unseen access wherever
+  an open insert's word may be pending. After an unseen access that did not
+  happen, the word stays in that set until the bank is seen empty, so edges
+  where only the first direction is judged are more common than they need
+  be.
 * The check of a low r_ready while nothing can be overdue and the workload's
   closing counter check were each seen to fail only on a copy of the RTL
   that is not kept in tests/cases/, so no make target repeats either.

@@ -469,6 +469,32 @@ output folder under build/.
      - rve_top, flood on one bank, query spacings 32 to 2
      - PASS; r_ready low 8.5 to 39.1 %, holes nine edges apart, the insert
        bound guard at spacings 5 and below (doc/testplan.rst, Flood cost)
+   * - make bench-flood, spacings 2 to 32, seeds 1 to 8
+     - dc16b04
+     - rve_top, flood on one bank
+     - FAIL in 5 of 248 runs: the r_ready check at +period=12, seed 3 and
+       +period=3, seed 7, the test's end count at +period=3 (bench_load.rst)
+   * - make bench-passing, PASSING_CYCLES=120000, seeds 1 to 4
+     - dc16b04
+     - rve_top, every response passing
+     - FAIL at seed 2: the SRAM check's retry push rule on a correct push
+       (bench_load.rst)
+   * - make bench-passing-banks, 44,000 keys, EPOCH_LEN 32,768, 120,000
+       cycles, seeds 1 to 4
+     - dc16b04
+     - rve_top at 6 banks
+     - FAIL at every seed: 21 responses drop that the model allows, counters
+       held at 15 by reasoning (bench_load.rst)
+   * - make bench-flood (24 spacings, seeds 1 to 8), bench-passing (24,000
+       and 120,000 cycles), bench-passing-banks
+     - 71d983e
+     - rve_top at 8 and 6 banks
+     - PASS; 999.583 to 1,000.000 and 990.974 to 994.771 probes per 1,000
+       cycles with every response passing (bench_load.rst)
+   * - planted faults retry_push_issued and sched_hole_doubled
+     - 71d983e
+     - test=gaps, test=holes
+     - both fail with the rule's own message (bench_load.rst)
 
 Layout runs
 -----------
@@ -620,4 +646,5 @@ standard-cell area without fill (scripts/area_growth.py).
 The records of these runs, with the failing items, their diagnosis and the
 fix that followed, are in first_pass.rst, outline.rst, closure.rst,
 flat_timing.rst, power.rst, ir_maps.rst, mutants.rst, equivalence.rst,
-ci_time.rst, grade_1200.rst and rtl_repair.rst.
+ci_time.rst, grade_1200.rst, rtl_repair.rst, bench_repair.rst and
+bench_load.rst.
