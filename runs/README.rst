@@ -495,6 +495,15 @@ output folder under build/.
      - 71d983e
      - test=gaps, test=holes
      - both fail with the rule's own message (bench_load.rst)
+   * - sign-off function checks, all four levels
+     - 71d983e
+     - lock, design, bench, coverage, mutants
+     - PASS at every level, the survivors of df6e896 (bench_load.rst)
+   * - CI (fresh clone, .ci/run, empty HOME)
+     - ce099f1
+     - every CI step
+     - PASS, 15 steps in 1,284 s of wall time, no other run (ci_time.rst,
+       After the passing workload and the check repairs)
 
 Layout runs
 -----------

@@ -455,3 +455,51 @@ the longest and ends the run.
      - 1
    * - grade-slice
      - 279
+
+After the passing workload and the check repairs
+------------------------------------------------
+
+The CI check was ``.ci/run`` on a fresh clone of commit ce099f1 (testbench of
+71d983e) in /var/cache/ciclone3, run with an environment holding only PATH and
+an empty HOME, with no other run on the machine. It passed its 15 steps in
+1,284 s of wall time (3,651 s of steps), 84 s over the aim of 20 minutes. The
+banks step is again the longest and ends the run: 1,283 s against 1,223 s
+before, nearly all of it the 6-bank bench's build on one thread. The
+function steps took 35 and 31 s longer. Which of the testbench's changes
+added the time was not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+   * - lock
+     - 1
+   * - function-slice
+     - 656
+   * - function-top
+     - 697
+   * - banks
+     - 1,283
+   * - place-slice
+     - 17
+   * - placed-slice
+     - 2
+   * - equiv-slice
+     - 9
+   * - early-slice
+     - 271
+   * - floorplan-slice
+     - 1
+   * - place-top
+     - 278
+   * - placed-top
+     - 2
+   * - equiv-top
+     - 14
+   * - early-top
+     - 131
+   * - floorplan-top
+     - 0
+   * - grade-slice
+     - 289
